@@ -1,0 +1,452 @@
+==========================
+tetouan-ldpc specification
+==========================
+
+tetouan-ldpc is the LDPC decoder of one NAND channel of a mobile flash controller. It takes 3-bit channel LLRs from the
+read path, decodes each 20,736-bit frame by weighted bit flipping, falls back to offset min-sum when flipping stalls, and
+returns the 2,304 data bytes of the frame with a status word. The block is ``ldpc_decoder``, one flat ASAP7 level with one
+clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
+
+This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
+mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
+specification (doc/interface.rst). The reference model (``model/``) follows this page bit for bit, and where the two
+disagree, this page is corrected first.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Code
+====
+
+The parity-check matrix H has 4 block rows and 36 block columns of 576 x 576 circulant permutation matrices, every one of
+them present. Each variable has four edges (one per block row) and each check has 36 (one per block column). Variable
+``v = 576 j + x`` of block column ``j`` meets check ``(x + s(i,j)) mod 576`` of block row ``i``. Block columns 0 to 31 carry
+the 18,432 data bits (2,304 bytes) and columns 32 to 35 the parity.
+
+Each shift is stored as ``s(i,j) = 36 q(i,j) + r(i,j)`` with ``q`` in 0 to 15 and ``r`` in 0 to 35.
+
+The default table, loaded at reset, is
+
+.. code-block:: text
+
+   a = (1, 3, 7, 11)        c = (0, 101, 233, 419)
+   b(j) = (13 j mod 72) + 72 (5 j mod 8)
+   s(i,j) = (a(i) b(j) + c(i)) mod 576
+
+It has no 4-cycle. A 4-cycle needs ``(a(i1) - a(i2)) (b(j1) - b(j2)) = 0 mod 576``. The differences of ``a`` share at most
+a factor 8 with 576, and the values of ``b`` are distinct modulo 72, so the product is never a multiple of 576. The
+reference model checks this exhaustively (``make model-test``).
+
+H has rank at most 2,301, because the rows of each block row add up to the all-ones word. The code therefore has at least
+18,435 dimensions, and an encoder needs elimination over the parity columns with three free bits. The decoder never
+encodes; the model's encoder sets those free bits to zero.
+
+Lane mapping and check words
+============================
+
+The decoder has ``LANES = 16`` lanes and works through one block column at a time. A block column takes 36 cycles. At
+position ``k`` (0 to 35) of block column ``j``, lane ``l`` holds variable ``576 j + 36 l + k``.
+
+Checks are stored in check words. Check ``c`` of block row ``i`` lies in word ``w = c mod 36``, slot ``c div 36``. A word
+holds the 16 checks ``36 t + w`` for slots ``t = 0 .. 15``. At position ``k`` of block column ``j``, every lane of block
+row ``i`` reads the same word, ``w = (k + r(i,j)) mod 36``, and lane ``l`` meets slot ``(l + q(i,j) + c) mod 16`` where
+``c = 1`` when ``k + r(i,j) >= 36`` and 0 otherwise. The forward rotator of row ``i`` therefore hands slot
+``(l + rot) mod 16`` to lane ``l``, with ``rot = (q(i,j) + c) mod 16``, and the reverse rotator puts it back.
+
+Within one block column no two variables share a check, because every circulant is a permutation. The order of
+positions within a column therefore never changes a result, only the timing. The model decodes column by column and
+leaves positions in any order.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Check state
+     - fakeregfile_64x64 (two-port)
+     - 12
+     - Three per block row, read and written as one 192-bit word of 16 checks x 12 bits. Rows 0 to 35 hold the 36 words.
+   * - Edge signs and decisions
+     - fakeram_256x64
+     - 6
+     - Two banks of three. Word (j, p) of block column ``j`` and position ``p`` lies in bank ``p mod 2``, part ``j mod 3``,
+       row ``18 (j div 3) + (p div 2)``. Rows 0 to 215 are used.
+   * - Channel LLRs
+     - fakeram7_2048x39
+     - 4
+     - Two frame slots of two RAMs. Word (j, k) lies at row ``36 j + k``. The first RAM holds lanes 0 to 7 in bits 23:0,
+       the second lanes 8 to 15. Bits 38:24 are written as 0.
+
+Check state
+-----------
+
+Each check holds 12 bits, at bits ``12 t + 11 .. 12 t`` of the 192-bit word for slot ``t``. RF part ``n`` of a block row
+holds bits ``64 n + 63 .. 64 n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - min1
+     - Smallest variable-to-check magnitude
+   * - 3:2
+     - min2
+     - Second smallest magnitude
+   * - 9:4
+     - index
+     - Block column of min1
+   * - 10
+     - parity
+     - Parity of the variable-to-check signs
+   * - 11
+     - syndrome
+     - Flipping mode: the live parity of the decisions. Min-sum mode: the parity accumulated in the current pass.
+
+Edge signs and decisions
+------------------------
+
+A sign word serves 16 variables. In min-sum passes that keep edge signs, bit ``4 l + i`` is the sign of lane ``l``'s edge
+in block row ``i`` (1 for negative). In flipping passes and decision passes, the word holds two 16-bit decision fields:
+field ``f`` is bits ``16 f + 15 .. 16 f`` with lane ``l`` at bit ``16 f + l``. Frames alternate between field 0 and field 1
+in the order they start decoding, beginning with field 0 after reset. Such a pass writes its own field, copies the other
+field from the word it read, and writes bits 63:32 as 0.
+
+A decision is 1 when the bit is decided as 1 (negative LLR).
+
+Channel LLRs
+------------
+
+An LLR is 3 bits in sign-magnitude form: bit 2 is the sign (1 for a negative LLR, so a hard decision of 1) and bits 1:0
+the magnitude 0 to 3. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
+
+Macro wrappers and models
+-------------------------
+
+Every macro sits in its own wrapper: ``ldpc_check_ram``, ``ldpc_sign_ram`` and ``ldpc_llr_ram``. The project keeps its own
+behavioural models in ``rtl/models``. The kit's model of fakeregfile_64x64 has other ports than its views, so the project
+writes one from the LEF and Liberty pins. A read of a row in the cycle that row is written returns unknown data (X in a
+four-state simulator). The kit's single-port models OR a write into the old word, so the project's models replace the
+word. A read with ``ce_in`` low leaves ``rd_out`` unchanged.
+
+Check-state loop
+================
+
+The loop reads a check word at clock edge 0 and writes it back at edge 9. The register stages between them are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register stage
+   * - 0
+     - The macros sample the read addresses from the sequencer's address register (stage R0).
+   * - 1
+     - R1: read data of the 12 RFs, the selected sign RAM and the slot's two LLR RAMs, beside the macros; preload bits.
+   * - 2
+     - R2: forward rotators at the lanes.
+   * - 3
+     - R3: node processors, check-to-variable messages or unsatisfied-check count.
+   * - 4
+     - R4: node processors, sum, decision and variable-to-check messages, or flip decision.
+   * - 5
+     - R5: check-update units.
+   * - 6
+     - R6: reverse rotators.
+   * - 7
+     - R7: write staging toward the RFs.
+   * - 8
+     - R8: write staging at the RFs and sign RAMs.
+   * - 9
+     - The macros sample the write data from R8.
+
+The sign word of the same variable group is read at edge 0 with the check words and written at edge 9 into the other
+bank, which the loop does not read in that cycle. Nine is odd and bank parity follows time parity, so the two never meet.
+The loop length is fixed, and the schedule below depends on it.
+
+Schedule
+--------
+
+A check word must not be read again before its write has landed, so a repeat read must come 10 or more cycles after the
+first. Block column ``j`` starts at position ``ks(j)`` and runs ``ks(j), ks(j) + 1, .. 35, 0, .. ks(j) - 1``. Between
+column ``j - 1`` and column ``j`` the loop idles for ``b(j)`` cycles (a bubble). Block row ``i`` then meets its words
+again after ``e(i) + b(j)`` cycles at the least, where
+
+.. code-block:: text
+
+   e(i) = (r(i,j-1) + ks(j-1) - r(i,j) - ks(j)) mod 36
+
+and ``e(i) = 0`` means the words return after ``36 + b(j)`` cycles. A start is legal when every row has ``e(i) = 0`` or
+``e(i) >= 10 - b(j)``, and when ``ks(j) - ks(j-1) - b(j)`` is even. The second rule keeps time parity and position parity
+in step, so a sign write-back never meets a read in the same bank. Bubbles are even and ``ks(0) = 0``, so every ``ks(j)``
+is even.
+
+The schedule planner runs after reset and after every configuration packet. For each column ``j = 1 .. 35`` it takes the
+first legal start in the order ``b = 0, 2`` and, for each ``b``, ``ks = 0, 2, .. 34``. With ``b = 2`` each row forbids 7
+consecutive starts, at most 4 of one parity, so at most 16 of the 18 even starts are forbidden and a legal start always
+exists. The planner therefore never needs a bubble above 2.
+
+After column 35 the loop always idles for a closing bubble of 14 cycles before the next pass or the next frame. The
+bubble is legal for any table, since 14 is even and at least 10. It is 14 and not 10 because the next pass's kind
+depends on the flip count and the syndrome of the pass just ended. The last read of a pass is at ``T``, its check update
+is registered at ``T + 5``, the syndrome and flip reductions at ``T + 6`` and ``T + 7``, and the decision at ``T + 8``.
+The next read is at ``T + 15``, which leaves margin for two more register stages if timing closure needs them.
+
+An iteration takes
+
+.. code-block:: text
+
+   cycles = 36 x 36 + b(1) + .. + b(35) + 14
+
+which is at most 1,296 + 70 + 14 = 1,380 cycles, within the 1,400 allowed. The default table needs no bubble and takes
+1,310 cycles an iteration. Three iterations take at most 4,140 cycles, within the 4,200 that the specification's
+throughput needs (18,432 data bits every 4,200 ns is 4.39 Gb/s).
+
+Decoding
+========
+
+Every pass visits the 36 block columns in order 0 to 35. A node processor handles one variable and its four edges per
+cycle in either mode. Each check is visited once per block column, so column 0 is every check's first visit of a pass
+and column 35 its last.
+
+Pass kinds
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - What it does
+   * - F
+     - Flipping pass. Reads each decision, flips it by the threshold rule, writes it into the frame's field. The min-sum
+       fields of every check accumulate afresh from the decisions and the LLR magnitudes.
+   * - M
+     - Min-sum pass. Reads and writes edge signs; replaces each variable's contribution in the check state in place.
+   * - D
+     - Decision pass. A min-sum pass that writes each variable's decision into the frame's field in place of its edge
+       signs. It runs when the pass reaches the iteration limit in min-sum mode, or after an M pass whose syndrome was zero.
+
+A min-sum pass (M or D) is *seeded* when the pass before it was F or D. A seeded pass takes all four edge signs of a
+variable from its decision in the frame's field, and each check's parity from the syndrome bit read at the check's
+column-0 visit (the full syndrome of the previous pass).
+
+Flipping mode
+-------------
+
+For a variable with LLR sign ``sgn`` and magnitude ``mag``:
+
+1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards.
+2. The syndrome bit of each of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome preload,
+   and otherwise from the check state.
+3. ``u`` is the number of the four syndrome bits that are 1. The variable flips when ``u >= T(mag)``, where ``T(0..3)``
+   are the configured flip thresholds (each 1 to 7; a threshold of 5 or more never flips).
+4. The new decision is the old one XOR flip. A flip toggles the syndrome bit of all four checks.
+
+The check update of each edge is:
+
+.. code-block:: text
+
+   syndrome' = syndrome_in XOR flip
+   column 0:  min1' = mag, min2' = 3, index' = 0, parity' = decision
+   otherwise: if mag < min1:      min2' = min1, min1' = mag, index' = j
+              else if mag < min2: min2' = mag
+              parity' = parity XOR decision
+
+At the end of an F pass the parity of every check equals its syndrome bit, and the min fields hold the two smallest LLR
+magnitudes of its 36 variables. This is the seed of the first min-sum pass.
+
+Min-sum mode
+------------
+
+The offset is 1. For edge ``i`` of a variable in column ``j``, with the check state read for it:
+
+.. code-block:: text
+
+   s_old(i)   = decision            (seeded pass)
+              = edge sign bit 4l+i  (otherwise)
+   parity_in  = syndrome read       (seeded pass, column 0)
+              = parity read         (otherwise)
+   mag(i)     = min2 if index = j, else min1
+   c2v(i)     = (parity_in XOR s_old(i)) ? -max(mag(i) - 1, 0) : +max(mag(i) - 1, 0)
+   L          = llr + c2v(0) + c2v(1) + c2v(2) + c2v(3)      (llr as -3 .. 3)
+   decision   = 1 if L < 0, else 0
+   v2c(i)     = saturate(L - c2v(i), -3, 3)
+   s_new(i)   = 1 if v2c(i) < 0, else 0;  m_new(i) = |v2c(i)|
+
+The check update of each edge replaces the variable's old contribution in place. The state does not hold the column of
+min2, so the update is an approximation, and the model and the RTL both follow it exactly:
+
+.. code-block:: text
+
+   parity'   = parity_in XOR s_old(i) XOR s_new(i)
+   if index = j:        min1' = min(m_new, min2), min2' = max(m_new, min2), index' = j
+   else if m_new < min1: min2' = min1, min1' = m_new, index' = j
+   else if m_new < min2: min2' = m_new
+   syndrome' = decision (column 0), syndrome XOR decision (otherwise)
+
+A minimum that belonged to a column other than ``index`` can only fall until that column is again ``index``. The frame
+error rate that the model measures with this rule is recorded in its test output.
+
+An M pass writes ``s_new`` as the edge signs. A D pass writes the decisions into the frame's field instead.
+
+Syndrome and flip count
+-----------------------
+
+The syndrome of a pass is the OR of the syndrome bits written at column 35, where each check has its last visit. The
+flip count of an F pass is the number of flips in it. Both are known a few cycles after the pass's last read.
+
+Mode controller
+---------------
+
+The frame starts in flipping mode with pass 1. After pass ``p``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Pass p
+     - Condition
+     - Next
+   * - F
+     - syndrome zero
+     - frame ends, passed
+   * - F
+     - ``p`` = limit
+     - frame ends, failed
+   * - F
+     - stalled (below)
+     - switch: pass ``p + 1`` is a seeded min-sum pass, D if ``p + 1`` = limit, else M
+   * - F
+     - otherwise
+     - pass ``p + 1`` is F
+   * - M
+     - syndrome zero, or ``p + 1`` = limit
+     - pass ``p + 1`` is D
+   * - M
+     - otherwise
+     - pass ``p + 1`` is M
+   * - D
+     - syndrome zero
+     - frame ends, passed
+   * - D
+     - ``p`` = limit
+     - frame ends, failed
+   * - D
+     - otherwise
+     - pass ``p + 1`` is a seeded M, or a seeded D if ``p + 1`` = limit
+
+Stall rule: after each F pass ``p >= 2`` that does not end the frame, a counter rises by one when the flip count of pass
+``p`` is not below that of pass ``p - 1``, and clears otherwise. When it reaches the stall window, the controller
+switches. The counter starts at 0 with each frame.
+
+A switch needs the whole sign word, so it waits until the output has read the previous frame's field. The loop idles at
+the pass boundary until then. Backpressure on the output therefore changes only the timing of a frame, never its result.
+
+A frame never runs more passes than its limit, and the status always reports the syndrome of the decisions that are sent.
+A D pass that fails below the limit (a decision pass can undo convergence) goes back to min-sum from the decisions it
+wrote, as at the mode switch.
+
+Frame flow
+==========
+
+Loading
+-------
+
+The input parser writes a frame's LLRs into the free slot while the other slot is decoded. A one-column transposer takes
+36 beats in bit order and then writes 36 words in lane order; ``in_ready`` is low while it writes. Loading therefore
+takes 2 x 1,296 cycles at full input rate, well within the 3,930 cycles that three iterations of the default table take.
+
+While it writes the words, the parser accumulates the syndrome of the channel hard decisions into a 2,304-bit preload
+(4 block rows x 36 words x 16 slots). Word ``k`` of column ``j`` is rotated for each block row ``i`` by
+``(q(i,j) + c) mod 16`` and XORed into preload word ``(k + r(i,j)) mod 36``; in column 0 it is written in place of the
+XOR. Column 0 of the frame's first pass takes its syndrome bits from the preload. The parser does not start the next
+frame's preload until that column has been read.
+
+Start of a frame
+----------------
+
+A loaded frame starts when the loop is idle (the closing bubble of the previous pass has passed), the planner is done,
+and the field it will use has been read out by the output. Frames take field 0 and field 1 in turn, so frame ``n + 2``
+waits for the output to finish reading frame ``n``.
+
+Output
+------
+
+The output unit reads a finished frame's field through sign RAM parts that the loop does not use in that cycle. The loop
+uses at most one part of each bank per cycle and has priority. The output reads the 36 words of one block column into a
+576-bit buffer, sends it as 9 beats in bit order, and goes on to the next column. After the 288 data beats of columns 0 to
+31 it sends the status beat. Once it has read the field's last word it releases the field to the loop.
+
+Reset
+=====
+
+``rst_n`` is a synchronous, active-low reset of the whole block. While it is low and in the first cycle after it rises,
+``in_ready`` and ``out_valid`` are low. Reset returns the configuration to its defaults, empties both LLR slots, drops
+any frame being loaded, decoded or sent, and restarts the planner on the default table. ``in_ready`` rises when the
+planner is done, at most 36 x 36 + 16 cycles after reset. Memory contents are not cleared, and no result depends on
+them: column 0 of a frame's first pass builds every check afresh, pass 1 takes its decisions from the LLRs, and a field
+is only read after a pass has written it.
+
+RTL units
+=========
+
+The RTL is SystemVerilog, one module per file in ``rtl/``, with types and constants in ``ldpc_pkg``. The files are listed
+in compile order in ``rtl/files.f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ldpc_decoder
+     - Top: the 22 macro wrappers, the sign RAM access mux, the units below.
+   * - ldpc_input_parser
+     - Skid buffer, packet decode, beat count with padding and dropping, configuration writes.
+   * - ldpc_config_regs
+     - Shift table, iteration limit, flip thresholds, stall window, with clamping and defaults.
+   * - ldpc_transposer
+     - 36 beats in bit order to 36 words in lane order.
+   * - ldpc_channel_syndrome
+     - 2,304-bit preload, its four rotators, and its read port for column 0 of pass 1.
+   * - ldpc_schedule_planner
+     - ``ks(j)`` and ``b(j)`` for the 36 columns.
+   * - ldpc_input
+     - The input side: parser, configuration, transposer, preload, planner, LLR slot state.
+   * - ldpc_sequencer
+     - Loop addresses (RF words, rotations, sign and LLR rows), column and pass timing, frame start and end.
+   * - ldpc_mode_controller
+     - Pass kinds, stall counter, limit, status of each frame.
+   * - ldpc_loop_datapath
+     - Stages R1 to R8: read registers, rotators, node processors, check-update units, write staging.
+   * - ldpc_rotator
+     - A 16-slot barrel rotator, forward or reverse.
+   * - ldpc_node_processor
+     - One lane: flip decision or min-sum sum, decision and messages.
+   * - ldpc_check_update
+     - One lane and block row: new check state.
+   * - ldpc_output
+     - Field reader, 576-bit corner turn, status beat, output skid buffer.
+   * - ldpc_check_ram, ldpc_sign_ram, ldpc_llr_ram
+     - Macro wrappers.
+   * - ldpc_clock_gate
+     - Clock-gate wrapper around the kit's ICG cell, with ``scan_en`` as its test enable.
+
+Floorplan and clocking
+======================
+
+The outline, the macro places, the power grid and the clock structure are derived in doc/floorplan.rst from the first
+synthesis. Port budgets count from the mean clock arrival at the registers, so the port registers must be clocked within
+30 ps of that mean.
