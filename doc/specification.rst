@@ -450,3 +450,13 @@ Floorplan and clocking
 The outline, the macro places, the power grid and the clock structure are derived in doc/floorplan.rst from the first
 synthesis. Port budgets count from the mean clock arrival at the registers, so the port registers must be clocked within
 30 ps of that mean.
+
+References
+==========
+
+- *Partly Parallel Overlapped Sum-Product Decoder Architectures for Quasi-Cyclic LDPC Codes*, IEEE Transactions on
+  Circuits and Systems I, vol. 58, no. 1, 2011: section II-A for the quasi-cyclic structure, section II-B for the min-sum
+  update, section III-B for parity checking concurrent with the node updates, section III-C for pipelined access to
+  synchronous memory, and section IV for message quantization.
+- *Efficient high throughput decoding architecture for non-binary LDPC codes*, International Journal of Engineering &
+  Technology 7 (2.8), 2018. Its non-binary decoder is background only; nothing here follows it.

@@ -1,0 +1,95 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second reading of the plan later added cases 8 to 11. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Test names are the bench's runs
+(``+test=NAME``) and the model's tests (``model/test_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The planner could change start parity between columns. With ``ks(j) = 0``, ``r(i,j) = 5`` and ``r(i,j+1) = 4``
+       in every row, ``ks(j+1) = 1`` is legal at ``b = 0``, and in cycles 36 to 44 each sign write-back (positions 27 to
+       35 of column ``j``) meets a read (positions 1 to 9 of column ``j + 1``) in the same single-port bank.
+     - high
+     - A start is legal only if ``ks(j+1) - ks(j) - b`` is even, also at the wrap and at every restart. With ``b = 2``
+       a legal start always exists.
+     - Model: planner over 10,000 random tables and constructed worst cases, with a cycle-by-cycle bank check and a
+       negative test without the parity rule. RTL assertion on sign banks. Bench ``config`` with the worst-case table.
+   * - 2
+     - A frame packet of the wrong length was decoded from stale data: a short packet left rows 972 to 1,295 with an
+       older frame's LLRs; a long one wrote column 36 and wrapped the row address.
+     - medium
+     - The parser counts beats, pads a short packet with zero LLRs, drops beats past the 1,296th up to ``in_last``, and
+       flags the length error.
+     - Bench ``length``: short, long and header-only frames, then a normal frame.
+   * - 3
+     - Output backpressure changed the result: with ``out_ready`` low for 6,000 cycles a frame due to switch kept
+       flipping and failed, while the same data with ``out_ready`` high passed.
+     - medium
+     - The loop waits at the pass boundary until the previous field has been read, then switches.
+     - Bench ``backpressure``: ``out_ready`` held low across a switch, compared with the model.
+   * - 4
+     - A frame that reached its limit in min-sum ran ``limit + 1`` passes (12,384 cycles against 11,200 at limit 8).
+     - medium
+     - The pass that reaches the limit writes decisions. A decision pass follows only a pass that converged below the
+       limit.
+     - Bench ``limits``: a frame failing at its limit in min-sum; the status gives the pass count.
+   * - 5
+     - Configuration values at their limits broke decoding: a threshold of 0 inverts a clean frame, a limit of 0 sends
+       a stale field, a window of 0 switches with another frame's seed.
+     - medium
+     - The parser clamps the limit, the window and each threshold to at least 1.
+     - Bench ``zeros``: a configuration of zeros, then frames checked against the model.
+   * - 6
+     - The lane count could break the plan: 12 lanes need 1,728 busy cycles an iteration; 18 and 24 need wider words
+       than the memory list allows. Unit estimates were low.
+     - medium
+     - ``LANES = 16``. The first synthesis corrects the planned size; nothing is added or removed to meet it.
+     - First synthesis cell count by unit in runs/.
+   * - 7
+     - The output budget seemed not to close: at 350 ps insertion, ``out_data`` would arrive at 452 ps against 420 ps.
+     - none
+     - No fix. Port budgets count from the mean clock arrival, so insertion cancels. The port registers must be clocked
+       within 30 ps of the mean.
+     - Sign-off's port-budget and clock checks on the routed layout, both modes.
+   * - 8
+     - With every ``r(i,j)`` equal the planner could choose a closing bubble of 0, so the next pass started before the
+       flip count and syndrome of the last were known: a decision pass wrote edge signs, and a switch restarted the
+       seed.
+     - high
+     - The closing bubble is a fixed 14 cycles; the pass's results are registered by ``T + 8`` and the next read is at
+       ``T + 15``. Worst iteration 1,380 cycles.
+     - Model test of the closing-bubble rule; bench ``minsum`` (switch and decision pass) and ``config`` with a table of
+       equal shifts.
+   * - 9
+     - The 12-bit check state cannot replace a contribution exactly: the column of min2 is not stored, so a rising
+       minimum can be kept or lost.
+     - medium
+     - The specification defines the approximation (sort min2 with the new value at the indexed column; elsewhere only
+       insert smaller values), and the model and RTL follow it exactly.
+     - Bench ``minsum`` and ``limits`` compare min-sum passes with the model bit for bit; the model measures the frame
+       outcomes with the rule.
+   * - 10
+     - A decision pass can undo convergence (a decision recomputed with a changed message), and the frame then had no
+       defined way on.
+     - medium
+     - A decision pass that fails below the limit resumes min-sum as a seeded pass, with edge signs from the decisions
+       and each check's parity from its new syndrome bit.
+     - Specification's mode-controller table; bench ``minsum`` where the model finds such a frame.
+   * - 11
+     - After a reset in mid-packet, a held LLR beat could be taken as a header and load a configuration.
+     - medium
+     - The interface specification requires the source to abandon the packet and start with a header after reset, and
+       the sink to discard a frame without its status beat.
+     - Bench ``reset``: reset in mid-packet on both streams, a header in the first cycle after reset.
