@@ -88,6 +88,51 @@ def parity_matrix(shifts, columns):
     return matrix
 
 
+def four_cycle_free_shifts(rng):
+    """Random table without 4-cycles, built column by column."""
+    shifts = np.zeros((BLOCK_ROWS, BLOCK_COLUMNS), dtype=np.int64)
+    for j in range(BLOCK_COLUMNS):
+        while True:
+            shifts[:, j] = rng.integers(0, Z, BLOCK_ROWS)
+            if not _closes_four_cycle(shifts, j):
+                break
+    return shifts
+
+
+def _closes_four_cycle(shifts, j):
+    for i1 in range(BLOCK_ROWS):
+        for i2 in range(i1 + 1, BLOCK_ROWS):
+            difference = (shifts[i1, :j + 1] - shifts[i2, :j + 1]) % Z
+            if np.any(difference[:j] == difference[j]):
+                return True
+    return False
+
+
+def worst_case_shifts(rng, four_cycle_free=True):
+    """Table whose every column j >= 1 finds no legal start without a bubble.
+
+    The four rows are given start offsets A(i) = r(i,j-1) + ks(j-1) - r(i,j) that are odd and 10, 10, 8 apart,
+    so their forbidden windows of 9 starts cover all 18 even starts at b = 0.
+    """
+    shifts = np.zeros((BLOCK_ROWS, BLOCK_COLUMNS), dtype=np.int64)
+    shifts[:, 0] = rng.integers(0, Z, BLOCK_ROWS)
+    start = 0
+    for j in range(1, BLOCK_COLUMNS):
+        r_previous = shifts[:, j - 1] % 36
+        while True:
+            offsets = (2 * rng.integers(0, 18) + 1 + rng.permutation([0, 10, 20, 28])) % 36
+            r = (r_previous + start - offsets) % 36
+            q = rng.integers(0, 16, BLOCK_ROWS)
+            shifts[:, j] = 36 * q + r
+            if four_cycle_free and _closes_four_cycle(shifts, j):
+                continue
+            if not any(start_is_legal(shifts % 36, j, start, candidate, 0) for candidate in range(0, POSITIONS, 2)):
+                break
+        start = next(candidate for candidate in range(0, POSITIONS, 2)
+                     if start_is_legal(shifts % 36, j, start, candidate, 2))
+    return shifts
+
+
 # Encoder
 
 def _gauss_jordan(matrix):

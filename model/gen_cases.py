@@ -1,0 +1,365 @@
+# Testbench vector generator
+
+import argparse
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+import ldpc_model as model
+from ldpc_model import Config
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+
+CYCLE_BUDGET = 40_000
+OUTPUT_CYCLES = 32 * (36 + 9) + 1
+
+SOFT = dict(clean=model.CLEAN_MAGNITUDES, wrong=model.ERROR_MAGNITUDES)
+FIRM = dict(clean=(0.0, 0.0, 0.02, 0.98), wrong=model.ERROR_MAGNITUDES)
+
+
+# Frame search
+
+class Search:
+    """Random frames drawn from one seed until the decoder gives the wanted outcome."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+
+    def find(self, config, want, errors, channel=SOFT, shifts=None, limit=None, tries=400):
+        shifts = config.shifts if shifts is None else shifts
+        encoder = model.encoder_for(shifts)
+        quick = config.copy()
+        if limit:
+            quick.limit = limit
+        for _ in range(tries):
+            count = int(self.rng.choice(errors)) if np.ndim(errors) else errors
+            codeword = encoder.encode(self.rng.integers(0, 2, model.DATA_BITS))
+            llrs = model.channel_llrs(codeword, self.rng, count, **channel)
+            if limit and not want(model.decode(llrs, quick)):
+                continue
+            result = model.decode(llrs, config)
+            if want(result):
+                return llrs
+        raise RuntimeError("no frame with the wanted outcome")
+
+
+def kinds_are(kinds, passed=True):
+    return lambda result: result.kinds == kinds and result.passed == passed
+
+
+def clean_codeword(shifts, rng):
+    codeword = model.encoder_for(shifts).encode(rng.integers(0, 2, model.DATA_BITS))
+    return (codeword.astype(np.uint8) << 2) | 3
+
+
+# Cases
+
+def case_workload():
+    search = Search(1001)
+    beats = []
+    for n in range(8):
+        llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+        beats += model.frame_packet(0x1000 + n, llrs)
+    return beats, "Eight frames of different data back to back, each converging in exactly three flipping passes " \
+                  "with the default configuration."
+
+
+def case_minsum():
+    search = Search(2002)
+    beats = []
+    llrs = search.find(Config(), lambda r: r.kinds == "FFFMD" and r.passed, errors=[140, 160, 180], channel=FIRM,
+                       limit=6)
+    beats += model.frame_packet(0x2000, llrs)
+
+    quick = Config(window=1)
+    beats += model.config_packet([(model.REGISTER_WINDOW, 1)])
+    llrs = search.find(quick, kinds_are("FFMD"), errors=[140, 160, 180], channel=FIRM, limit=5)
+    beats += model.frame_packet(0x2001, llrs)
+    llrs = search.find(quick, lambda r: r.passed and "D" in r.kinds[:-1], errors=[160, 180, 200, 220],
+                       channel=FIRM, limit=10, tries=3000)
+    beats += model.frame_packet(0x2002, llrs)
+    return beats, "A frame that stalls after three flipping passes with the default window and converges on its " \
+                  "decision pass, then a configuration packet that sets the stall window to 1, a frame that " \
+                  "switches after pass 2 and converges on its decision pass, and a frame whose first decision " \
+                  "pass fails below the limit and resumes min-sum from its decisions."
+
+
+def case_limits():
+    search = Search(3003)
+    beats = []
+    flipping = Config(limit=4, window=15)
+    beats += model.config_packet([(model.REGISTER_LIMIT, 4), (model.REGISTER_WINDOW, 15)])
+    llrs = search.find(flipping, kinds_are("FFFF", passed=False), errors=[200, 260])
+    beats += model.frame_packet(0x3000, llrs)
+
+    minsum = Config(limit=6, window=1)
+    beats += model.config_packet([(model.REGISTER_LIMIT, 6), (model.REGISTER_WINDOW, 1)])
+    llrs = search.find(minsum, lambda r: not r.passed and r.kinds.endswith("D") and r.switched, errors=[200, 260])
+    beats += model.frame_packet(0x3001, llrs)
+
+    beats += model.config_packet(model.config_writes(Config()))
+    llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+    beats += model.frame_packet(0x3002, llrs)
+    return beats, "A frame that fails at a limit of 4 in flipping mode (window 15), a frame that fails at a " \
+                  "limit of 6 in min-sum mode (window 1), then the whole default configuration written back and " \
+                  "a frame decoded with it."
+
+
+def case_config():
+    rng = np.random.default_rng(4004)
+    search = Search(4005)
+    beats = []
+
+    other = Config(shifts=model.four_cycle_free_shifts(rng))
+    beats += model.config_packet(model.config_writes(other))
+    for n in range(2):
+        llrs = search.find(other, lambda r: r.passed and r.passes <= 3, errors=[60, 80])
+        beats += model.frame_packet(0x4000 + n, llrs)
+
+    worst = Config(shifts=model.worst_case_shifts(rng))
+    beats += model.config_packet(model.config_writes(worst))
+    for n in range(2):
+        llrs = search.find(worst, lambda r: r.passed and r.passes <= 3, errors=[60, 80])
+        beats += model.frame_packet(0x4002 + n, llrs)
+
+    # Write every r as 36 to 63, so the table holds r = 35 throughout (equal shifts).
+    clamped = Config(shifts=36 * rng.integers(0, 16, (4, 36)) + 35)
+    writes = [(36 * i + j, (int(clamped.shifts[i, j]) // 36) << 6 | int(rng.integers(36, 64)))
+              for i in range(4) for j in range(36)]
+    beats += model.config_packet(writes)
+    llrs = search.find(clamped, lambda r: r.passed and r.passes <= 3, errors=[10, 20])
+    beats += model.frame_packet(0x4004, llrs)
+
+    beats += model.config_packet(model.config_writes(Config()))
+    llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+    beats += model.frame_packet(0x4005, llrs)
+    return beats, "Two frames with another 4-cycle-free table, two with a 4-cycle-free table that needs a " \
+                  "bubble of 2 before every column (1,380 cycles an iteration), one with a table written with " \
+                  "every r field at 36 or more, so every shift has r = 35, and one after the default table is " \
+                  "written back."
+
+
+def case_zeros():
+    rng = np.random.default_rng(5005)
+    search = Search(5006)
+    zeros = Config(shifts=np.zeros((4, 36), dtype=np.int64), limit=1, thresholds=(1, 1, 1, 1), window=1)
+    beats = model.config_packet([(address, 0) for address in range(147)])
+    beats += model.frame_packet(0x5000, clean_codeword(zeros.shifts, rng))
+    for n in range(2):
+        llrs = search.find(zeros, lambda r: True, errors=[20, 60])
+        beats += model.frame_packet(0x5001 + n, llrs)
+
+    # Load the default shifts and a limit of 4, keeping the clamped thresholds and window of 1.
+    default = Config()
+    ones = Config(shifts=default.shifts.copy(), limit=4, thresholds=(1, 1, 1, 1), window=1)
+    beats += model.config_packet(model.config_writes(default)[:144] + [(model.REGISTER_LIMIT, 4)])
+    llrs = search.find(ones, lambda r: True, errors=[20])
+    beats += model.frame_packet(0x5003, llrs)
+    return beats, "A configuration packet that writes 0 to every register (limit, thresholds and window clamp " \
+                  "to 1, all shifts 0), a clean frame and two noisy frames decoded with it, then the default " \
+                  "shifts with a limit of 4 under the clamped thresholds and window, and a frame."
+
+
+def case_length():
+    search = Search(6007)
+    beats = []
+    short_beats = 1290
+    llrs = search.find(Config(), lambda r: r.passed and r.passes <= 3, errors=[10, 20], limit=4)
+    padded, _ = model.payload_llrs(model.llr_beats(llrs)[:short_beats])
+    if not model.decode(padded).passed:
+        raise RuntimeError("short frame does not converge")
+    beats += model.frame_packet(0x6000, llrs, beats=short_beats)
+
+    llrs = search.find(Config(), kinds_are("FF"), errors=[40, 60], limit=4)
+    beats += model.frame_packet(0x6001, llrs, beats=model.FRAME_BEATS + 7)
+    beats += model.frame_packet(0x6002, llrs, beats=0)
+
+    # Discard a packet whose payload looks like a frame header, and a header-only one.
+    beats += model.other_packet(3, [model.header(model.PACKET_FRAME, 0x6FFF), 0x123456789ABC, 0xFFFFFFFFFFFF])
+    beats += model.other_packet(0, [])
+
+    llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+    beats += model.frame_packet(0x6003, llrs)
+    return beats, f"A short frame packet ({short_beats} payload beats), a long one (1,303), a header-only frame " \
+                  "packet, a type 3 packet whose payload starts with a frame header, a header-only type 0 " \
+                  "packet, then a normal frame."
+
+
+def case_reset():
+    search = Search(7007)
+    beats = []
+    for n, kinds in enumerate(("FFF", "FF", "FFF")):
+        llrs = search.find(Config(), kinds_are(kinds), errors=[40, 60, 80], limit=4)
+        beats += model.frame_packet(0x7000 + n, llrs)
+    return beats, "Three default-configuration frames. The testbench sends part of the stream, resets in the " \
+                  "middle of traffic, and sends the whole stream again. The expected beats are those of the " \
+                  "whole stream."
+
+
+def case_stalls():
+    search = Search(8008)
+    beats = []
+    llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+    beats += model.frame_packet(0x8000, llrs)
+    llrs = search.find(Config(), lambda r: r.kinds.startswith("FFFM") and r.passed and r.passes <= 6,
+                       errors=[140, 160, 180], channel=FIRM, limit=7)
+    beats += model.frame_packet(0x8001, llrs)
+    llrs = search.find(Config(), kinds_are("FF"), errors=[40, 60], limit=4)
+    beats += model.frame_packet(0x8002, llrs)
+    llrs = search.find(Config(), kinds_are("F"), errors=[10, 20], limit=4)
+    beats += model.frame_packet(0x8003, llrs)
+    return beats, "Four default-configuration frames that the testbench sends with random input and output " \
+                  "stalls. The second switches to min-sum right after the first, so its switch waits for the " \
+                  "output of the first."
+
+
+CASES = {
+    "workload": case_workload,
+    "minsum": case_minsum,
+    "limits": case_limits,
+    "config": case_config,
+    "zeros": case_zeros,
+    "length": case_length,
+    "reset": case_reset,
+    "stalls": case_stalls,
+}
+
+
+# Cycle estimate
+
+def estimate_cycles(beats):
+    """Rough decoder cycles for a stream at full input and output rate."""
+    config = Config()
+    cycles = model.iteration_cycles(model.plan_schedule(config.shifts)[1])
+    t_input = model.PLANNER_CYCLES_MAX
+    decode_start = []
+    decode_end = []
+    output_end = []
+    for head, payload in model.packets(beats):
+        kind = (head >> 44) & 0xF
+        if kind == model.PACKET_FRAME:
+            n = len(decode_end)
+            start = t_input
+            if n >= 2:
+                start = max(start, decode_end[n - 2])
+            if n >= 1:
+                start = max(start, decode_start[n - 1] + 36)
+            load_end = start + 1 + 2 * model.FRAME_BEATS + max(len(payload) - model.FRAME_BEATS, 0)
+            t_input = load_end
+            llrs, _ = model.payload_llrs(payload)
+            passes = model.decode(llrs, config).passes
+            begin = max(load_end, decode_end[-1] if decode_end else 0,
+                        output_end[n - 2] if n >= 2 else 0)
+            decode_start.append(begin)
+            decode_end.append(begin + passes * cycles)
+            output_end.append(max(decode_end[-1], output_end[-1] if output_end else 0) + OUTPUT_CYCLES)
+        elif kind == model.PACKET_CONFIG:
+            t_input = max(t_input, decode_end[-1] if decode_end else 0) + len(payload) + 1
+            for word in payload:
+                config.write((word >> 40) & 0xFF, word & 0xFFFF)
+            plan = model.plan_schedule(config.shifts)
+            cycles = model.iteration_cycles(plan[1])
+            t_input += model.PLANNER_CYCLES_MAX
+        else:
+            t_input += len(payload) + 1
+    return max([t_input] + output_end)
+
+
+# Files
+
+def write_hex(path, words, digits):
+    lines = [f"{len(words):x}"] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def status_text(record):
+    status = model.unpack_status(record.status)
+    flags = []
+    if status["passed"]:
+        flags.append("passed")
+    else:
+        flags.append("failed")
+    if status["switched"]:
+        flags.append(f"min-sum from pass {status['first_minsum']}")
+    if status["length_error"]:
+        flags.append("length error")
+    return ", ".join(flags)
+
+
+def case_section(name, description, beats, output, records, cycles):
+    lines = [name, "-" * len(name), "", description, "",
+             f"{len(beats):,} input beats, {len(output):,} output beats, about {cycles:,} decoder cycles "
+             "at full rate.", "",
+             ".. list-table::", "   :header-rows: 1", "   :widths: 10 10 30 10 14 26", "",
+             "   * - Tag", "     - Limit", "     - Passes", "     - Count", "     - Status", "     - Outcome"]
+    for record in records:
+        lines += [f"   * - 0x{record.tag:04x}", f"     - {record.config.limit}",
+                  f"     - ``{record.result.kinds}``", f"     - {record.result.passes}",
+                  f"     - ``{record.status:08x}``", f"     - {status_text(record)}"]
+    return lines + [""]
+
+
+README_HEAD = """\
+Test cases
+==========
+
+Every ``input.hex`` and ``expected.hex`` here is generated by ``model/gen_cases.py`` from the reference model
+(``model/ldpc_model.py``) with fixed seeds, and so is this page. Change the generator, not the files, and run
+``python3 model/gen_cases.py`` to write them again.
+
+Each case is a folder with two files that ``$readmemh`` reads. The first line of each is the number of beats in
+hex. In ``input.hex`` every following line is 13 hex digits, with ``in_last`` in bit 48 and ``in_data`` in bits 47:0.
+In ``expected.hex`` every following line is 17 hex digits, with ``out_last`` in bit 64 and ``out_data`` in bits
+63:0. A frame gives 288 data beats and a status beat.
+
+Frames are random data words, encoded with the shift table in force and passed through the model's channel, which
+gives a chosen number of bits a wrong sign. Correct bits draw their LLR magnitude 0 to 3 with weights
+0.005, 0.015, 0.05, 0.93 (0, 0, 0.02, 0.98 for the frames marked firm below), and wrong ones with weights 0.30,
+0.40, 0.20, 0.10. The generator keeps drawing until the decoder gives the outcome a case asks for. Pass kinds are
+``F`` (flipping), ``M`` (min-sum) and ``D`` (decision). Status words are in hex. The cycle counts are the
+generator's estimate for full input and output rate, and each case stays below 40,000.
+
+Cases
+=====
+
+"""
+
+
+def generate(names, measure_frames):
+    sections = []
+    total = 0
+    for name in names:
+        started = time.time()
+        beats, description = CASES[name]()
+        output, records, _ = model.run_stream(beats)
+        cycles = estimate_cycles(beats)
+        total += cycles
+        folder = CASES_DIR / name
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / "input.hex", [last << 48 | data for last, data in beats], 13)
+        write_hex(folder / "expected.hex", [last << 64 | data for last, data in output], 17)
+        sections += case_section(name, description, beats, output, records, cycles)
+        summary = " ".join(f"{record.result.kinds}" for record in records)
+        print(f"{name}: {len(beats)} beats in, {len(output)} out, ~{cycles} cycles, passes {summary} "
+              f"({time.time() - started:.0f} s)", flush=True)
+        if cycles > CYCLE_BUDGET:
+            raise RuntimeError(f"case {name} needs about {cycles} cycles")
+    print(f"all cases: about {total} cycles")
+    return sections
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--no-readme", action="store_true")
+    arguments = parser.parse_args()
+    sections = generate(arguments.cases, 0)
+    if not arguments.no_readme:
+        (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(sections))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
