@@ -1,0 +1,108 @@
+# ldpc_decoder build
+
+DESIGN := ldpc_decoder
+FILELIST ?= rtl/files.f
+PLAN ?= spread
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_SDC := constraints/func.sdc
+LAYOUT_DIR := $(abspath $(BUILD)/layout)
+RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
+REPORTS := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+
+include tools/tools.mk
+
+RTL_FILES := $(foreach file,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILELIST) 2>/dev/null),\
+  $(if $(wildcard $(file)),$(file),$(dir $(FILELIST))$(file)))
+MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(memory).lef)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-bad picture clean-layout FORCE
+all: place
+
+# A stamp holds the checksums of a step's inputs and changes only with their
+# content, so a step reruns when an input changes and not when it is touched.
+define update_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(STAMPS)/synth.sha: $(FILELIST) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk FORCE
+	$(call update_stamp)
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
+	@echo "synthesis: $(words $(RTL_FILES)) files from $(FILELIST)"
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/unit_area.py --netlist $@ --lef $(CELL_LEFS) $(MEMORY_LEFS) > $(SYNTH_DIR)/reports/units.txt
+	@cat $(SYNTH_DIR)/reports/units.txt
+
+# Floorplan: outline and memories from the generator, then grid and taps
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) \
+	  --tcl $@ --make $(dir $@)floorplan.mk --summary $(dir $@)floorplan.json
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
+    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk FORCE
+	$(call update_stamp,$(LAYOUT_DIR)/floorplan/floorplan.mk)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "floorplan: plan $(PLAN)"
+	rm -rf $(RESULTS)/[1-6]_* $(RESULTS)/*.tcl
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SYNTH_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc floorplan
+
+# Placement: global placement, scan stitching, repair, detailed placement
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk FORCE
+	$(call update_stamp)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
+	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc place
+
+# Placed design as DEF, for the checks and the picture
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	env ODB=$< DEF=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# CI: flow through global placement, with its checks
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	env ODB=$< SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) flow/ci_checks.tcl
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
+	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
+
+# Floorplan and scan targets
+check-floorplan: $(RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
+	  --config flow/config.mk --lef $(MEMORY_LEFS)
+
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --lef $(MEMORY_LEFS)
+
+# Sign-off's early checks on the placed design
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+picture: runs/placed.png
+
+runs/placed.png: $(RESULTS)/3_place.def
+	env DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha

@@ -1,0 +1,110 @@
+# Scan chain stitching by location
+set block [ord::get_db_block]
+set chain_count 8
+set strip_height 5.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set total [llength $flops]
+if {$total < $chain_count} { error "scan: only $total scan flops" }
+
+# Split into two columns and four rows of equal counts, one region a chain
+proc split_even {items parts} {
+  set groups {}
+  set count [llength $items]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    lappend groups [lrange $items $first $last]
+  }
+  return $groups
+}
+set regions {}
+foreach column [split_even [lsort -real -index 1 $flops] 2] {
+  foreach region [split_even [lsort -real -index 2 $column] 4] { lappend regions $region }
+}
+
+# Order each region in strips, alternating direction
+proc serpentine {flops strip_height} {
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {int([lindex $flop 2] / $strip_height)}] $flop
+  }
+  set ordered {}
+  set forward 1
+  foreach key [lsort -integer [dict keys $strips]] {
+    set strip [lsort -real -index 1 [dict get $strips $key]]
+    if {!$forward} { set strip [lreverse $strip] }
+    lappend ordered {*}$strip
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# Return the net on a pin, making one if it has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove the logic that only drove a net which nothing reads any more
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_dead_driver $input }
+}
+
+# Stitch scan_in[k] through the region to scan_out[k]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set chain 0
+foreach region $regions {
+  set ordered [serpentine $region $strip_height]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL" || $output eq "NULL"} { error "scan: no ports for chain $chain" }
+
+  set net [$input getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $net
+  }
+  foreach flop $ordered {
+    set inst [lindex $flop 0]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [pin_net [$inst findITerm QN] "[$inst getName]_scan"]
+  }
+
+  # Hand the last flop's output to the port, and drop what drove it before
+  set tied [$output getNet]
+  $output disconnect
+  $output connect $net
+  if {$tied ne "NULL"} { remove_dead_driver $tied }
+  puts $report "chain $chain length [llength $ordered]"
+  puts "scan: chain $chain has [llength $ordered] flops"
+  incr chain
+}
+close $report

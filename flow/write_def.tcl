@@ -1,0 +1,3 @@
+# Stage database as DEF
+read_db $::env(ODB)
+write_def $::env(DEF)
