@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+
+# Synthesis: gatesyn runs tools/synth.tcl
+SYNTH_COMMAND = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) SYNTH_THREADS=$(THREADS) \
+  SYNTH_FILELIST=$(FILELIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(SYNTH_DIR) gatesyn tools/synth.tcl
+
+# Layout: the stock flow on laypnr, and laypnr for the project's own scripts
+LAYPNR = /usr/local/bin/laypnr
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)
+LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash
+
+# Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
+EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out -o
+EQUIV_COMMAND = eqcheck --config
