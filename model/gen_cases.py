@@ -3,6 +3,7 @@
 import argparse
 import pathlib
 import sys
+import textwrap
 import time
 
 import numpy as np
@@ -18,32 +19,43 @@ OUTPUT_CYCLES = 32 * (36 + 9) + 1
 
 SOFT = dict(clean=model.CLEAN_MAGNITUDES, wrong=model.ERROR_MAGNITUDES)
 FIRM = dict(clean=(0.0, 0.0, 0.02, 0.98), wrong=model.ERROR_MAGNITUDES)
+HARD = dict(clean=(0.0, 0.0, 0.0, 1.0), wrong=model.ERROR_MAGNITUDES)
+MINSUM_ERRORS = [100, 120, 140]
 
 
 # Frame search
 
 class Search:
-    """Random frames drawn from one seed until the decoder gives the wanted outcome."""
+    """Seeded random frames, tried in turn until the decoder gives the wanted outcome.
+
+    Candidate n of a search draws everything from the seed pair (seed, n), so a rare frame found offline is
+    reached again by starting at its candidate number.
+    """
 
     def __init__(self, seed):
-        self.rng = np.random.default_rng(seed)
+        self.seed = seed
+        self.next = 0
 
-    def find(self, config, want, errors, channel=SOFT, shifts=None, limit=None, tries=400):
+    def find(self, config, want, errors, channel=SOFT, shifts=None, limit=None, tries=400, start=None):
         shifts = config.shifts if shifts is None else shifts
         encoder = model.encoder_for(shifts)
         quick = config.copy()
         if limit:
             quick.limit = limit
+        if start is not None:
+            self.next = start
         for _ in range(tries):
-            count = int(self.rng.choice(errors)) if np.ndim(errors) else errors
-            codeword = encoder.encode(self.rng.integers(0, 2, model.DATA_BITS))
-            llrs = model.channel_llrs(codeword, self.rng, count, **channel)
+            rng = np.random.default_rng((self.seed, self.next))
+            self.next += 1
+            count = int(rng.choice(errors)) if np.ndim(errors) else errors
+            codeword = encoder.encode(rng.integers(0, 2, model.DATA_BITS))
+            llrs = model.channel_llrs(codeword, rng, count, **channel)
             if limit and not want(model.decode(llrs, quick)):
                 continue
             result = model.decode(llrs, config)
             if want(result):
                 return llrs
-        raise RuntimeError("no frame with the wanted outcome")
+        raise RuntimeError(f"no frame with the wanted outcome in search {self.seed} up to {self.next}")
 
 
 def kinds_are(kinds, passed=True):
@@ -68,23 +80,23 @@ def case_workload():
 
 
 def case_minsum():
-    search = Search(2002)
-    beats = []
-    llrs = search.find(Config(), lambda r: r.kinds == "FFFMD" and r.passed, errors=[140, 160, 180], channel=FIRM,
-                       limit=6)
+    beats = model.config_packet([(model.REGISTER_WINDOW, 1), (model.REGISTER_LIMIT, 8)])
+    config = Config(window=1, limit=8)
+    firm = Search(2002)
+    hard = Search(2003)
+    llrs = hard.find(config, kinds_are("FFFMD"), errors=MINSUM_ERRORS, channel=HARD, start=720, tries=1)
     beats += model.frame_packet(0x2000, llrs)
-
-    quick = Config(window=1)
-    beats += model.config_packet([(model.REGISTER_WINDOW, 1)])
-    llrs = search.find(quick, kinds_are("FFMD"), errors=[140, 160, 180], channel=FIRM, limit=5)
+    llrs = firm.find(config, kinds_are("FFFFMDMD", passed=False), errors=MINSUM_ERRORS, channel=FIRM, start=1861,
+                     tries=1)
     beats += model.frame_packet(0x2001, llrs)
-    llrs = search.find(quick, lambda r: r.passed and "D" in r.kinds[:-1], errors=[160, 180, 200, 220],
-                       channel=FIRM, limit=10, tries=3000)
+    llrs = firm.find(config, kinds_are("FFFMMD"), errors=MINSUM_ERRORS, channel=FIRM, start=1770, tries=1)
     beats += model.frame_packet(0x2002, llrs)
-    return beats, "A frame that stalls after three flipping passes with the default window and converges on its " \
-                  "decision pass, then a configuration packet that sets the stall window to 1, a frame that " \
-                  "switches after pass 2 and converges on its decision pass, and a frame whose first decision " \
-                  "pass fails below the limit and resumes min-sum from its decisions."
+    return beats, "A configuration packet that sets the stall window to 1 and the limit to 8, then three frames " \
+                  "that stall and switch. The first converges in its first min-sum pass and ends on its " \
+                  "decision pass (hard channel). The second converges in min-sum, but its decision pass fails " \
+                  "with one wrong bit below the limit, min-sum resumes from the decisions with a seeded pass, " \
+                  "and the frame fails at the limit on a decision pass (firm channel). The third needs two " \
+                  "min-sum passes before its decision pass (firm channel)."
 
 
 def case_limits():
@@ -95,17 +107,19 @@ def case_limits():
     llrs = search.find(flipping, kinds_are("FFFF", passed=False), errors=[200, 260])
     beats += model.frame_packet(0x3000, llrs)
 
-    minsum = Config(limit=6, window=1)
-    beats += model.config_packet([(model.REGISTER_LIMIT, 6), (model.REGISTER_WINDOW, 1)])
-    llrs = search.find(minsum, lambda r: not r.passed and r.kinds.endswith("D") and r.switched, errors=[200, 260])
+    minsum = Config(limit=7, window=1)
+    beats += model.config_packet([(model.REGISTER_LIMIT, 7), (model.REGISTER_WINDOW, 1)])
+    llrs = Search(2002).find(minsum, kinds_are("FFFFMDD", passed=False), errors=MINSUM_ERRORS, channel=FIRM,
+                             start=213, tries=1)
     beats += model.frame_packet(0x3001, llrs)
 
     beats += model.config_packet(model.config_writes(Config()))
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x3002, llrs)
     return beats, "A frame that fails at a limit of 4 in flipping mode (window 15), a frame that fails at a " \
-                  "limit of 6 in min-sum mode (window 1), then the whole default configuration written back and " \
-                  "a frame decoded with it."
+                  "limit of 7 in min-sum mode (window 1, firm channel), then the whole default configuration " \
+                  "written back and a frame decoded with it. The second frame's decision pass 6 fails below " \
+                  "the limit, so pass 7 is a seeded decision pass."
 
 
 def case_config():
@@ -204,8 +218,8 @@ def case_stalls():
     beats = []
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x8000, llrs)
-    llrs = search.find(Config(), lambda r: r.kinds.startswith("FFFM") and r.passed and r.passes <= 6,
-                       errors=[140, 160, 180], channel=FIRM, limit=7)
+    llrs = search.find(Config(), lambda r: r.switched and r.passed and r.passes <= 8, errors=[100, 120],
+                       channel=FIRM, limit=8)
     beats += model.frame_packet(0x8001, llrs)
     llrs = search.find(Config(), kinds_are("FF"), errors=[40, 60], limit=4)
     beats += model.frame_packet(0x8002, llrs)
@@ -290,7 +304,7 @@ def status_text(record):
 
 
 def case_section(name, description, beats, output, records, cycles):
-    lines = [name, "-" * len(name), "", description, "",
+    lines = [name, "-" * len(name), ""] + textwrap.wrap(description, 116) + ["",
              f"{len(beats):,} input beats, {len(output):,} output beats, about {cycles:,} decoder cycles "
              "at full rate.", "",
              ".. list-table::", "   :header-rows: 1", "   :widths: 10 10 30 10 14 26", "",

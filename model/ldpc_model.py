@@ -167,29 +167,33 @@ def _gauss_jordan(matrix):
 
 
 class Encoder:
-    """Systematic encoder: data in columns 0 to 31, parity solved over columns 32 to 35.
+    """Encoder by elimination over the parity columns 32 to 35, then the data columns from the last bit down.
 
-    Parity columns that get no pivot are free and set to 0.
+    Parity bits without a pivot are free and set to 0. Where H has a higher rank than its parity columns, the
+    last data bits take the remaining pivots and are set by the encoder (`dependent`); the default table needs none.
     """
 
     def __init__(self, shifts):
         self.shifts = np.array(shifts, dtype=np.int64)
+        parity_bits = Z * (BLOCK_COLUMNS - DATA_COLUMNS)
         parity = parity_matrix(self.shifts, range(DATA_COLUMNS, BLOCK_COLUMNS))
-        self.pivots, transform = _gauss_jordan(parity)
+        data = parity_matrix(self.shifts, range(DATA_COLUMNS))[:, ::-1]
+        pivots, transform = _gauss_jordan(np.concatenate([parity, data], axis=1))
         self.transform = transform.astype(np.int32)
-        self.free = sorted(set(range(parity.shape[1])) - set(self.pivots))
+        self.pivots = [DATA_BITS + column if column < parity_bits else DATA_BITS - 1 - (column - parity_bits)
+                       for column in pivots]
+        self.rank = len(pivots)
+        self.free = sorted(set(range(parity_bits)) - {column for column in pivots if column < parity_bits})
+        self.dependent = sorted(column for column in self.pivots if column < DATA_BITS)
 
     def encode(self, data_bits):
-        data_bits = np.asarray(data_bits, dtype=np.uint8).reshape(DATA_COLUMNS, Z)
-        frame = np.zeros((BLOCK_COLUMNS, Z), dtype=np.uint8)
-        frame[:DATA_COLUMNS] = data_bits
-        syndrome = syndrome_of(frame, self.shifts).reshape(-1).astype(np.int32)
-        parity = np.zeros(Z * (BLOCK_COLUMNS - DATA_COLUMNS), dtype=np.uint8)
-        parity[self.pivots] = (self.transform @ syndrome) & 1
-        frame[DATA_COLUMNS:] = parity.reshape(-1, Z)
-        codeword = frame.reshape(-1)
+        codeword = np.zeros(FRAME_BITS, dtype=np.uint8)
+        codeword[:DATA_BITS] = np.asarray(data_bits, dtype=np.uint8).reshape(-1)
+        codeword[self.dependent] = 0
+        syndrome = syndrome_of(codeword, self.shifts).reshape(-1).astype(np.int32)
+        codeword[self.pivots] = (self.transform @ syndrome) & 1
         if syndrome_of(codeword, self.shifts).any():
-            raise ValueError("data syndrome is outside the span of the parity columns")
+            raise AssertionError("encoded word fails a check")
         return codeword
 
 
