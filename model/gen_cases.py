@@ -20,6 +20,7 @@ OUTPUT_CYCLES = 32 * (36 + 9) + 1
 SOFT = dict(clean=model.CLEAN_MAGNITUDES, wrong=model.ERROR_MAGNITUDES)
 FIRM = dict(clean=(0.0, 0.0, 0.02, 0.98), wrong=model.ERROR_MAGNITUDES)
 HARD = dict(clean=(0.0, 0.0, 0.0, 1.0), wrong=model.ERROR_MAGNITUDES)
+SOFT_LOW = dict(clean=(0.002, 0.004, 0.02, 0.974), wrong=model.ERROR_MAGNITUDES)
 MINSUM_ERRORS = [100, 120, 140]
 
 
@@ -79,24 +80,42 @@ def case_workload():
                   "with the default configuration."
 
 
+def sequential_frame(seed, number, errors, channels):
+    """Frame `number` of a stream that draws error count, data and channel in turn from one generator.
+
+    Frame n uses channels[n % len(channels)]. Earlier frames only advance the generator, because the draws do not
+    depend on the data.
+    """
+    rng = np.random.default_rng(seed)
+    encoder = model.encoder_for(model.default_shifts())
+    for n in range(number + 1):
+        count = int(rng.choice(errors))
+        data = rng.integers(0, 2, model.DATA_BITS)
+        codeword = encoder.encode(data) if n == number else np.zeros(model.FRAME_BITS, dtype=np.uint8)
+        llrs = model.channel_llrs(codeword, rng, count, **channels[n % len(channels)])
+    return llrs
+
+
 def case_minsum():
-    beats = model.config_packet([(model.REGISTER_WINDOW, 1), (model.REGISTER_LIMIT, 8)])
-    config = Config(window=1, limit=8)
-    firm = Search(2002)
-    hard = Search(2003)
-    llrs = hard.find(config, kinds_are("FFFMD"), errors=MINSUM_ERRORS, channel=HARD, start=720, tries=1)
+    beats = model.config_packet([(model.REGISTER_WINDOW, 1)])
+    config = Config(window=1)
+    llrs = Search(2003).find(config, kinds_are("FFFMD"), errors=MINSUM_ERRORS, channel=HARD, start=720, tries=1)
     beats += model.frame_packet(0x2000, llrs)
-    llrs = firm.find(config, kinds_are("FFFFMDMD", passed=False), errors=MINSUM_ERRORS, channel=FIRM, start=1861,
-                     tries=1)
+
+    # Decision pass 7 of this frame fails below the limit; the search that found it drew frames in sequence.
+    llrs = sequential_frame(3, 586, [80, 100, 120, 140], [FIRM, HARD, SOFT_LOW])
+    if not kinds_are("FFFFFMDMD")(model.decode(llrs, config)):
+        raise RuntimeError("the resuming frame no longer resumes")
     beats += model.frame_packet(0x2001, llrs)
-    llrs = firm.find(config, kinds_are("FFFMMD"), errors=MINSUM_ERRORS, channel=FIRM, start=1770, tries=1)
+
+    llrs = Search(2002).find(config, kinds_are("FFFMMD"), errors=MINSUM_ERRORS, channel=FIRM, start=1770, tries=1)
     beats += model.frame_packet(0x2002, llrs)
-    return beats, "A configuration packet that sets the stall window to 1 and the limit to 8, then three frames " \
-                  "that stall and switch. The first converges in its first min-sum pass and ends on its " \
-                  "decision pass (hard channel). The second converges in min-sum, but its decision pass fails " \
-                  "with one wrong bit below the limit, min-sum resumes from the decisions with a seeded pass, " \
-                  "and the frame fails at the limit on a decision pass (firm channel). The third needs two " \
-                  "min-sum passes before its decision pass (firm channel)."
+    return beats, "A configuration packet that sets the stall window to 1, then three frames that stall and " \
+                  "switch. The first converges in its first min-sum pass and ends on its decision pass (hard " \
+                  "channel). The second converges in min-sum at pass 6, but its decision pass 7 fails with one " \
+                  "wrong bit below the limit, min-sum resumes from the decisions with a seeded pass 8, and " \
+                  "decision pass 9 converges (hard channel). The third needs two min-sum passes before its " \
+                  "decision pass (firm channel)."
 
 
 def case_limits():
@@ -226,8 +245,23 @@ def case_stalls():
     llrs = search.find(Config(), kinds_are("F"), errors=[10, 20], limit=4)
     beats += model.frame_packet(0x8003, llrs)
     return beats, "Four default-configuration frames that the testbench sends with random input and output " \
-                  "stalls. The second switches to min-sum right after the first, so its switch waits for the " \
-                  "output of the first."
+                  "stalls. The second switches to min-sum after six flipping passes, while the output may still " \
+                  "hold the first frame's field."
+
+
+def case_backpressure():
+    config = Config(window=1)
+    beats = model.config_packet([(model.REGISTER_WINDOW, 1)])
+    llrs = Search(9009).find(config, kinds_are("F"), errors=[10, 20], limit=4)
+    beats += model.frame_packet(0x9000, llrs)
+    llrs = Search(2002).find(config, kinds_are("FFFMD"), errors=MINSUM_ERRORS, channel=FIRM, start=3570, tries=1)
+    beats += model.frame_packet(0x9001, llrs)
+    llrs = Search(9010).find(config, kinds_are("FF"), errors=[40, 60], limit=4)
+    beats += model.frame_packet(0x9002, llrs)
+    return beats, "A configuration packet that sets the stall window to 1, a frame that converges in one pass, " \
+                  "a frame that switches to min-sum after pass 3 (firm channel), and a frame that converges " \
+                  "in two passes. The testbench holds out_ready low while the second frame decodes, so its " \
+                  "switch must wait until the output has read the first frame's field."
 
 
 CASES = {
@@ -239,6 +273,7 @@ CASES = {
     "length": case_length,
     "reset": case_reset,
     "stalls": case_stalls,
+    "backpressure": case_backpressure,
 }
 
 
@@ -330,16 +365,74 @@ In ``expected.hex`` every following line is 17 hex digits, with ``out_last`` in 
 63:0. A frame gives 288 data beats and a status beat.
 
 Frames are random data words, encoded with the shift table in force and passed through the model's channel, which
-gives a chosen number of bits a wrong sign. Correct bits draw their LLR magnitude 0 to 3 with weights
-0.005, 0.015, 0.05, 0.93 (0, 0, 0.02, 0.98 for the frames marked firm below), and wrong ones with weights 0.30,
-0.40, 0.20, 0.10. The generator keeps drawing until the decoder gives the outcome a case asks for. Pass kinds are
-``F`` (flipping), ``M`` (min-sum) and ``D`` (decision). Status words are in hex. The cycle counts are the
-generator's estimate for full input and output rate, and each case stays below 40,000.
+gives a chosen number of bits a wrong sign. Wrong bits draw their LLR magnitude 0 to 3 with weights 0.30, 0.40,
+0.20 and 0.10. Correct bits draw theirs with weights that depend on the channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Channel
+     - Weights of magnitudes 0, 1, 2, 3 for correct bits
+   * - soft
+     - 0.005, 0.015, 0.05, 0.93 (the default, used where no channel is named)
+   * - firm
+     - 0, 0, 0.02, 0.98
+   * - hard
+     - 0, 0, 0, 1
+
+The generator keeps drawing until the decoder gives the outcome a case asks for. Pass kinds are ``F`` (flipping),
+``M`` (min-sum) and ``D`` (decision). Status words are in hex. The cycle counts are the generator's estimate at full
+input and output rate (2 cycles a loaded beat, 1,312 planner cycles after reset and after each configuration packet,
+45 cycles a block column of output), and each case stays below 40,000.
 
 Cases
 =====
 
 """
+
+
+FER_ERRORS = [20, 40, 60, 80, 120]
+FER_FRAMES = 100
+FER_HEAD = """\
+Frame outcomes
+==============
+
+The model decodes the same random frames with the hybrid decoder (default configuration) and with flipping alone
+(stall window 15, so it never switches), for both channels and several numbers of wrong signs out of 20,736 bits.
+Failed frames end with a nonzero syndrome, and no frame passed with data other than what was sent. Undone counts the
+frames in which a decision pass failed right after a min-sum pass with a zero syndrome. The figures come from
+``measure()`` in the model with seed 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 12 12 12 12 18
+
+   * - Channel
+     - Errors
+     - Decoder
+     - Frames
+     - FER
+     - Switched
+     - Undone
+     - Mean passes
+"""
+
+
+def fer_section():
+    lines = [FER_HEAD.rstrip("\n")]
+    for name, channel in (("soft", SOFT), ("firm", FIRM)):
+        started = time.time()
+        rows = model.measure(FER_ERRORS, FER_FRAMES, seed=7, channel=channel)
+        print(f"frame outcomes, {name} channel ({time.time() - started:.0f} s)")
+        print(model.format_measurement(rows), flush=True)
+        for row in rows:
+            if row["miscorrected"]:
+                raise RuntimeError("a frame passed with wrong data")
+            lines += [f"   * - {name}", f"     - {row['errors']}", f"     - {row['decoder']}",
+                      f"     - {row['frames']}", f"     - {row['failed'] / row['frames']:.2f}",
+                      f"     - {row['switched']}", f"     - {row['undone']}", f"     - {row['mean_passes']:.2f}"]
+    return lines + [""]
 
 
 def generate(names, measure_frames):
@@ -372,7 +465,7 @@ def main():
     arguments = parser.parse_args()
     sections = generate(arguments.cases, 0)
     if not arguments.no_readme:
-        (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(sections))
+        (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(sections + fer_section()))
 
 
 if __name__ == "__main__":

@@ -713,37 +713,46 @@ def run_stream(beats, config=None):
 
 # Frame outcomes
 
-def measure(error_counts, frames, seed=1, configs=None):
-    """Frame outcomes over random frames for each configuration and error count."""
+def _trial(task):
+    seed, errors, number, config, channel = task
+    rng = np.random.default_rng((seed, errors, number))
+    codeword = encoder_for(config.shifts).encode(rng.integers(0, 2, DATA_BITS))
+    result = decode(channel_llrs(codeword, rng, errors, **channel), config)
+    wrong = result.passed and bool((result.decisions.reshape(-1) != codeword).any())
+    undone = any(kind == "D" and result.kinds[p - 1] == "M" and result.unsatisfied[p - 1] == 0
+                 and result.unsatisfied[p] > 0 for p, kind in enumerate(result.kinds))
+    return result.passed, wrong, result.switched, result.passes, undone
+
+
+def measure(error_counts, frames, seed=1, configs=None, channel=None, processes=4):
+    """Frame outcomes over random frames for each configuration and error count.
+
+    Every configuration sees the same frames, drawn from (seed, errors, frame number).
+    """
     configs = configs or {"hybrid": Config(), "flipping": Config(window=15)}
-    rng = np.random.default_rng(seed)
-    encoder = encoder_for(default_shifts())
+    channel = channel or {}
+    tasks = [(seed, errors, number, config, channel)
+             for errors in error_counts for config in configs.values() for number in range(frames)]
+    if processes > 1:
+        import multiprocessing
+        with multiprocessing.get_context("fork").Pool(processes) as pool:
+            outcomes = pool.map(_trial, tasks, chunksize=4)
+    else:
+        outcomes = [_trial(task) for task in tasks]
     rows = []
-    for errors in error_counts:
-        trials = []
-        for _ in range(frames):
-            codeword = encoder.encode(rng.integers(0, 2, DATA_BITS))
-            trials.append((codeword, channel_llrs(codeword, rng, errors)))
-        for name, config in configs.items():
-            failed = wrong = switched = passes = 0
-            for codeword, llrs in trials:
-                result = decode(llrs, config)
-                passes += result.passes
-                switched += result.switched
-                if not result.passed:
-                    failed += 1
-                elif (result.decisions.reshape(-1) != codeword).any():
-                    wrong += 1
-            rows.append({"errors": errors, "decoder": name, "frames": frames, "failed": failed,
-                         "miscorrected": wrong, "switched": switched, "mean_passes": passes / frames})
+    for n, (errors, name) in enumerate((e, name) for e in error_counts for name in configs):
+        passed, wrong, switched, passes, undone = zip(*outcomes[n * frames:(n + 1) * frames])
+        rows.append({"errors": errors, "decoder": name, "frames": frames, "failed": frames - sum(passed),
+                     "miscorrected": sum(wrong), "switched": sum(switched), "undone": sum(undone),
+                     "mean_passes": sum(passes) / frames})
     return rows
 
 
 def format_measurement(rows):
-    lines = [f"{'errors':>6} {'decoder':>9} {'frames':>6} {'failed':>6} {'FER':>7} {'wrong':>5} "
-             f"{'switched':>8} {'passes':>6}"]
+    lines = [f"{'errors':>6} {'decoder':>9} {'frames':>6} {'failed':>6} {'FER':>6} {'wrong':>5} "
+             f"{'switched':>8} {'undone':>6} {'passes':>6}"]
     for row in rows:
         lines.append(f"{row['errors']:>6} {row['decoder']:>9} {row['frames']:>6} {row['failed']:>6} "
-                     f"{row['failed'] / row['frames']:>7.3f} {row['miscorrected']:>5} {row['switched']:>8} "
-                     f"{row['mean_passes']:>6.2f}")
+                     f"{row['failed'] / row['frames']:>6.3f} {row['miscorrected']:>5} {row['switched']:>8} "
+                     f"{row['undone']:>6} {row['mean_passes']:>6.2f}")
     return "\n".join(lines)

@@ -529,7 +529,7 @@ def case_faults(folder, input_words=None):
     return [n for n, (a, b) in enumerate(zip(produced, expected)) if a != b]
 
 
-CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls"]
+CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls", "backpressure"]
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -549,7 +549,7 @@ def test_case_check_catches_a_changed_beat():
 # Frame outcomes
 
 def test_measure_frame_outcomes():
-    rows = model.measure([40, 120], frames=4, seed=3)
+    rows = model.measure([40, 120], frames=4, seed=3, processes=1)
     print()
     print(model.format_measurement(rows))
     assert len(rows) == 4 and all(0 <= row["failed"] <= row["frames"] for row in rows)
