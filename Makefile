@@ -10,6 +10,7 @@ LAYOUT_DIR := $(abspath $(BUILD)/layout)
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 REPORTS := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -52,11 +53,11 @@ $(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.p
 	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) \
 	  --tcl $@ --make $(dir $@)floorplan.mk --summary $(dir $@)floorplan.json
 
-$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
+$(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
     flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/floorplan/floorplan.mk)
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+$(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	@echo "floorplan: plan $(PLAN)"
 	rm -rf $(RESULTS)/[1-6]_* $(RESULTS)/*.tcl
 	@mkdir -p $(RESULTS)
@@ -67,10 +68,10 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 # Placement: global placement, scan stitching, repair, detailed placement
 place: $(RESULTS)/3_place.odb
 
-$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk FORCE
+$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk FORCE
 	$(call update_stamp)
 
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+$(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc place
 
@@ -86,14 +87,28 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
 
+# Equivalence of the globally placed netlist to the RTL
+eqcheck: $(RESULTS)/3_3_place_gp.v
+	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+
+$(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
+	env ODB=$< NETLIST=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl
+
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk --lef $(MEMORY_LEFS)
+	  --config flow/config.mk
 
+# The check must fail on the bad case, and for the reasons that the case holds
 check-floorplan-bad:
-	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
-	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --lef $(MEMORY_LEFS)
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk \
+	  > $(BUILD)/check_floorplan_bad.txt; test $$? -eq 1
+	@cat $(BUILD)/check_floorplan_bad.txt
+	@for check in outline utilization halos keep-outs orientation "pin sides" "routing layers" "scan chains"; do \
+	  grep -q "^FAIL $$check:" $(BUILD)/check_floorplan_bad.txt || { echo "missed: $$check"; exit 1; }; done
+	@echo "check-floorplan-bad: the check failed on the bad case, as it must"
 
 # Sign-off's early checks on the placed design
 early: $(RESULTS)/3_place.def
@@ -102,7 +117,7 @@ early: $(RESULTS)/3_place.def
 picture: runs/placed.png
 
 runs/placed.png: $(RESULTS)/3_place.def
-	env DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	env DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/place.sha
+	rm -rf $(LAYOUT_DIR) $(LAYOUT_STAMPS)/floorplan.sha $(LAYOUT_STAMPS)/place.sha

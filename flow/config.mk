@@ -44,3 +44,7 @@ export TNS_END_PERCENT = 100
 # constraints' port driver, and flops stay LVT.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R \
   *DFF*_ASAP7_75t_SL
+
+# Routing: signals up to M7, the grid alone on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,7 +1,7 @@
 # Scan chain stitching by location
 set block [ord::get_db_block]
 set chain_count 8
-set strip_height 5.0
+set strip_width 5.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Collect the scan flops with their centres
@@ -15,7 +15,9 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 if {$total < $chain_count} { error "scan: only $total scan flops" }
 
-# Split into two columns and four rows of equal counts, one region a chain
+# Split into eight bands of equal counts from south to north, one a chain,
+# so that each chain runs from the scan inputs on the west edge to the
+# outputs on the east edge
 proc split_even {items parts} {
   set groups {}
   set count [llength $items]
@@ -26,24 +28,21 @@ proc split_even {items parts} {
   }
   return $groups
 }
-set regions {}
-foreach column [split_even [lsort -real -index 1 $flops] 2] {
-  foreach region [split_even [lsort -real -index 2 $column] 4] { lappend regions $region }
-}
+set regions [split_even [lsort -real -index 2 $flops] $chain_count]
 
-# Order each region in strips, alternating direction
-proc serpentine {flops strip_height} {
+# Order a band in columns from west to east, alternating direction
+proc serpentine {flops strip_width} {
   set strips {}
   foreach flop $flops {
-    dict lappend strips [expr {int([lindex $flop 2] / $strip_height)}] $flop
+    dict lappend strips [expr {int([lindex $flop 1] / $strip_width)}] $flop
   }
   set ordered {}
-  set forward 1
+  set upward 1
   foreach key [lsort -integer [dict keys $strips]] {
-    set strip [lsort -real -index 1 [dict get $strips $key]]
-    if {!$forward} { set strip [lreverse $strip] }
+    set strip [lsort -real -index 2 [dict get $strips $key]]
+    if {!$upward} { set strip [lreverse $strip] }
     lappend ordered {*}$strip
-    set forward [expr {!$forward}]
+    set upward [expr {!$upward}]
   }
   return $ordered
 }
@@ -80,10 +79,11 @@ proc remove_dead_driver {net} {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach region $regions {
-  set ordered [serpentine $region $strip_height]
   set input [$block findBTerm "scan_in\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
   if {$input eq "NULL" || $output eq "NULL"} { error "scan: no ports for chain $chain" }
+
+  set ordered [serpentine $region $strip_width]
 
   set net [$input getNet]
   if {$net eq "NULL"} {

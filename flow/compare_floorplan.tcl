@@ -1,0 +1,52 @@
+# Floorplan figures at global placement
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach pattern {asap7sc7p5t_*_LVT_SS_nldm_* asap7sc7p5t_*_SLVT_SS_nldm_* asap7sc7p5t_INVBUF_RVT_SS_nldm_*} {
+  foreach file [lsort [glob $lib_dir/$pattern]] {
+    if {![string match *FAKE* $file]} { read_liberty $file }
+  }
+}
+foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
+  read_liberty $lib_dir/$memory.lib
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Slack of the whole and of the check-state loop
+puts "figure wns_ps [format %.1f [sta::worst_slack -max]]"
+puts "figure tns_ps [format %.1f [sta::total_negative_slack -max]]"
+set loop_ends [concat [get_cells {u_datapath.*}] [get_cells {*u_check_ram.u_macro}]]
+set loop_path [find_timing_paths -to $loop_ends -path_delay max -group_path_count 1]
+puts "figure loop_slack_ps [format %.1f [get_property [lindex $loop_path 0] slack]]"
+report_checks -to $loop_ends -path_delay max -format end -group_path_count 5
+
+# Longest way from the clock pin to a clock sink
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set longest 0
+set farthest ""
+set sinks 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK clk rclk wclk}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    }
+    incr sinks
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $longest} { set longest $distance; set farthest "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+puts "figure clock_reach_um [format %.1f [expr {double($longest) / $dbu}]] ($farthest, $sinks sinks)"
+
+# Congestion by a global route
+set_routing_layers -signal M2-M7
+global_route -allow_congestion -verbose -congestion_report_file $::env(CONGESTION)
