@@ -16,5 +16,5 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE
 LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash
 
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
-EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) --remove-port scan_out -o
-EQUIV_COMMAND = eqcheck --config
+EQUIV_CHECK = env DESIGN=$(DESIGN) FILELIST=$(FILELIST) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  sh tools/eqcheck.sh
