@@ -169,10 +169,15 @@ def case_config():
     beats += model.config_packet(model.config_writes(Config()))
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x4005, llrs)
-    return beats, "Two frames with another 4-cycle-free table, two with a 4-cycle-free table that needs a " \
-                  "bubble of 2 before every column (1,380 cycles an iteration), one with a table written with " \
-                  "every r field at 36 or more, so every shift has r = 35, and one after the default table is " \
-                  "written back."
+
+    cycles = [model.iteration_cycles(model.plan_schedule(config.shifts)[1]) for config in (other, worst, clamped)]
+    print(f"config: iterations of {cycles[0]:,}, {cycles[1]:,} and {cycles[2]:,} cycles")
+    if cycles[1] != 1380:
+        raise RuntimeError("the worst-case table does not need a bubble at every column")
+    return beats, f"Two frames with another 4-cycle-free table ({cycles[0]:,} cycles an iteration), two with a " \
+                  f"4-cycle-free table that needs a bubble of 2 before every column ({cycles[1]:,} cycles), " \
+                  f"one with a table written with every r field at 36 or more, so every shift has r = 35 " \
+                  f"({cycles[2]:,} cycles), and one after the default table is written back."
 
 
 def case_zeros():
@@ -435,7 +440,7 @@ def fer_section():
     return lines + [""]
 
 
-def generate(names, measure_frames):
+def generate(names):
     sections = []
     total = 0
     for name in names:
@@ -459,11 +464,11 @@ def generate(names, measure_frames):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench's vectors into tests/cases.")
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--no-readme", action="store_true")
+    parser.add_argument("--no-readme", action="store_true", help="skip README.rst and the frame outcome table")
     arguments = parser.parse_args()
-    sections = generate(arguments.cases, 0)
+    sections = generate(arguments.cases)
     if not arguments.no_readme:
         (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(sections + fer_section()))
 

@@ -444,6 +444,7 @@ class Decoder:
         self.thresholds = np.array(self.config.thresholds)
 
     def decode(self, llrs):
+        # Split the LLRs and build the channel-syndrome preload
         llrs = np.asarray(llrs, dtype=np.int64).reshape(BLOCK_COLUMNS, Z)
         self.sign = (llrs >> 2) & 1
         self.magnitude = llrs & 3
@@ -459,6 +460,7 @@ class Decoder:
         self.edges = np.zeros((BLOCK_COLUMNS, BLOCK_ROWS, Z), dtype=np.int64)
         self.decision = np.zeros((BLOCK_COLUMNS, Z), dtype=np.int64)
 
+        # Run passes until the mode controller ends the frame
         limit = self.config.limit
         kinds = []
         flips = []
@@ -480,6 +482,7 @@ class Decoder:
             unsatisfied.append(syndrome_weight)
             zero = syndrome_weight == 0
 
+            # Choose the next pass
             if kind == "F":
                 if zero:
                     passed = True
@@ -524,6 +527,7 @@ class Decoder:
                 syndrome = self.preload[rows, checks]
             else:
                 syndrome = self.syndrome[rows, checks]
+            # Flip by the threshold rule
             old = self.sign[j] if first else self.decision[j]
             unsatisfied = syndrome.sum(axis=0)
             flip = (unsatisfied >= self.thresholds[magnitude]).astype(np.int64)
@@ -531,6 +535,7 @@ class Decoder:
             self.decision[j] = new
             flipped += int(flip.sum())
 
+            # Rebuild the min-sum fields afresh from column 0
             self.syndrome[rows, checks] = syndrome ^ flip
             if j == 0:
                 self.min1[rows, checks] = magnitude
@@ -558,6 +563,7 @@ class Decoder:
             parity = self.parity[rows, checks]
             syndrome = self.syndrome[rows, checks]
 
+            # Take the edge signs from the decisions in a seeded pass
             if seeded:
                 old = np.broadcast_to(self.decision[j], (BLOCK_ROWS, Z))
                 parity_in = syndrome if j == 0 else parity
@@ -573,6 +579,7 @@ class Decoder:
             new = (v2c < 0).astype(np.int64)
             new_magnitude = np.abs(v2c)
 
+            # Replace the contribution in place; min2's column is not kept, so a rise can be lost
             lower = ~own & (new_magnitude < min1)
             second = ~own & ~lower & (new_magnitude < min2)
             self.parity[rows, checks] = parity_in ^ old ^ new
