@@ -38,9 +38,10 @@ It has no 4-cycle. A 4-cycle needs ``(a(i1) - a(i2)) (b(j1) - b(j2)) = 0 mod 576
 a factor 8 with 576, and the values of ``b`` are distinct modulo 72, so the product is never a multiple of 576. The
 reference model checks this exhaustively (``make model-test``).
 
-H has rank at most 2,301, because the rows of each block row add up to the all-ones word. The code therefore has at least
-18,435 dimensions, and an encoder needs elimination over the parity columns with three free bits. The decoder never
-encodes; the model's encoder sets those free bits to zero.
+H is not of full rank. The rows of each block row add up to the all-ones word, and the default table's H has rank
+2,278 (``model/test_model.py`` computes it), so the code has 18,458 dimensions and 26 parity bits are free. The decoder
+never encodes. The model's encoder eliminates over the parity columns and sets the free bits to 0; for a table whose
+rank is not all in the parity columns it takes the remaining pivots in the last data bits.
 
 Lane mapping and check words
 ============================
@@ -128,7 +129,8 @@ Channel LLRs
 ------------
 
 An LLR is 3 bits in sign-magnitude form: bit 2 is the sign (1 for a negative LLR, so a hard decision of 1) and bits 1:0
-the magnitude 0 to 3. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
+the magnitude 0 to 3. An LLR of sign 1 and magnitude 0 is a hard 1 for the preload and the first pass, and the value 0
+in a min-sum sum. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
 
 Macro wrappers and models
 -------------------------
@@ -250,7 +252,8 @@ For a variable with LLR sign ``sgn`` and magnitude ``mag``:
 1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards.
 2. The syndrome bit of each of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome preload,
    and otherwise from the check state.
-3. ``u`` is the number of the four syndrome bits that are 1. The variable flips when ``u >= T(mag)``, where ``T(0..3)``
+3. ``u`` is the number of the four syndrome bits that are 1. They are the live bits, so flips made earlier in the same
+   pass count. The variable flips when ``u >= T(mag)``, where ``T(0..3)``
    are the configured flip thresholds (each 1 to 7; a threshold of 5 or more never flips).
 4. The new decision is the old one XOR flip. A flip toggles the syndrome bit of all four checks.
 
@@ -281,7 +284,7 @@ The offset is 1. For edge ``i`` of a variable in column ``j``, with the check st
    mag(i)     = min2 if index = j, else min1
    c2v(i)     = (parity_in XOR s_old(i)) ? -max(mag(i) - 1, 0) : +max(mag(i) - 1, 0)
    L          = llr + c2v(0) + c2v(1) + c2v(2) + c2v(3)      (llr as -3 .. 3)
-   decision   = 1 if L < 0, else 0
+   decision   = 1 if L < 0, else 0 (L = 0 decides 0)
    v2c(i)     = saturate(L - c2v(i), -3, 3)
    s_new(i)   = 1 if v2c(i) < 0, else 0;  m_new(i) = |v2c(i)|
 
@@ -348,8 +351,8 @@ The frame starts in flipping mode with pass 1. After pass ``p``:
      - pass ``p + 1`` is a seeded M, or a seeded D if ``p + 1`` = limit
 
 Stall rule: after each F pass ``p >= 2`` that does not end the frame, a counter rises by one when the flip count of pass
-``p`` is not below that of pass ``p - 1``, and clears otherwise. When it reaches the stall window, the controller
-switches. The counter starts at 0 with each frame.
+``p`` is not below that of pass ``p - 1`` (greater or equal), and clears otherwise. When the counter equals the stall
+window, the controller switches. The counter starts at 0 with each frame.
 
 A switch needs the whole sign word, so it waits until the output has read the previous frame's field. The loop idles at
 the pass boundary until then. Backpressure on the output therefore changes only the timing of a frame, never its result.
