@@ -20,7 +20,8 @@ RTL_FILES := $(foreach file,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILELIST) 2
 MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(memory).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan check-floorplan-bad picture clean-layout FORCE
+.PHONY: all synth floorplan place place-timing compare-floorplan ci-flow eqcheck early check-floorplan \
+  check-floorplan-bad picture clean-layout FORCE
 all: place
 
 # A stamp holds the checksums of a step's inputs and changes only with their
@@ -43,6 +44,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 	$(PYTHON) scripts/unit_area.py --netlist $@ --lef $(CELL_LEFS) $(MEMORY_LEFS) > $(SYNTH_DIR)/reports/units.txt
+	$(PYTHON) scripts/unit_area.py --depth 2 --netlist $@ --lef $(CELL_LEFS) $(MEMORY_LEFS) > $(SYNTH_DIR)/reports/units_2.txt
 	@cat $(SYNTH_DIR)/reports/units.txt
 
 # Floorplan: outline and memories from the generator, then grid and taps
@@ -74,6 +76,24 @@ $(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow
 $(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc place
+
+# Setup timing at the slow corner after global and after detailed placement
+TIMING := $(LAYOUT_DIR)/timing
+place-timing: $(TIMING)/3_3_place_gp.txt $(TIMING)/3_place.txt
+	@for report in $^; do echo "== $$report"; grep -E "^(wns|tns|worst)" $$report; \
+	  sed -n '/^register to register/,/^Startpoint/p' $$report | head -8; done
+
+$(TIMING)/%.txt: $(RESULTS)/%.odb flow/report_timing.tcl
+	@mkdir -p $(TIMING)
+	env ODB=$< SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PATHS=30 \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_timing.tcl > $@
+
+# Floorplan figures at global placement, for the comparison of plans
+compare-floorplan: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(TIMING)
+	env ODB=$< SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) CONGESTION=$(TIMING)/congestion.rpt \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/compare_floorplan.tcl > $(TIMING)/compare_$(PLAN).txt
+	@grep -E "^figure|^Total" $(TIMING)/compare_$(PLAN).txt
 
 # Placed design as DEF, for the checks and the picture
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb

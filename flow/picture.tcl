@@ -8,9 +8,13 @@ foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
 }
 read_def $::env(DEF)
 
-# Show cells and memories over the grid's lower layers only
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M5 M6} { gui::set_display_controls "Layers/$layer" visible true }
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.15 $::env(PNG)
+# Leave the grid out of the picture, which shows only cells and memories
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    }
+  }
+}
+save_image -resolution 0.25 $::env(PNG)

@@ -16,22 +16,26 @@ def lef_areas(paths):
     return areas
 
 
-def unit_of(instance):
-    name = instance.lstrip("\\")
-    # generate loops count as part of the unit they hold
-    parts = name.split(".")
-    if len(parts) == 1:
+def unit_of(instance, depth):
+    """Unit of an instance: its first levels, with generate loops folded into what they hold."""
+    parts = instance.lstrip("\\").split(".")[:-1]
+    if not parts:
         return "(top)"
-    head = [part for part in parts[:-1]]
-    while head and head[0].startswith("g_") and len(head) > 1:
-        head = head[1:]
-    return re.sub(r"\[\d+\]", "[*]", head[0])
+    levels = []
+    for part in parts:
+        if part.startswith("g_") and len(levels) == 0:
+            continue
+        levels.append(re.sub(r"\[\d+\]", "[*]", part))
+        if len(levels) == depth:
+            break
+    return ".".join(levels) if levels else re.sub(r"\[\d+\]", "[*]", parts[-1])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--depth", type=int, default=1, help="levels of hierarchy to report")
     args = parser.parse_args()
 
     areas = lef_areas(args.lef)
@@ -42,7 +46,7 @@ def main():
     for master, instance in pattern.findall(Path(args.netlist).read_text()):
         if master in ("module",) or master not in areas:
             continue
-        unit = unit_of(instance)
+        unit = unit_of(instance, args.depth)
         if master.startswith("fake"):
             macros[unit] += 1
             continue
