@@ -245,9 +245,11 @@ Shared resources and order
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and resets the whole block. While it is low, and in the first cycle after it
-rises, ``in_ready`` and ``out_valid`` are 0, so no port accepts or offers a transfer while the logic behind it is in
-reset. After reset the configuration is at its defaults, no frame is held, and ``in_ready`` rises once the planner has
+``rst_n`` is synchronous and active low, and resets the whole block at every rising edge of ``clk`` that samples it
+low. From the cycle after the first such edge until the first cycle after the edge that samples it high again,
+``in_ready`` and ``out_valid`` are 0, so no port accepts or offers a transfer while the logic behind it is in reset. A
+beat that meets ``in_ready`` or ``out_ready`` at the first edge that samples ``rst_n`` low belongs to the packet or
+frame that the reset abandons. After reset the configuration is at its defaults, no frame is held, and ``in_ready`` rises once the planner has
 run on the default table (at most 1,312 cycles).
 
 A reset in the middle of a packet abandons it on both sides. The source must start again with a header; a beat it held

@@ -395,8 +395,9 @@ uses at most one part of each bank per cycle and has priority. The output reads 
 Reset
 =====
 
-``rst_n`` is a synchronous, active-low reset of the whole block. While it is low and in the first cycle after it rises,
-``in_ready`` and ``out_valid`` are low. Reset returns the configuration to its defaults, empties both LLR slots, drops
+``rst_n`` is a synchronous, active-low reset of the whole block. It goes straight to the registers that need a reset,
+without a register of its own, so that ``in_ready`` and ``out_valid`` fall in the cycle after the first edge that
+samples it low and stay low until the first cycle after it rises (doc/interface.rst, Reset). Reset returns the configuration to its defaults, empties both LLR slots, drops
 any frame being loaded, decoded or sent, and restarts the planner on the default table. ``in_ready`` rises when the
 planner is done, at most 36 x 36 + 16 cycles after reset. Memory contents are not cleared, and no result depends on
 them: column 0 of a frame's first pass builds every check afresh, pass 1 takes its decisions from the LLRs, and a field
