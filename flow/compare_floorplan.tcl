@@ -18,10 +18,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Slack of the whole and of the check-state loop
 puts "figure wns_ps [format %.1f [sta::worst_slack -max]]"
 puts "figure tns_ps [format %.1f [sta::total_negative_slack -max]]"
+# The loop runs from the check-state memories through the datapath registers
+# and back; ports are left out, since the reset would set the figure.
 set loop_ends [concat [get_cells {u_datapath.*}] [get_cells {*u_check_ram.u_macro}]]
-set loop_path [find_timing_paths -to $loop_ends -path_delay max -group_path_count 1]
+set loop_starts [concat [all_registers -clock_pins] [get_pins {*u_check_ram.u_macro/rclk}]]
+set loop_path [find_timing_paths -from $loop_starts -to $loop_ends -path_delay max -group_path_count 1]
 puts "figure loop_slack_ps [format %.1f [get_property [lindex $loop_path 0] slack]]"
-report_checks -to $loop_ends -path_delay max -format end -group_path_count 5
+report_checks -from $loop_starts -to $loop_ends -path_delay max -format end -group_path_count 5
+report_checks -from $loop_starts -to $loop_ends -path_delay max -digits 1
 
 # Longest way from the clock pin to a clock sink
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
