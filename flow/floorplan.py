@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan generator for ldpc_decoder.
-
-Sizes the outline from the synthesized netlist and writes the floorplan as a
-make include (die and core) and a Tcl script (macros, halos, blockages, pins).
-"""
+"""Floorplan of ldpc_decoder from its synthesized netlist."""
 
 import argparse
 import json
@@ -162,7 +158,7 @@ class Floorplan:
     def build(self):
         sign_west, sign_top = self.place_signs()
         self.place_check_state(self.core[0], sign_west - 4 * HALO)
-        llr_west, llr_bottom = self.place_channel_llrs()
+        _, llr_bottom = self.place_channel_llrs()
         if llr_bottom < sign_top + 2 * HALO:
             sys.exit(f"error: channel memories (y {llr_bottom:.1f}) overlap the sign memories (y {sign_top:.1f})")
         return self

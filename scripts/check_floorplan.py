@@ -109,7 +109,6 @@ def read_settings(path):
 
 def pin_side(pin, die):
     x, y = pin["x"], pin["y"]
-    width, height = die[2] - die[0], die[3] - die[1]
     margin = 1.0
     if x <= die[0] + margin:
         return "west"
@@ -198,7 +197,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--summary", required=True, help="floorplan summary from the generator")
     parser.add_argument("--config", required=True, help="layout settings (make include)")
-    parser.add_argument("--lef", nargs="*", default=[], help="memory LEFs, for their sizes")
     args = parser.parse_args()
 
     report = Report()
