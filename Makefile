@@ -8,7 +8,6 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/func.sdc
 LAYOUT_DIR := $(abspath $(BUILD)/layout)
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
-REPORTS := $(LAYOUT_DIR)/reports/asap7/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 PYTHON ?= python3
