@@ -19,7 +19,7 @@ RTL_FILES := $(foreach file,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILELIST) 2
 MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(memory).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place place-timing compare-floorplan ci-flow eqcheck early check-floorplan \
+.PHONY: all synth floorplan place place-timing compare-floorplan ci-flow equivalence early check-floorplan \
   check-floorplan-bad picture clean-layout FORCE
 all: place
 
@@ -107,7 +107,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
 
 # Equivalence of the globally placed netlist to the RTL
-eqcheck: $(RESULTS)/3_3_place_gp.v
+equivalence: $(RESULTS)/3_3_place_gp.v
 	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/eqcheck
 
 $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb

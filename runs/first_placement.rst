@@ -88,7 +88,7 @@ Checks
 
 - ``make ci-flow``: no unconstrained endpoint, every pattern of the
   constraints matches, memories legal, supplies connected. Passed.
-- ``make eqcheck``: the globally placed netlist, scan outputs removed and
+- ``make equivalence``: the globally placed netlist, scan outputs removed and
   ``scan_en`` held at 0, is equivalent to the RTL. Passed in about a minute.
 - ``make early``: lock, taps, sdc, constrained and exceptions in both modes
   passed (SIGNOFF PARTIAL, as an early run must be).
