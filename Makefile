@@ -108,7 +108,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 
 # Equivalence of the globally placed netlist to the RTL
 equivalence: $(RESULTS)/3_3_place_gp.v
-	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/eqcheck
+	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/equivalence
 
 $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 	env ODB=$< NETLIST=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl
