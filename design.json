@@ -53,7 +53,10 @@
       "+test=length",
       "+test=backpressure",
       "+test=stalls +seed=1",
-      "+test=reset"
+      "+test=stalls +seed=2",
+      "+test=reset",
+      "+test=stalls +seed=3 +case=config",
+      "+test=stalls +seed=4 +case=length"
     ]
   },
   "spec": "doc/specification.rst",
