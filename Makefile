@@ -6,6 +6,7 @@ PLAN ?= spread
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 LAYOUT_DIR := $(abspath $(BUILD)/layout)
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 STAMPS := $(BUILD)/stamps
@@ -19,7 +20,7 @@ RTL_FILES := $(foreach file,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILELIST) 2
 MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(memory).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place place-timing compare-floorplan ci-flow equivalence early check-floorplan \
+.PHONY: all synth floorplan place cts grt route final gds place-timing compare-floorplan ci-flow equivalence early check-floorplan \
   check-floorplan-bad picture clean-layout FORCE
 all: place
 
@@ -55,7 +56,7 @@ $(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.p
 	  --tcl $@ --make $(dir $@)floorplan.mk --summary $(dir $@)floorplan.json
 
 $(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
-    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk FORCE
+    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_SDC) tools/tools.mk FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/floorplan/floorplan.mk)
 
 $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
@@ -63,7 +64,7 @@ $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	rm -rf $(RESULTS)/[1-6]_* $(RESULTS)/*.tcl
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
-	echo "source $(abspath $(SYNTH_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc floorplan
 
 # Placement: global placement, scan stitching, repair, detailed placement
@@ -75,6 +76,56 @@ $(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow
 $(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc place
+
+# Clock tree: trunk, tree, memory taps, then repair against the tree
+CLOCK_DIR := $(LAYOUT_DIR)/clock
+cts: $(RESULTS)/4_cts.odb
+
+$(CLOCK_DIR)/macro_latency.tcl: scripts/macro_latency.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_latency.py --platform $(PLATFORM_DIR) --json $(CLOCK_DIR)/macro_latency.json --tcl $@
+
+$(LAYOUT_STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CLOCK_DIR)/macro_latency.tcl flow/cts_trunk.tcl \
+    flow/cts_finish.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
+	$(call update_stamp)
+
+$(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
+	rm -f $(RESULTS)/4_* $(RESULTS)/[56]_*
+	$(LAYOUT_FLOW) do-cts
+
+# Global route with repair, then detailed route, antenna repair and fill cells
+grt: $(RESULTS)/5_1_grt.odb
+
+$(LAYOUT_STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/config.mk FORCE
+	$(call update_stamp)
+
+$(RESULTS)/5_1_grt.odb: $(LAYOUT_STAMPS)/grt.sha
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(LAYOUT_STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call update_stamp)
+
+$(RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report and the DEF for sign-off, then the GDS
+final: $(RESULTS)/6_final.def
+
+$(LAYOUT_STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call update_stamp)
+
+$(RESULTS)/6_final.def: $(LAYOUT_STAMPS)/final.sha
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT_FLOW) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(LAYOUT_FLOW) do-gds
 
 # Setup timing at the slow corner after global and after detailed placement
 TIMING := $(LAYOUT_DIR)/timing
@@ -139,4 +190,12 @@ runs/placed.png: $(RESULTS)/3_place.def
 	env DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(LAYOUT_STAMPS)/floorplan.sha $(LAYOUT_STAMPS)/place.sha
+	rm -rf $(LAYOUT_DIR)
+
+# Timing, area and cell mix of the clock tree stage and the routed design
+stage-report: $(TIMING)/4_cts.txt
+
+$(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
+	@mkdir -p $(TIMING)
+	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_stage.tcl > $@

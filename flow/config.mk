@@ -45,6 +45,23 @@ export TNS_END_PERCENT = 100
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R \
   *DFF*_ASAP7_75t_SL
 
+# Clock tree: own trunk to the loop band, tree below it, memories hung on
+# it afterwards, then timing repair against the port budgets of the tree
+export PRE_CTS_TCL = $(FLOW_SOURCE)/cts_trunk.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 90
+export CLOCK_ROOT_CLEARANCE = 15
+export CLOCK_TREE_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_TREE_SKEW = 40
+export MACRO_TAP_CELL = BUFx6f_ASAP7_75t_SL
+export MACRO_TAP_DELAY = 35
+export MACRO_TAP_WIRE_DELAY = 0.15
+export MACRO_LATENCY_TCL = $(LAYOUT_BUILD)/clock/macro_latency.tcl
+export LAYOUT_SDC = $(abspath $(FLOW_SOURCE)/../constraints/flow.sdc)
+export HOLD_SLACK_MARGIN = 10
+
 # Routing: signals up to M7, the grid alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

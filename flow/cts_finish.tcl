@@ -1,0 +1,189 @@
+# Memory taps and timing repair after the tree
+source $::env(MACRO_LATENCY_TCL)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tap_master [$db findMaster $::env(MACRO_TAP_CELL)]
+
+# Midway between early and late arrival of the rising clock at a pin, slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return "" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean clock arrival of the flops that a memory pin group talks to
+proc partner_arrival {inst pattern_in pattern_out} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $inst] {
+    set name [get_full_name $pin]
+    if {[regexp $pattern_in $name]} { lappend inputs $pin }
+    if {[regexp $pattern_out $name]} { lappend outputs $pin }
+  }
+  set ends {}
+  if {[llength $inputs]} { lappend ends {*}[get_fanin -to $inputs -startpoints_only] }
+  if {[llength $outputs]} { lappend ends {*}[get_fanout -from $outputs -endpoints_only] }
+  set flops {}
+  foreach pin $ends {
+    if {[catch {$pin instance} cell]} continue
+    if {[string match SDFH* [get_name [$cell cell]]]} { lappend flops [get_full_name $cell] }
+  }
+  set times {}
+  foreach flop [lsort -unique $flops] {
+    set time [clock_arrival [get_pins $flop/CLK]]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+
+# Pins of each memory clock and the data pins that belong to it
+set clock_groups {
+  clk  {.*/(addr_in|wd_in|we_in|ce_in).*}  {.*/rd_out.*}
+  rclk {.*/(raddr_in|ren_in).*}            {.*/rdata_out.*}
+  wclk {.*/(waddr_in|wdata_in|wmask_in|wen_in).*} {^$}
+}
+
+# Clock nets of the trunk and the tree below the distribution point, not
+# behind a clock gate, with the driver's place and arrival
+proc tree_candidates {block} {
+  set candidates {}
+  set pending [list [$block findNet clock_root]]
+  foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]]} { lappend pending $net }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set box [[$driver getInst] getBBox]
+    lappend candidates [list $net $time [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} continue
+      if {[string match clock_trunk_* [$load getName]] || [string match macro_tap_* [$load getName]]} continue
+      set output [$load findITerm Y]
+      if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+  return $candidates
+}
+
+# Connect a tap buffer; the trunk's nets are kept from repair, so open them for the tap alone
+proc connect_tap {buffer net} {
+  set kept [string match clock_trunk_* [$net getName]]
+  if {$kept} { unset_dont_touch [get_nets [$net getName]] }
+  [$buffer findITerm A] connect $net
+  if {$kept} { set_dont_touch [get_nets [$net getName]] }
+}
+
+set candidates [tree_candidates $block]
+puts "clock: [llength $candidates] tree nets to tap"
+
+# Pick the tree net whose arrival, after the tap buffer and the wire to
+# it, is nearest the target. Far nets pay for their wire, and busy ones
+# for the load that each tap adds to the registers behind them.
+proc choose_tap {candidates target pin_x pin_y tap_delay} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set predicted [expr {$time + $tap_delay + $distance * $::env(MACRO_TAP_WIRE_DELAY)}]
+    set busy 0
+    foreach iterm [$net getITerms] {
+      if {[string match macro_tap_* [[$iterm getInst] getName]]} { incr busy }
+    }
+    set cost [expr {abs($predicted - $target) + 0.2 * $distance + 8.0 * $busy}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time $distance] }
+  }
+  return [lrange $best 1 end]
+}
+
+# Note the target of every memory clock pin before any tap changes the tree
+set taps {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set latency [dict get $::macro_latency [[$inst getMaster] getName]]
+  foreach {pin_name pattern_in pattern_out} $clock_groups {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set partners [partner_arrival [get_cells [$inst getName]] $pattern_in $pattern_out]
+    if {$partners eq ""} { error "clock: [$inst getName]/$pin_name talks to no flop" }
+    lappend taps [list $inst $iterm $latency {*}$partners]
+  }
+}
+
+# Hang each pin on its tap through a buffer beside the pin, outside the halo
+set core [$block getCoreArea]
+set tap_index 0
+set placed {}
+foreach tap $taps {
+  lassign $tap inst iterm latency flop_time flop_count
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set target [expr {$flop_time - $latency}]
+  lassign [choose_tap $candidates $target $pin_x $pin_y $::env(MACRO_TAP_DELAY)] tap_net tap_time distance
+
+  set buffer [odb::dbInst_create $block $tap_master macro_tap_$tap_index]
+  set inst_box [$inst getBBox]
+  set west [expr {$pin_x < ([$inst_box xMin] + [$inst_box xMax]) / 2}]
+  set x [expr {$west ? [$inst_box xMin] - round(3.0 * $dbu) : [$inst_box xMax] + round(2.5 * $dbu)}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - round(1.0 * $dbu)))}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set stub [odb::dbNet_create $block macro_clock_$tap_index]
+  $stub setSigType CLOCK
+  [$buffer findITerm Y] connect $stub
+  $iterm connect $stub
+  connect_tap $buffer $tap_net
+  lappend placed [list $buffer $inst $iterm $latency $flop_time $flop_count $target $pin_x $pin_y]
+  incr tap_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Move each tap once, with the tree's arrivals and the buffer's delay as
+# they now stand
+set candidates [tree_candidates $block]
+set final {}
+set report [open $::env(REPORTS_DIR)/macro_taps.txt w]
+puts $report [format "%-56s %-4s %7s %7s %5s %7s %7s %7s  %s" memory pin latency flops count target pin offset tap]
+foreach entry $placed {
+  lassign $entry buffer inst iterm latency flop_time flop_count target pin_x pin_y
+  set pin_name [[$iterm getMTerm] getName]
+  set sta_pin [get_pins [$inst getName]/$pin_name]
+  set delay [expr {[clock_arrival $sta_pin] - [clock_arrival [get_pins [$buffer getName]/A]]}]
+  lassign [choose_tap $candidates $target $pin_x $pin_y $delay] tap_net tap_time distance
+  if {$tap_net ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    connect_tap $buffer $tap_net
+  }
+  lappend final [list $inst $pin_name $latency $flop_time $flop_count $target [$tap_net getName] $tap_time $distance]
+}
+estimate_parasitics -placement
+foreach entry $final {
+  lassign $entry inst pin_name latency flop_time flop_count target tap_name tap_time distance
+  set arrival [clock_arrival [get_pins [$inst getName]/$pin_name]]
+  puts $report [format "%-56s %-4s %7.1f %7.1f %5d %7.1f %7.1f %7.1f  %s (%.1f ps, %.0f um)" [$inst getName] $pin_name \
+    $latency $flop_time $flop_count $target $arrival [expr {$arrival + $latency - $flop_time}] $tap_name $tap_time $distance]
+}
+close $report
+puts "clock: hung $tap_index memory clock pins on the tree"
+set_dont_touch [get_cells macro_tap_*]
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
