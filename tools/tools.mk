@@ -18,3 +18,6 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash
 # Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
 EQUIV_CHECK = env DESIGN=$(DESIGN) FILELIST=$(FILELIST) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   sh tools/eqcheck.sh
+
+# Four-state simulation: poppy compiles and runs the bench at once
+FOUR_STATE_SIM = poppy sim --threads 4
