@@ -199,3 +199,6 @@ $(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 	@mkdir -p $(TIMING)
 	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_stage.tcl > $@
+
+# Verification
+include verify.mk
