@@ -20,7 +20,8 @@ RTL_FILES := $(foreach file,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILELIST) 2
 MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(memory).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all synth floorplan place cts grt route final gds place-timing compare-floorplan ci-flow equivalence early check-floorplan \
+.PHONY: all synth floorplan place cts grt route final gds clock-report stage-report check-cells \
+  check-cells-bad check-final-floorplan place-timing compare-floorplan ci-flow equivalence early check-floorplan \
   check-floorplan-bad picture clean-layout FORCE
 all: place
 
@@ -86,11 +87,11 @@ $(CLOCK_DIR)/macro_latency.tcl: scripts/macro_latency.py
 	$(PYTHON) scripts/macro_latency.py --platform $(PLATFORM_DIR) --json $(CLOCK_DIR)/macro_latency.json --tcl $@
 
 $(LAYOUT_STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CLOCK_DIR)/macro_latency.tcl flow/cts_trunk.tcl \
-    flow/cts_finish.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
+    flow/cts_finish.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
 	$(call update_stamp)
 
 $(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
-	rm -f $(RESULTS)/4_* $(RESULTS)/[56]_*
+	rm -f $(RESULTS)/4_*
 	$(LAYOUT_FLOW) do-cts
 
 # Global route with repair, then detailed route, antenna repair and fill cells
@@ -100,7 +101,7 @@ $(LAYOUT_STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/config.mk FORCE
 	$(call update_stamp)
 
 $(RESULTS)/5_1_grt.odb: $(LAYOUT_STAMPS)/grt.sha
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_1_*
 	$(LAYOUT_FLOW) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
@@ -109,13 +110,13 @@ $(LAYOUT_STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call update_stamp)
 
 $(RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Metal fill, final report and the DEF for sign-off, then the GDS
 final: $(RESULTS)/6_final.def
 
-$(LAYOUT_STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+$(LAYOUT_STAMPS)/final.sha: $(RESULTS)/5_route.odb flow/final_rc.tcl FORCE
 	$(call update_stamp)
 
 $(RESULTS)/6_final.def: $(LAYOUT_STAMPS)/final.sha
@@ -200,5 +201,35 @@ $(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_stage.tcl > $@
 
+# Clock report: arrivals at the memory clock pins, insertion, skew at the
+# flops, memory pins against their flops, port registers, latencies used
+clock-report: $(CLOCK_DIR)/clock_6_final.txt
+
+$(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/clock_common.tcl $(CLOCK_DIR)/macro_latency.tcl
+	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ FLOW_SOURCE=$(abspath flow) \
+	  PARASITICS=$(if $(filter 6_final,$*),extraction,placement) MACRO_LATENCY_TCL=$(CLOCK_DIR)/macro_latency.tcl \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log
+
 # Verification
 include verify.mk
+
+# Hold-buffer share and Vt mix of the final layout, and the floorplan and
+# scan targets held again after routing
+STD_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+check-cells: $(RESULTS)/6_final.def
+	$(PYTHON) scripts/check_cells.py --def $< --lef $(STD_LEFS)
+
+check-final-floorplan: $(RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
+	  --config flow/config.mk
+
+# The check must fail on the bad case, for both of its reasons
+check-cells-bad:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_cells.py --def tests/cases/bad_cells.def --lef $(STD_LEFS) \
+	  > $(BUILD)/check_cells_bad.txt; test $$? -eq 1
+	@cat $(BUILD)/check_cells_bad.txt
+	@for check in "hold buffers" "vt mix"; do \
+	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad.txt || { echo "missed: $$check"; exit 1; }; done
+	@echo "check-cells-bad: the check failed on the bad case, as it must"

@@ -65,3 +65,6 @@ export HOLD_SLACK_MARGIN = 10
 # Routing: signals up to M7, the grid alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/final_rc.tcl

@@ -5,44 +5,17 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tap_master [$db findMaster $::env(MACRO_TAP_CELL)]
 
-# Midway between early and late arrival of the rising clock at a pin, slow corner
-proc clock_arrival {pin} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { return "" }
-  return [expr {($early + $late) / 2.0}]
-}
+source $::env(FLOW_SOURCE)/clock_common.tcl
 
 # Mean clock arrival of the flops that a memory pin group talks to
 proc partner_arrival {inst pattern_in pattern_out} {
-  set inputs {}
-  set outputs {}
-  foreach pin [get_pins -of_objects $inst] {
-    set name [get_full_name $pin]
-    if {[regexp $pattern_in $name]} { lappend inputs $pin }
-    if {[regexp $pattern_out $name]} { lappend outputs $pin }
-  }
-  set ends {}
-  if {[llength $inputs]} { lappend ends {*}[get_fanin -to $inputs -startpoints_only] }
-  if {[llength $outputs]} { lappend ends {*}[get_fanout -from $outputs -endpoints_only] }
-  set flops {}
-  foreach pin $ends {
-    if {[catch {$pin instance} cell]} continue
-    if {[string match SDFH* [get_name [$cell cell]]]} { lappend flops [get_full_name $cell] }
-  }
   set times {}
-  foreach flop [lsort -unique $flops] {
+  foreach flop [partner_flops $inst $pattern_in $pattern_out] {
     set time [clock_arrival [get_pins $flop/CLK]]
     if {$time ne ""} { lappend times $time }
   }
   if {![llength $times]} { return "" }
   return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
-}
-
-# Pins of each memory clock and the data pins that belong to it
-set clock_groups {
-  clk  {.*/(addr_in|wd_in|we_in|ce_in).*}  {.*/rd_out.*}
-  rclk {.*/(raddr_in|ren_in).*}            {.*/rdata_out.*}
-  wclk {.*/(waddr_in|wdata_in|wmask_in|wen_in).*} {^$}
 }
 
 # Clock nets of the trunk and the tree below the distribution point, not
@@ -108,7 +81,7 @@ set taps {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set latency [dict get $::macro_latency [[$inst getMaster] getName]]
-  foreach {pin_name pattern_in pattern_out} $clock_groups {
+  foreach {pin_name pattern_in pattern_out} $::clock_groups {
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} continue
     set partners [partner_arrival [get_cells [$inst getName]] $pattern_in $pattern_out]

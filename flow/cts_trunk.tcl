@@ -93,8 +93,10 @@ foreach iterm $sinks {
 global_connect
 detailed_placement
 
-# Route the trunk wide and spaced on M6 and M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Route the trunk wide and spaced on M6 and M7. The layers' width table
+# (0.032, 0.16, ...) has no double width, so the trunk takes the next legal
+# one, with double spacing.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
 set trunk_names {}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

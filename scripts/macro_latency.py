@@ -156,6 +156,7 @@ def main():
     lines = ["# Modeled clock latency inside the memories, written by scripts/macro_latency.py"]
     for name, result in results.items():
         lines.append(f"dict set ::macro_latency {name} {result['latency_ps']}")
+    lines.append(f"set ::macro_latency_source {{{source}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     return 0
 

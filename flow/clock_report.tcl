@@ -1,0 +1,163 @@
+# Clock report of a stage
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] { read_liberty -corner $corner $file }
+  }
+  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
+  foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
+    read_liberty -corner $corner $lib_dir/$memory.lib
+  }
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+source $::env(FLOW_SOURCE)/clock_common.tcl
+source $::env(MACRO_LATENCY_TCL)
+set corners {slow fast}
+set limits {insertion 350 skew 80 macro 80 port 30}
+set out [open $::env(REPORT) w]
+set failures 0
+proc line {text} { global out; puts $out $text; puts $text }
+proc verdict {passed} { global failures; if {!$passed} { incr failures }; return [expr {$passed ? "pass" : "FAIL"}] }
+
+line "Clock report of [file tail $::env(ODB)], parasitics from $::env(PARASITICS)"
+line "Times in ps, rising edge at the clock pin, midway between early and late unless marked."
+line ""
+
+# Collect flop and memory clock pins
+puts "clock_report: reading arrivals"
+set flops {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match SDFH* [get_name [[$pin instance] cell]]]} { lappend flops $pin }
+}
+foreach inst [get_cells -filter "ref_name =~ fake*"] {
+  foreach {pin_name pattern_in pattern_out} $::clock_groups {
+    lappend macro_pins {*}[get_pins -quiet [get_full_name $inst]/$pin_name]
+  }
+}
+foreach corner $corners {
+  foreach pin [concat $flops $macro_pins] {
+    set window [clock_window $pin $corner]
+    if {$window eq ""} { error "no clock arrival at [get_full_name $pin]" }
+    dict set arrival $corner [get_full_name $pin] $window
+  }
+}
+
+# Insertion and skew at the flops
+line "Flops ([llength $flops])"
+line [format "%-6s %9s %9s %9s %9s %9s %9s  %s" corner earliest latest mean spread window limit verdict]
+foreach corner $corners {
+  set mids {}
+  set earliest 1e9
+  set latest -1e9
+  foreach pin $flops {
+    lassign [dict get $arrival $corner [get_full_name $pin]] early late
+    lappend mids [expr {($early + $late) / 2.0}]
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
+  }
+  set low [tcl::mathfunc::min {*}$mids]
+  set high [tcl::mathfunc::max {*}$mids]
+  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  dict set flop_mean $corner $mean
+  set spread [expr {$high - $low}]
+  line [format "%-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9d  %s" $corner $earliest $latest $mean $spread \
+    [expr {$latest - $earliest}] [dict get $limits skew] [verdict [expr {$spread <= [dict get $limits skew]}]]]
+}
+line "earliest and latest are the early and late arrivals with derates; spread is that of the midpoints (skew),"
+line "window the latest late against the earliest early arrival."
+line ""
+
+# Insertion at the slow corner, flops and memories
+set latest -1e9
+set earliest 1e9
+foreach pin [concat $flops $macro_pins] {
+  lassign [dict get $arrival slow [get_full_name $pin]] early late
+  set latest [expr {max($latest, $late)}]
+  set earliest [expr {min($earliest, $early)}]
+}
+line [format "Insertion at the slow corner, flops and memory pins: %.1f to %.1f (limit %d)  %s" \
+  $earliest $latest [dict get $limits insertion] [verdict [expr {$latest <= [dict get $limits insertion]}]]]
+line ""
+
+# Memory clock pins against the flops they exchange data with
+line "Memory clock pins: arrival, modeled latency and the flops that each one times"
+line [format "%-56s %-4s %6s %7s %7s %7s %5s %7s %7s  %s" memory pin corner arrival latency "pin+lat" flops "mean" "worst" verdict]
+foreach inst [get_cells -filter "ref_name =~ fake*"] {
+  set master [get_name [$inst cell]]
+  set latency [dict get $::macro_latency $master]
+  foreach {pin_name pattern_in pattern_out} $::clock_groups {
+    set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
+    if {$pin eq ""} continue
+    set partners [partner_flops $inst $pattern_in $pattern_out]
+    foreach corner $corners {
+      lassign [dict get $arrival $corner [get_full_name $pin]] early late
+      set at [expr {($early + $late) / 2.0}]
+      set worst 0.0
+      set sum 0.0
+      foreach flop $partners {
+        lassign [dict get $arrival $corner $flop/CLK] flop_early flop_late
+        set gap [expr {$at + $latency - ($flop_early + $flop_late) / 2.0}]
+        set sum [expr {$sum + ($flop_early + $flop_late) / 2.0}]
+        if {abs($gap) > abs($worst)} { set worst $gap }
+      }
+      set mean [expr {$sum / max(1, [llength $partners])}]
+      line [format "%-56s %-4s %6s %7.1f %7.1f %7.1f %5d %7.1f %7.1f  %s" [get_full_name $inst] $pin_name $corner \
+        $at $latency [expr {$at + $latency}] [llength $partners] $mean $worst \
+        [verdict [expr {[llength $partners] > 0 && abs($worst) <= [dict get $limits macro]}]]]
+    }
+  }
+}
+line "worst is the largest gap from pin plus latency to one of the flops; the limit is [dict get $limits macro]."
+line ""
+
+# Registers on port paths against the mean arrival
+set port_flops {}
+foreach pin [get_fanout -from [all_inputs] -endpoints_only] {
+  if {[catch {$pin instance} cell]} continue
+  if {[string match SDFH* [get_name [$cell cell]]]} { lappend port_flops [get_full_name $cell] }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[catch {$pin instance} cell]} continue
+  if {[string match SDFH* [get_name [$cell cell]]]} { lappend port_flops [get_full_name $cell] }
+}
+set port_flops [lsort -unique $port_flops]
+line "Registers on port paths ([llength $port_flops]) against the mean arrival of all flops"
+line [format "%-6s %9s %9s %9s  %s" corner mean "worst" limit verdict]
+foreach corner $corners {
+  set worst 0.0
+  set worst_name ""
+  foreach flop $port_flops {
+    if {![dict exists $arrival $corner $flop/CLK]} continue
+    lassign [dict get $arrival $corner $flop/CLK] early late
+    set gap [expr {($early + $late) / 2.0 - [dict get $flop_mean $corner]}]
+    if {abs($gap) > abs($worst)} { set worst $gap; set worst_name $flop }
+  }
+  line [format "%-6s %9.1f %9.1f %9d  %s  (%s)" $corner [dict get $flop_mean $corner] $worst \
+    [dict get $limits port] [verdict [expr {abs($worst) <= [dict get $limits port]}]] $worst_name]
+}
+line "Port paths include rst_n and scan_en, which reach every flop; the figure is then the spread of all flops."
+line ""
+
+# Latencies used and their source
+line "Modeled memory latencies"
+foreach {master latency} $::macro_latency {
+  line [format "  %-20s %6.1f ps" $master $latency]
+}
+line "Source: $::macro_latency_source"
+line ""
+line "clock_report: $failures failed"
+close $out
+puts "clock_report: $failures failed"
+exit [expr {$failures ? 1 : 0}]
