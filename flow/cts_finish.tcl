@@ -18,8 +18,10 @@ proc partner_arrival {inst pattern_in pattern_out} {
   return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
 }
 
-# Clock nets of the trunk and the tree below the distribution point, not
-# behind a clock gate, with the driver's place and arrival
+# Clock nets of the trunk and the tree below the distribution point, with
+# the driver's place and arrival. Nets behind a clock gate are gated, and
+# nets that feed clock gates already carry the early taps that balance the
+# gated trees, so neither takes a memory.
 proc tree_candidates {block} {
   set candidates {}
   set pending [list [$block findNet clock_root]]
@@ -32,7 +34,13 @@ proc tree_candidates {block} {
     set driver [$net getFirstOutput]
     set time [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
     set box [[$driver getInst] getBBox]
-    lappend candidates [list $net $time [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gates }
+    }
+    if {!$gates} {
+      lappend candidates [list $net $time [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
@@ -56,23 +64,33 @@ proc connect_tap {buffer net} {
 set candidates [tree_candidates $block]
 puts "clock: [llength $candidates] tree nets to tap"
 
-# Pick the tree net whose arrival, after the tap buffer and the wire to
-# it, is nearest the target. Far nets pay for their wire, and busy ones
-# for the load that each tap adds to the registers behind them.
+# Delay of the wire from a tap buffer to a memory clock pin, as an M5 line
+# with the pin's load at its end
+proc tap_wire_delay {distance} {
+  set resistance [expr {$::env(MACRO_TAP_WIRE_RES) * $distance}]
+  set capacitance [expr {$::env(MACRO_TAP_WIRE_CAP) * $distance}]
+  return [expr {0.38 * $resistance * $capacitance + 0.69 * $resistance * $::env(MACRO_TAP_PIN_CAP)}]
+}
+
+# Pick the tree net within reach whose arrival, after the tap buffer and
+# its wire, is nearest the target. Busy nets pay for the load that each
+# tap adds to the registers behind them.
 proc choose_tap {candidates target pin_x pin_y tap_delay} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set best ""
   foreach candidate $candidates {
     lassign $candidate net time x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set predicted [expr {$time + $tap_delay + $distance * $::env(MACRO_TAP_WIRE_DELAY)}]
+    if {$distance > $::env(MACRO_TAP_REACH)} continue
+    set predicted [expr {$time + $tap_delay + [tap_wire_delay $distance]}]
     set busy 0
     foreach iterm [$net getITerms] {
       if {[string match macro_tap_* [[$iterm getInst] getName]]} { incr busy }
     }
-    set cost [expr {abs($predicted - $target) + 0.2 * $distance + 8.0 * $busy}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time $distance] }
+    set cost [expr {abs($predicted - $target) + 8.0 * $busy}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time $x $y $distance] }
   }
+  if {$best eq ""} { error "clock: no tree net within $::env(MACRO_TAP_REACH) um of a memory clock pin" }
   return [lrange $best 1 end]
 }
 
@@ -90,8 +108,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each pin on its tap through a buffer beside the pin, outside the halo
-set core [$block getCoreArea]
+# Place a tap buffer beside the driver of its tree net, so that the tree
+# sees one short stub and the buffer drives the way to the memory pin
+proc place_tap {buffer candidate} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $candidate net time x y
+  $buffer setLocation [expr {$x + round(1.0 * $dbu)}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Hang each pin on its tap
 set tap_index 0
 set placed {}
 foreach tap $taps {
@@ -100,15 +126,11 @@ foreach tap $taps {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set target [expr {$flop_time - $latency}]
-  lassign [choose_tap $candidates $target $pin_x $pin_y $::env(MACRO_TAP_DELAY)] tap_net tap_time distance
+  set candidate [choose_tap $candidates $target $pin_x $pin_y $::env(MACRO_TAP_DELAY)]
+  lassign $candidate tap_net tap_time tap_x tap_y distance
 
   set buffer [odb::dbInst_create $block $tap_master macro_tap_$tap_index]
-  set inst_box [$inst getBBox]
-  set west [expr {$pin_x < ([$inst_box xMin] + [$inst_box xMax]) / 2}]
-  set x [expr {$west ? [$inst_box xMin] - round(3.0 * $dbu) : [$inst_box xMax] + round(2.5 * $dbu)}]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - round(1.0 * $dbu)))}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
+  place_tap $buffer $candidate
   set stub [odb::dbNet_create $block macro_clock_$tap_index]
   $stub setSigType CLOCK
   [$buffer findITerm Y] connect $stub
@@ -131,14 +153,21 @@ foreach entry $placed {
   lassign $entry buffer inst iterm latency flop_time flop_count target pin_x pin_y
   set pin_name [[$iterm getMTerm] getName]
   set sta_pin [get_pins [$inst getName]/$pin_name]
-  set delay [expr {[clock_arrival $sta_pin] - [clock_arrival [get_pins [$buffer getName]/A]]}]
-  lassign [choose_tap $candidates $target $pin_x $pin_y $delay] tap_net tap_time distance
-  if {$tap_net ne [[$buffer findITerm A] getNet]} {
+  set old_net [[$buffer findITerm A] getNet]
+  set old [lsearch -inline -index 0 $candidates $old_net]
+  set old_distance [expr {(abs([lindex $old 2] - $pin_x) + abs([lindex $old 3] - $pin_y)) / double($dbu)}]
+  set delay [expr {[clock_arrival $sta_pin] - [clock_arrival [get_pins [$buffer getName]/A]] \
+    - [tap_wire_delay $old_distance]}]
+  set candidate [choose_tap $candidates $target $pin_x $pin_y $delay]
+  lassign $candidate tap_net tap_time tap_x tap_y distance
+  if {$tap_net ne $old_net} {
     [$buffer findITerm A] disconnect
     connect_tap $buffer $tap_net
+    place_tap $buffer $candidate
   }
   lappend final [list $inst $pin_name $latency $flop_time $flop_count $target [$tap_net getName] $tap_time $distance]
 }
+detailed_placement
 estimate_parasitics -placement
 foreach entry $final {
   lassign $entry inst pin_name latency flop_time flop_count target tap_name tap_time distance

@@ -73,7 +73,7 @@ for {set index 0} {$index <= $segments} {incr index} {
   set y [expr {$pin_y + ($root_y - $pin_y) * $index / $segments}]
   set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
   set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-  set buffer [odb::dbInst_create $block $master clock_trunk_$index]
+  set buffer [odb::dbInst_create $block $master clock_trunk_buffer_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -103,7 +103,7 @@ foreach net $trunk_nets {
   lappend trunk_names [$net getName]
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_names]
-set_dont_touch [get_cells clock_trunk_*]
+set_dont_touch [get_cells clock_trunk_buffer_*]
 set_dont_touch [get_nets $trunk_names]
 
 # Build the trees behind the clock gates first, so that the tree below the
