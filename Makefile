@@ -185,10 +185,13 @@ check-floorplan-bad:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-picture: runs/placed.png
+picture: runs/routed.png
 
-runs/placed.png: $(RESULTS)/3_place.def
-	env DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+# Routed layout without the grid, reduced to 64 colours to keep it small
+runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
+	env DEF=$< PNG=$(abspath $(BUILD))/routed_full.png RESOLUTION=0.3 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+	convert $(BUILD)/routed_full.png -colors 64 $@
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

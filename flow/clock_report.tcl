@@ -96,12 +96,13 @@ line "Memory clock pins: arrival, modeled latency and the flops that each one ti
 line [format "%-56s %-4s %6s %7s %7s %7s %5s %7s %7s  %s" memory pin corner arrival latency "pin+lat" flops "mean" "worst" verdict]
 foreach inst [get_cells -filter "ref_name =~ fake*"] {
   set master [get_name [$inst cell]]
-  set latency [dict get $::macro_latency $master]
+  set latencies [dict create slow [dict get $::macro_latency $master] fast [dict get $::macro_latency_fast $master]]
   foreach {pin_name pattern_in pattern_out} $::clock_groups {
     set pin [get_pins -quiet [get_full_name $inst]/$pin_name]
     if {$pin eq ""} continue
     set partners [partner_flops $inst $pattern_in $pattern_out]
     foreach corner $corners {
+      set latency [dict get $latencies $corner]
       lassign [dict get $arrival $corner [get_full_name $pin]] early late
       set at [expr {($early + $late) / 2.0}]
       set worst 0.0
@@ -151,9 +152,9 @@ line "Port paths include rst_n and scan_en, which reach every flop; the figure i
 line ""
 
 # Latencies used and their source
-line "Modeled memory latencies"
+line "Modeled memory latencies (slow, fast)"
 foreach {master latency} $::macro_latency {
-  line [format "  %-20s %6.1f ps" $master $latency]
+  line [format "  %-20s %6.1f %6.1f ps" $master $latency [dict get $::macro_latency_fast $master]]
 }
 line "Source: $::macro_latency_source"
 line ""

@@ -119,6 +119,8 @@ def main():
     resistance, capacitance = layer_rc(platform / "setRC.tcl", LINE_LAYER)
     library = read_text(platform / "lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz")
     repeaters = {name: repeater_model(library, name) for name in REPEATERS}
+    library = read_text(platform / "lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz")
+    fast_repeaters = {name: repeater_model(library, name) for name in REPEATERS}
     print(f"macro_latency: {LINE_LAYER} {resistance:.1f} ohm/um {capacitance:.3f} fF/um, "
           f"LVT buffers at the slow corner")
 
@@ -138,6 +140,9 @@ def main():
         if not options:
             sys.exit(f"error: no line for {name} keeps its slew within {MAX_SLEW} ps")
         delay, segments, slew, repeater = min(options)
+        # the same line built at the fast corner
+        fast_cap, fast_tables = fast_repeaters[repeater]
+        fast_delay, _ = line_delay(length, segments, resistance, capacitance, fast_cap, fast_tables)
         results[name] = {
             "size_um": [width, height],
             "clock_pins": sorted(pins),
@@ -146,16 +151,19 @@ def main():
             "segments": segments,
             "slew_ps": round(slew, 1),
             "latency_ps": round(delay, 1),
+            "latency_fast_ps": round(fast_delay, 1),
         }
         print(f"macro_latency: {name}: {length:.1f} um in {segments} segments of {repeater}, "
-              f"{delay:.1f} ps, slew {slew:.1f} ps")
+              f"{delay:.1f} ps (fast corner {fast_delay:.1f} ps), slew {slew:.1f} ps")
 
     source = (f"fastest repeated {LINE_LAYER} line from the clock pin to the far corner of the array, "
-              f"LVT buffers at SS 0.63 V 100 C, edges within {MAX_SLEW:.0f} ps, wire values of the platform's setRC.tcl")
+              f"LVT buffers at SS 0.63 V 100 C (and the same line at FF 0.77 V 25 C), edges within {MAX_SLEW:.0f} ps, "
+              f"wire values of the platform's setRC.tcl")
     Path(args.json).write_text(json.dumps({"source": source, "memories": results}, indent=1) + "\n")
     lines = ["# Modeled clock latency inside the memories, written by scripts/macro_latency.py"]
     for name, result in results.items():
         lines.append(f"dict set ::macro_latency {name} {result['latency_ps']}")
+        lines.append(f"dict set ::macro_latency_fast {name} {result['latency_fast_ps']}")
     lines.append(f"set ::macro_latency_source {{{source}}}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     return 0
