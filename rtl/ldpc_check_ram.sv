@@ -10,6 +10,8 @@ module ldpc_check_ram (
   input  logic [63:0] write_data
 );
 
+  // Drive the mask from the write enable rather than from 64 tie cells; the
+  // mask only matters while the enable is high.
   fakeregfile_64x64 u_macro (
     .rclk(clk),
     .ren_in(read_enable),
@@ -19,7 +21,7 @@ module ldpc_check_ram (
     .wen_in(write_enable),
     .waddr_in(write_row),
     .wdata_in(write_data),
-    .wmask_in({64{1'b1}})
+    .wmask_in({64{write_enable}})
   );
 
 endmodule

@@ -13,8 +13,6 @@ module fakeregfile_64x64 (
 );
 
   reg [63:0] mem [0:63];
-  reg        write_pending;
-  reg [5:0]  write_row;
 
   // Write port
   always @(posedge wclk) begin
