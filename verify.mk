@@ -28,7 +28,7 @@ bench: $(BENCH_DIR)/obj/bench
 	  args=$$(echo $$run | tr ',' ' '); \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
 	  $(BENCH_DIR)/obj/bench $$args +period_ns=1 > $$log 2>&1; \
-	  last=$$(tail -n 1 $$log); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args: $$last"; failed=1; fi; \
 	done; exit $$failed
 
