@@ -21,3 +21,6 @@ EQUIV_CHECK = env DESIGN=$(DESIGN) FILELIST=$(FILELIST) THREADS=$(THREADS) PLATF
 
 # Four-state simulation: poppy compiles and runs the bench at once
 FOUR_STATE_SIM = poppy sim --threads 4
+
+# Gate-level simulation: poppy on a netlist with the kit's cell models, specify blocks off
+GATE_SIM = poppy sim --threads 4 -nospecify
