@@ -57,3 +57,6 @@ xcheck-bad:
 # Sign-off checks that need only the sources
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-rtl
+
+# Scan shift simulation on the layout netlist
+include scan.mk
