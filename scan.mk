@@ -21,17 +21,15 @@ $(SCAN_DIR)/cells/cells_%.v: $(CELL_MODELS)
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
 
-# Write the stage's netlist again only when its database is newer. The
-# database has no prerequisites here, so that this target never starts a
-# layout stage.
+# Write the stage's netlist on every run. The database is no prerequisite,
+# so that this target never starts a layout stage.
 $(SCAN_NETLIST): FORCE
 	@mkdir -p $(dir $@)
 	@test -f $(RESULTS)/$(SCAN_STAGE).odb || { echo "scan-sim: no $(SCAN_STAGE).odb in $(RESULTS)"; exit 1; }
-	@if [ ! -f $@ ] || [ $(RESULTS)/$(SCAN_STAGE).odb -nt $@ ]; then \
-	  echo "scan-sim: writing the $(SCAN_STAGE) netlist"; \
-	  env ODB=$(RESULTS)/$(SCAN_STAGE).odb NETLIST=$(abspath $@).new \
-	    $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(SCAN_DIR)/write_$(SCAN_STAGE).log 2>&1 \
-	    && mv $@.new $@ || { tail -5 $(SCAN_DIR)/write_$(SCAN_STAGE).log; exit 1; }; fi
+	@echo "scan-sim: writing the $(SCAN_STAGE) netlist"
+	@env ODB=$(RESULTS)/$(SCAN_STAGE).odb NETLIST=$(abspath $@).new \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(SCAN_DIR)/write_$(SCAN_STAGE).log 2>&1 \
+	  && mv $@.new $@ || { tail -5 $(SCAN_DIR)/write_$(SCAN_STAGE).log; exit 1; }
 
 # Trace the chains of a netlist: $(1) netlist, $(2) output prefix
 define trace_chains
