@@ -30,7 +30,7 @@ set failures 0
 proc line {text} { global out; puts $out $text; puts $text }
 proc verdict {passed} { global failures; if {!$passed} { incr failures }; return [expr {$passed ? "pass" : "FAIL"}] }
 
-line "Clock report of [file tail $::env(ODB)], parasitics from $::env(PARASITICS)"
+line "Clock report of [file tail $::env(ODB)], parasitics from $::env(PARASITICS), written by flow/clock_report.tcl"
 line "Times in ps, rising edge at the clock pin, midway between early and late unless marked."
 line ""
 
