@@ -14,13 +14,15 @@ from ldpc_model import Config
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 
-CYCLE_BUDGET = 40_000
+CYCLE_BUDGET = 70_000
 OUTPUT_CYCLES = 32 * (36 + 9) + 1
 
 SOFT = dict(clean=model.CLEAN_MAGNITUDES, wrong=model.ERROR_MAGNITUDES)
 FIRM = dict(clean=(0.0, 0.0, 0.02, 0.98), wrong=model.ERROR_MAGNITUDES)
 HARD = dict(clean=(0.0, 0.0, 0.0, 1.0), wrong=model.ERROR_MAGNITUDES)
 SOFT_LOW = dict(clean=(0.002, 0.004, 0.02, 0.974), wrong=model.ERROR_MAGNITUDES)
+ERASED = dict(clean=(0.03, 0.0, 0.0, 0.97), wrong=model.ERROR_MAGNITUDES)
+CHANNELS = {"soft": SOFT, "soft low": SOFT_LOW, "firm": FIRM, "hard": HARD, "erased": ERASED}
 MINSUM_ERRORS = [100, 120, 140]
 
 
@@ -37,7 +39,8 @@ class Search:
         self.seed = seed
         self.next = 0
 
-    def find(self, config, want, errors, channel=SOFT, shifts=None, limit=None, tries=400, start=None):
+    def find(self, config, want, errors, channel=SOFT, shifts=None, limit=None, tries=400, start=None,
+             decoder=model.Decoder):
         shifts = config.shifts if shifts is None else shifts
         encoder = model.encoder_for(shifts)
         quick = config.copy()
@@ -51,9 +54,9 @@ class Search:
             count = int(rng.choice(errors)) if np.ndim(errors) else errors
             codeword = encoder.encode(rng.integers(0, 2, model.DATA_BITS))
             llrs = model.channel_llrs(codeword, rng, count, **channel)
-            if limit and not want(model.decode(llrs, quick)):
+            if limit and not want(decoder(quick).decode(llrs)):
                 continue
-            result = model.decode(llrs, config)
+            result = decoder(config).decode(llrs)
             if want(result):
                 return llrs
         raise RuntimeError(f"no frame with the wanted outcome in search {self.seed} up to {self.next}")
@@ -63,9 +66,65 @@ def kinds_are(kinds, passed=True):
     return lambda result: result.kinds == kinds and result.passed == passed
 
 
+class CountingDecoder(model.Decoder):
+    """Decoder that also counts, for each flipping pass, the cycles in which all 16 lanes flip."""
+
+    def decode(self, llrs):
+        self.full_cycles = []
+        result = super().decode(llrs)
+        result.full_cycles = self.full_cycles
+        return result
+
+    def flipping_pass(self, first):
+        old = (self.sign if first else self.decision).copy()
+        flipped = super().flipping_pass(first)
+        lanes = (old ^ self.decision).reshape(model.BLOCK_COLUMNS, model.LANES, model.POSITIONS).sum(axis=1)
+        self.full_cycles.append(int((lanes == model.LANES).sum()))
+        return flipped
+
+
+def stall_hinges_on_full_cycles(result):
+    """True when a stall comparison of the frame would go the other way without the cycles that flip 16 lanes."""
+    for p in range(1, min(len(result.full_cycles), len(result.kinds) - 1)):
+        later = result.flips[p] >= result.flips[p - 1]
+        reduced = result.flips[p] - 16 * result.full_cycles[p] >= result.flips[p - 1] - 16 * result.full_cycles[p - 1]
+        if later != reduced:
+            return True
+    return False
+
+
 def clean_codeword(shifts, rng):
     codeword = model.encoder_for(shifts).encode(rng.integers(0, 2, model.DATA_BITS))
     return (codeword.astype(np.uint8) << 2) | 3
+
+
+def returning_shifts(rng):
+    """4-cycle-free table whose every column j >= 1 has one legal start without a bubble, at which row j mod 4
+    meets its words again exactly 36 cycles later (e = 0).
+
+    The other three rows get odd start offsets 11, 21 and 27 above the returning row's, so their forbidden windows
+    cover the other 17 even starts.
+    """
+    shifts = np.zeros((model.BLOCK_ROWS, model.BLOCK_COLUMNS), dtype=np.int64)
+    shifts[:, 0] = rng.integers(0, model.Z, model.BLOCK_ROWS)
+    start = 0
+    for j in range(1, model.BLOCK_COLUMNS):
+        returning = j % model.BLOCK_ROWS
+        others = [i for i in range(model.BLOCK_ROWS) if i != returning]
+        while True:
+            offsets = np.zeros(model.BLOCK_ROWS, dtype=np.int64)
+            offsets[returning] = 2 * rng.integers(0, 18)
+            offsets[others] = (offsets[returning] + rng.permutation([11, 21, 27])) % model.POSITIONS
+            r = (shifts[:, j - 1] % 36 + start - offsets) % model.POSITIONS
+            shifts[:, j] = 36 * rng.integers(0, 16, model.BLOCK_ROWS) + r
+            if not model._closes_four_cycle(shifts, j):
+                break
+        legal = [candidate for candidate in range(0, model.POSITIONS, 2)
+                 if model.start_is_legal(shifts % 36, j, start, candidate, 0)]
+        if legal != [offsets[returning]]:
+            raise RuntimeError(f"column {j} of the returning table has the starts {legal}")
+        start = legal[0]
+    return shifts
 
 
 # Cases
@@ -132,13 +191,24 @@ def case_limits():
                              start=213, tries=1)
     beats += model.frame_packet(0x3001, llrs)
 
+    # Failing frames keep their min-sum passes busy with minima of 0 against 3 and new minima at every column.
+    erased = Config(limit=8, window=1)
+    beats += model.config_packet([(model.REGISTER_LIMIT, 8)])
+    for n, (start, kinds) in enumerate(((9, "FFFFFMMD"), (24, "FFFFFMMD"), (26, "FFFFFFMD"))):
+        llrs = Search(601).find(erased, kinds_are(kinds, passed=False), errors=100, channel=ERASED, start=start,
+                                tries=1)
+        beats += model.frame_packet(0x3003 + n, llrs)
+
     beats += model.config_packet(model.config_writes(Config()))
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x3002, llrs)
     return beats, "A frame that fails at a limit of 4 in flipping mode (window 15), a frame that fails at a " \
-                  "limit of 7 in min-sum mode (window 1, firm channel), then the whole default configuration " \
-                  "written back and a frame decoded with it. The second frame's decision pass 6 fails below " \
-                  "the limit, so pass 7 is a seeded decision pass."
+                  "limit of 7 in min-sum mode (window 1, firm channel), three frames that fail at a limit of 8 " \
+                  "after two or three min-sum passes (window 1, erased channel), then the whole default " \
+                  "configuration written back and a frame decoded with it. The second frame's decision pass 6 " \
+                  "fails below the limit, so pass 7 is a seeded decision pass. In the erased frames many checks " \
+                  "hold a minimum of 0 against a second minimum of 3, so a check-to-variable message depends on " \
+                  "the stored index, and the failing passes carry every difference into the decisions sent."
 
 
 def case_config():
@@ -166,18 +236,29 @@ def case_config():
     llrs = search.find(clamped, lambda r: r.passed and r.passes <= 3, errors=[10, 20])
     beats += model.frame_packet(0x4004, llrs)
 
+    # Three frames back to back, so that the middle one's pace is checked
+    returning = Config(shifts=returning_shifts(np.random.default_rng(4006)))
+    beats += model.config_packet(model.config_writes(returning))
+    train = Search(4007)
+    for n in range(3):
+        llrs = train.find(returning, kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+        beats += model.frame_packet(0x4006 + n, llrs)
+
     beats += model.config_packet(model.config_writes(Config()))
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x4005, llrs)
 
-    cycles = [model.iteration_cycles(model.plan_schedule(config.shifts)[1]) for config in (other, worst, clamped)]
-    print(f"config: iterations of {cycles[0]:,}, {cycles[1]:,} and {cycles[2]:,} cycles")
+    tables = (other, worst, clamped, returning)
+    cycles = [model.iteration_cycles(model.plan_schedule(config.shifts)[1]) for config in tables]
+    print(f"config: iterations of {', '.join(f'{count:,}' for count in cycles)} cycles")
     if cycles[1] != 1380:
         raise RuntimeError("the worst-case table does not need a bubble at every column")
     return beats, f"Two frames with another 4-cycle-free table ({cycles[0]:,} cycles an iteration), two with a " \
                   f"4-cycle-free table that needs a bubble of 2 before every column ({cycles[1]:,} cycles), " \
                   f"one with a table written with every r field at 36 or more, so every shift has r = 35 " \
-                  f"({cycles[2]:,} cycles), and one after the default table is written back."
+                  f"({cycles[2]:,} cycles), three back to back with a 4-cycle-free table whose only start " \
+                  f"without a bubble at every column has one row meet its words again after exactly 36 cycles " \
+                  f"({cycles[3]:,} cycles), and one after the default table is written back."
 
 
 def case_zeros():
@@ -196,9 +277,18 @@ def case_zeros():
     beats += model.config_packet(model.config_writes(default)[:144] + [(model.REGISTER_LIMIT, 4)])
     llrs = search.find(ones, lambda r: True, errors=[20])
     beats += model.frame_packet(0x5003, llrs)
+
+    # With thresholds of 1 a pass flips most bits, and a few hundred cycles flip all 16 lanes.
+    hinged = Search(5007)
+    for n in range(2):
+        llrs = hinged.find(ones, stall_hinges_on_full_cycles, errors=[10, 20, 40], channel=FIRM,
+                           decoder=CountingDecoder, tries=40)
+        beats += model.frame_packet(0x5004 + n, llrs)
     return beats, "A configuration packet that writes 0 to every register (limit, thresholds and window clamp " \
                   "to 1, all shifts 0), a clean frame and two noisy frames decoded with it, then the default " \
-                  "shifts with a limit of 4 under the clamped thresholds and window, and a frame."
+                  "shifts with a limit of 4 under the clamped thresholds and window, and three frames. The last " \
+                  "two flip most of their bits in each pass, and their stall decision after pass 2 would go the " \
+                  "other way if the cycles that flip all 16 lanes were left out of the flip counts."
 
 
 def case_length():
@@ -322,6 +412,30 @@ def estimate_cycles(beats):
     return max([t_input] + output_end)
 
 
+# Pace
+
+def frame_pace(beats, records):
+    """Cycles from the status beat of each frame's predecessor to its own, where the specification fixes them.
+
+    A frame is paced when it and its neighbours are full-length frame packets sent one after the other: the one
+    before it runs three or more passes, so that it starts as soon as that one ends, and the one after runs two or
+    more, so that both outputs share the sign RAMs with a decoding frame alike. Other frames get 0.
+    """
+    frames = [(number, len(payload) == model.FRAME_BEATS)
+              for number, (head, payload) in enumerate(model.packets(beats))
+              if (head >> 44) & 0xF == model.PACKET_FRAME]
+    pace = [0] * len(records)
+    for n in range(1, len(records) - 1):
+        packets = [frames[m][0] for m in (n - 1, n, n + 1)]
+        if packets != list(range(packets[0], packets[0] + 3)) or not all(frames[m][1] for m in (n - 1, n, n + 1)):
+            continue
+        if records[n - 1].result.passes < 3 or records[n].result.passes < 3 or records[n + 1].result.passes < 2:
+            continue
+        cycles = model.iteration_cycles(model.plan_schedule(records[n].config.shifts)[1])
+        pace[n] = records[n].result.passes * cycles
+    return pace
+
+
 # Files
 
 def write_hex(path, words, digits):
@@ -364,10 +478,14 @@ Every ``input.hex`` and ``expected.hex`` here is generated by ``model/gen_cases.
 (``model/ldpc_model.py``) with fixed seeds, and so is this page. Change the generator, not the files, and run
 ``python3 model/gen_cases.py`` to write them again.
 
-Each case is a folder with two files that ``$readmemh`` reads. The first line of each is the number of beats in
-hex. In ``input.hex`` every following line is 13 hex digits, with ``in_last`` in bit 48 and ``in_data`` in bits 47:0.
-In ``expected.hex`` every following line is 17 hex digits, with ``out_last`` in bit 64 and ``out_data`` in bits
-63:0. A frame gives 288 data beats and a status beat.
+Each case is a folder with three files that the testbench reads. The first line of each is the number of entries
+in hex. In ``input.hex`` every following line is 13 hex digits, with ``in_last`` in bit 48 and ``in_data`` in bits
+47:0. In ``expected.hex`` every following line is 17 hex digits, with ``out_last`` in bit 64 and ``out_data`` in bits
+63:0. A frame gives 288 data beats and a status beat. ``pace.hex`` has one line a frame: the cycles from the status
+beat of the frame before to the frame's own, or 0. The count is given only where the specification fixes it, for a
+frame sent right after a frame of three or more passes and followed by one of two or more, all of full length with
+no other packet between them. It is then the frame's passes times the iteration cycles of its shift table. The
+testbench checks it in the runs that keep both ports at full rate.
 
 Frames are random data words, encoded with the shift table in force and passed through the model's channel, which
 gives a chosen number of bits a wrong sign. Wrong bits draw their LLR magnitude 0 to 3 with weights 0.30, 0.40,
@@ -379,22 +497,25 @@ gives a chosen number of bits a wrong sign. Wrong bits draw their LLR magnitude 
 
    * - Channel
      - Weights of magnitudes 0, 1, 2, 3 for correct bits
-   * - soft
-     - 0.005, 0.015, 0.05, 0.93 (the default, used where no channel is named)
-   * - firm
-     - 0, 0, 0.02, 0.98
-   * - hard
-     - 0, 0, 0, 1
-
+{channels}
 The generator keeps drawing until the decoder gives the outcome a case asks for. Pass kinds are ``F`` (flipping),
 ``M`` (min-sum) and ``D`` (decision). Status words are in hex. The cycle counts are the generator's estimate at full
 input and output rate (2 cycles a loaded beat, 1,312 planner cycles after reset and after each configuration packet,
-45 cycles a block column of output), and each case stays below 40,000.
+45 cycles a block column of output), and each case stays below {budget:,}.
 
 Cases
 =====
 
 """
+
+
+def readme_head():
+    rows = []
+    for name, channel in CHANNELS.items():
+        weights = ", ".join(f"{weight:g}" for weight in channel["clean"])
+        note = " (the default, used where no channel is named)" if channel is SOFT else ""
+        rows += [f"   * - {name}", f"     - {weights}{note}"]
+    return README_HEAD.format(channels="\n".join(rows) + "\n", budget=CYCLE_BUDGET)
 
 
 FER_ERRORS = [20, 40, 60, 80, 120]
@@ -453,10 +574,13 @@ def generate(names):
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "input.hex", [last << 48 | data for last, data in beats], 13)
         write_hex(folder / "expected.hex", [last << 64 | data for last, data in output], 17)
+        pace = frame_pace(beats, records)
+        write_hex(folder / "pace.hex", pace, 4)
         sections += case_section(name, description, beats, output, records, cycles)
         summary = " ".join(f"{record.result.kinds}" for record in records)
-        print(f"{name}: {len(beats)} beats in, {len(output)} out, ~{cycles} cycles, passes {summary} "
-              f"({time.time() - started:.0f} s)", flush=True)
+        paced = sum(1 for value in pace if value)
+        print(f"{name}: {len(beats)} beats in, {len(output)} out, ~{cycles} cycles, passes {summary}, "
+              f"{paced} paced ({time.time() - started:.0f} s)", flush=True)
         if cycles > CYCLE_BUDGET:
             raise RuntimeError(f"case {name} needs about {cycles} cycles")
     print(f"all cases: about {total} cycles")
@@ -470,7 +594,7 @@ def main():
     arguments = parser.parse_args()
     sections = generate(arguments.cases)
     if not arguments.no_readme:
-        (CASES_DIR / "README.rst").write_text(README_HEAD + "\n".join(sections + fer_section()))
+        (CASES_DIR / "README.rst").write_text(readme_head() + "\n".join(sections + fer_section()))
 
 
 if __name__ == "__main__":
