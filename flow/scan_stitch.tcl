@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set chain_count 8
 set strip_width 5.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # Collect the scan flops with their centres
 set flops {}
@@ -98,11 +99,19 @@ foreach region $regions {
     set net [pin_net [$inst findITerm QN] "[$inst getName]_scan"]
   }
 
-  # Hand the last flop's output to the port, and drop what drove it before
+  # Hand the last flop's output to the port through a buffer, since its QN
+  # may also feed logic, and drop what drove the port before
   set tied [$output getNet]
   $output disconnect
-  $output connect $net
   if {$tied ne "NULL"} { remove_dead_driver $tied }
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $output connect $port_net
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set last [[lindex $ordered end 0] getBBox]
+  $buffer setLocation [$last xMin] [$last yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
   puts $report "chain $chain length [llength $ordered]"
   puts "scan: chain $chain has [llength $ordered] flops"
   incr chain
