@@ -5,7 +5,7 @@ BENCH_FILES := $(BENCH_MODELS) tb/ldpc_decoder_tb.sv
 BENCH_DIR := $(BUILD)/bench
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))")
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model-test cases bench xcheck xcheck-bad signoff-rtl
 

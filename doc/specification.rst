@@ -7,6 +7,10 @@ read path, decodes each 20,736-bit frame by weighted bit flipping, falls back to
 returns the 2,304 data bytes of the frame with a status word. The block is ``ldpc_decoder``, one flat ASAP7 level with one
 clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
 
+The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
+configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) joins the targets at
+the freeze, held by ``make check-floorplan``.
+
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
 specification (doc/interface.rst). The reference model (``model/``) follows this page bit for bit, and where the two
