@@ -9,7 +9,7 @@ clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of t
 
 The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
 configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) joins the targets at
-the freeze, held by ``make check-floorplan``.
+the freeze; ``make check-floorplan`` holds its 2:3 shape and its 53% starting utilization.
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
