@@ -60,3 +60,6 @@ signoff-rtl:
 
 # Scan shift simulation on the layout netlist
 include scan.mk
+
+# Hand-off views
+include handoff.mk

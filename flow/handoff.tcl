@@ -1,0 +1,36 @@
+# Hand-off views of the final layout at one corner
+set corner $::env(CORNER)
+set name $::env(VIEW_NAME)
+set out $::env(OUT)
+
+# Read the corner's cells and the memories' typical views
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach pattern [list asap7sc7p5t_*_LVT_${corner}_nldm_* asap7sc7p5t_*_SLVT_${corner}_nldm_* \
+    asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*] {
+  foreach file [lsort [glob $lib_dir/$pattern]] {
+    if {![string match *FAKE* $file]} { read_liberty $file }
+  }
+}
+foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
+  read_liberty $lib_dir/$memory.lib
+}
+read_db $::env(ODB)
+
+# Constraints as after the clock tree, without the ports' driving cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Extract and write the corner's views
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/${name}.spef
+read_spef $out/${name}.spef
+write_timing_model -library_name $name -cell_name ldpc_decoder $out/${name}.lib
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+# Write the layout views once
+if {$::env(LAYOUT_VIEWS)} {
+  write_abstract_lef -bloat_occupied_layers $out/ldpc_decoder.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/ldpc_decoder.v
+}
