@@ -3,3 +3,14 @@ floorplan-spread,global placement,28.7,0.0,-3.3,0,,30485,floorplan_comparison.rs
 floorplan-cluster,global placement,22.1,0.0,-2.1,3,,30436,floorplan_comparison.rst
 first-placement,global placement,28.7,0.0,-3.3,0,,30485,first_placement.rst
 first-placement,detailed placement,30.1,0.0,-3.8,,,30486,first_placement.rst
+route-first,clock tree,-1.2,-1.2,10.0,,,31004,first_routed.rst
+route-first,global route,65.2,0.0,10.0,0,,31104,first_routed.rst
+route-first,routed (sign-off),94.8,0.0,6.4,,0,31102,first_routed.rst
+route-taps,clock tree,42.7,0.0,10.0,,,30986,first_routed.rst
+route-taps,global route,69.7,0.0,10.0,0,,31097,ir_grid.rst
+grid-dense,clock tree,139.7,0.0,5.6,,,30924,routed_layout.rst
+grid-dense,global route,155.4,0.0,10.0,0,,31018,routed_layout.rst
+grid-dense,routed (sign-off),153.9,0.0,3.9,,0,31018,routed_layout.rst
+scan-buffers,clock tree,139.1,0.0,8.9,,,30940,routed_layout.rst
+scan-buffers,global route,172.5,0.0,10.0,0,,31058,routed_layout.rst
+scan-buffers,routed (sign-off),173.7,0.0,5.9,,0,31058,routed_layout.rst
