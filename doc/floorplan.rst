@@ -1,6 +1,6 @@
-=====================================
+======================================
 tetouan-ldpc floorplan, grid and clock
-=====================================
+======================================
 
 ``ldpc_decoder`` is laid out flat in ASAP7: one core with 22 SRAM macros, about 49,000 standard cells before scan and
 repair, one clock (``clk``) at 1.0 GHz, and signals on M2 to M7. The layout follows the data flow of the specification.
@@ -32,17 +32,17 @@ Memories
 
 Every memory is upright (R0, MY, R180 or MX), carries a 2 um halo, and faces its partner across a pin channel.
 
-=============================  =====  ==========================  ===========  =======================================
-Memory                         Count  Place                       Orientation  Reason
-=============================  =====  ==========================  ===========  =======================================
-Check state, 64x64 two-port    12     south edge, x 15 to 96 um,  MY and R0    one tower of three for each block row,
-                                      towers of three                          under its rotators and check updates;
-                                                                               the pairs face across 10 um channels
-Edge signs, 256x64             6      south-east, x 118 to 184 um R0, MY, R0   two banks of three beside the output
-                                                                               unit; parts 1 and 2 face across 12 um
-Channel LLRs, 2048x39          4      north-east, y from 125 um   R180 and MX  two slots as facing pairs, clock and
-                                                                               pins at the south end, next to the lanes
-=============================  =====  ==========================  ===========  =======================================
+=============================  =====  ============================  ===========  ========================================
+Memory                         Count  Place                         Orientation  Reason
+=============================  =====  ============================  ===========  ========================================
+Check state, 64x64 two-port    12     south edge, x 15 to 96 um,    MY and R0    one tower of three for each block row,
+                                      towers of three                            under its rotators and check updates;
+                                                                                 the pairs face across 10 um channels
+Edge signs, 256x64             6      south-east, x 118 to 184 um   R0, MY, R0   two banks of three beside the output
+                                                                                 unit; parts 1 and 2 face across 12 um
+Channel LLRs, 2048x39          4      north-east, y from 125 um     R180 and MX  two slots as facing pairs, clock and
+                                                                                 pins at the south end, next to the lanes
+=============================  =====  ============================  ===========  ========================================
 
 The 167 um channel memories take the whole north-east. Their pin channels (14 um) carry soft placement blockages from
 24 um above their south end to the core's top edge, so that the read and write registers stay at the south end, beside
@@ -100,7 +100,7 @@ of it in the loop band (runs/ir_grid.rst). With the mesh at 10.8 um and memory s
 Rail   Drop (mV)   Drop    Worst place                                   Limit
 =====  ==========  ======  ============================================  ======
 VDD    10.7        1.54%   check-state memory of row 2, part 0           3%
-VSS    11.5        1.64%   a memory tap buffer between rows 2 and 3     3%
+VSS    11.5        1.64%   a memory tap buffer between rows 2 and 3      3%
 =====  ==========  ======  ============================================  ======
 
 These figures are from run ``scan-buffers`` and are estimates, since the memories' power is the specification's
@@ -174,17 +174,17 @@ The clock report (``make clock-report``, ``flow/clock_report.tcl``, written to `
 layout with extracted parasitics at both corners. Arrivals are midway between the early and late arrival with the
 5% derates. The figures below are from run ``scan-buffers`` (runs/routed_layout.rst).
 
-=============================================  =========  =========  ===========
-Figure                                         Slow (SS)  Fast (FF)  Target
-=============================================  =========  =========  ===========
-Insertion, clock pin to flops, latest          282.2 ps   180.9 ps   350 ps
+=============================================  =============  =========  ===========
+Figure                                         Slow (SS)      Fast (FF)  Target
+=============================================  =============  =========  ===========
+Insertion, clock pin to flops, latest          282.2 ps       180.9 ps   350 ps
 Insertion, earliest of flops and memory pins   115.1 ps
 Memory clock pins, midpoints                   123 to 253 ps
-Mean flop arrival                              245.2 ps   155.9 ps
-Skew across flops                              32.0 ps    26.4 ps    80 ps
-Port registers, worst from the mean            16.3 ps    13.6 ps    30 ps
-Memory pin plus latency, worst from its flops  54.2 ps    39.4 ps    80 ps
-=============================================  =========  =========  ===========
+Mean flop arrival                              245.2 ps       155.9 ps
+Skew across flops                              32.0 ps        26.4 ps    80 ps
+Port registers, worst from the mean            16.3 ps        13.6 ps    30 ps
+Memory pin plus latency, worst from its flops  54.2 ps        39.4 ps    80 ps
+=============================================  =============  =========  ===========
 
 Sign-off reads the same layout with a skew of 31.8 ps and its port registers within 13.4 ps of the mean
 (runs/routed_layout.rst).
