@@ -15,17 +15,21 @@ Outline
 The outline is a 2:3 rectangle (width to height) whose core holds the synthesized cells, with scan flops, and the
 memories at 53% utilization. ``flow/floorplan.py`` reads the synthesized netlist, counts every cell at the area of its
 scan twin, and sizes the core from it. The die side is rounded to 20 sites (1.08 um) so that both sides stay on the
-site and row grids.
+site and row grids. The first synthesis set the outline (runs/first_placement.rst), and the frozen RTL (49,685 cells)
+keeps it, at 53.1%.
 
-===============================================  ==================
-Figure                                           Value
-===============================================  ==================
-Standard cells with scan flops (synthesis)       9,275 um2
-Memories (12 + 6 + 4)                            20,570 um2
-Core at 53%                                      56,268 um2
-Die                                              195.48 x 293.22 um
-Core (1.08 um margin)                            193.32 x 291.06 um
-===============================================  ==================
+===============================================  ==================  ==================
+Figure                                           First synthesis     Frozen RTL
+===============================================  ==================  ==================
+Standard cells with scan flops                   9,275 um2           9,301 um2
+Memories (12 + 6 + 4)                            20,570 um2          20,570 um2
+Utilization of the core                          53.0%               53.1%
+Die                                              195.48 x 293.22 um  195.48 x 293.22 um
+Core (1.08 um margin)                            193.32 x 291.06 um  193.32 x 291.06 um
+===============================================  ==================  ==================
+
+Repair, the clock tree and hold buffers bring the placed cells to 10,197 um2, 55.2% of the core with the memories and
+taps (run ``scan-buffers``).
 
 Memories
 ========
