@@ -130,11 +130,12 @@ the router writes the wire as a taper without the rule. The trunk cells and nets
 Tree
 ----
 
-The gated branches are built first: each of the 340 clock gates gets its own tree on its output. The tree builder
-then builds the tree below the distribution point with a skew bound of 40 ps, SLVT buffers from ``BUFx4f`` to
-``BUFx12f``, and its own non-default rule on the upper half of its levels. Because the gated trees already stand, it sees their delay and taps
-each gate early enough to balance its registers against the others. In a trial that built both in one call from the
-distribution point, the gated branches came out up to 100 ps late, and the flops spread over 95 ps at the slow corner.
+The gated branches are built first: each of the 340 clock gates gets its own tree on its output. The tree builder then
+builds the tree below the distribution point with a skew bound of 40 ps, SLVT buffers from ``BUFx4f`` to ``BUFx12f``,
+and its own non-default rule on the upper half of its levels. Because the gated trees already stand, it sees their
+delay and taps each gate early enough to balance its registers against the others. In a trial that built both in one
+call from the distribution point, the gated branches came out up to 100 ps late, and the flops spread over 95 ps at
+the slow corner.
 
 Memory taps
 -----------
