@@ -21,7 +21,7 @@ MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x3
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: all synth floorplan place cts grt route final gds clock-report stage-report check-cells \
-  check-cells-bad check-final-floorplan signoff place-timing compare-floorplan ci-flow equivalence early check-floorplan \
+  check-cells-bad check-final-floorplan clock-report-bad signoff place-timing compare-floorplan ci-flow equivalence early check-floorplan \
   check-floorplan-bad picture clean-layout FORCE
 all: place
 
@@ -242,5 +242,7 @@ check-cells-bad:
 signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory check-cells check-final-floorplan clock-report || status=1; \
+	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
+	done; \
 	exit $$status

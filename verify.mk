@@ -63,3 +63,12 @@ include scan.mk
 
 # Hand-off views
 include handoff.mk
+
+# The clock report must fail with memory latencies far from the model's
+clock-report-bad: $(RESULTS)/6_final.odb flow/clock_report.tcl flow/clock_common.tcl
+	@mkdir -p $(BUILD)/clock-report-bad
+	@if env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD)/clock-report-bad/report.txt \
+	  FLOW_SOURCE=$(abspath flow) PARASITICS=placement MACRO_LATENCY_TCL=$(abspath tests/cases/bad_macro_latency.tcl) \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(BUILD)/clock-report-bad/run.log 2>&1; then \
+	  echo "FAIL  the clock report passed with tests/cases/bad_macro_latency.tcl"; exit 1; \
+	else grep -c FAIL $(BUILD)/clock-report-bad/report.txt | sed 's/^/pass  the clock report fails on the bad latencies: /'; fi
