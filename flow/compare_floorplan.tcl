@@ -1,13 +1,6 @@
 # Floorplan figures at global placement
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach pattern {asap7sc7p5t_*_LVT_SS_nldm_* asap7sc7p5t_*_SLVT_SS_nldm_* asap7sc7p5t_INVBUF_RVT_SS_nldm_*} {
-  foreach file [lsort [glob $lib_dir/$pattern]] {
-    if {![string match *FAKE* $file]} { read_liberty $file }
-  }
-}
-foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
-  read_liberty $lib_dir/$memory.lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries SS
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

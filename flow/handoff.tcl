@@ -4,16 +4,8 @@ set name $::env(VIEW_NAME)
 set out $::env(OUT)
 
 # Read the corner's cells and the memories' typical views
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach pattern [list asap7sc7p5t_*_LVT_${corner}_nldm_* asap7sc7p5t_*_SLVT_${corner}_nldm_* \
-    asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*] {
-  foreach file [lsort [glob $lib_dir/$pattern]] {
-    if {![string match *FAKE* $file]} { read_liberty $file }
-  }
-}
-foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
-  read_liberty $lib_dir/$memory.lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries $corner
 read_db $::env(ODB)
 
 # Constraints as after the clock tree, without the ports' driving cells

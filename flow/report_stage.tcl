@@ -1,15 +1,8 @@
 # Timing, area and cell mix of a stage at both corners
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+source [file join [file dirname [info script]] libraries.tcl]
 define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT SLVT} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] { read_liberty -corner $corner $file }
-  }
-  read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]
-  foreach memory {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
-    read_liberty -corner $corner $lib_dir/$memory.lib
-  }
-}
+read_corner_libraries SS slow
+read_corner_libraries FF fast
 read_db $::env(ODB)
 
 # Constraints as the flow has them behind the tree
