@@ -117,3 +117,6 @@ foreach region $regions {
   incr chain
 }
 close $report
+
+# Tie the port buffers to the supplies
+global_connect
