@@ -10,10 +10,10 @@ before scan and repair.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `scan-buffers` (`signoff run signoff/ldpc_decoder.toml --record`, verdict
-**SIGNOFF PASS**, 28 checks passed) on the layout of commit 419e6c2 with the RTL frozen at 099758e, and from the
-project's own checks on the same layout. Nothing that builds the layout has changed since. `runs/signoff.csv` holds the
-recorded figures and [runs/routed_layout.rst](runs/routed_layout.rst) the run's record.
+Figures are from run `clean-4f84318`: `make signoff` in a fresh clone of commit 4f84318, which built the frozen RTL
+(commit 099758e) to GDS, gave **SIGNOFF PASS** (29 checks passed, figures within 2% of `runs/signoff.csv`) and then
+passed every check of the project's own. [runs/clean_signoff.rst](runs/clean_signoff.rst) is its record, and
+[runs/routed_layout.rst](runs/routed_layout.rst) that of the run that first reached these figures.
 
 | Target (specification) | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -41,8 +41,8 @@ recorded figures and [runs/routed_layout.rst](runs/routed_layout.rst) the run's 
 
 ## Status
 
-The block is **signed off**: the whole sign-off run above gave SIGNOFF PASS and the project's own checks pass on the
-same layout. The RTL is frozen at commit 099758e. `signoff/pending` is empty and the bench has no pending row.
+The block is **signed off**: `make signoff` from a clean checkout gave SIGNOFF PASS, and the project's own checks pass
+on the same layout. The RTL is frozen at commit 099758e. `signoff/pending` is empty and the bench has no pending row.
 
 Open points, none of which fails a limit:
 
@@ -59,7 +59,7 @@ Open points, none of which fails a limit:
   frame, a reset during a configuration packet or while the planner runs, or the iteration time of the worst-case
   table (its frames decode, but their pace is not held). Shift mode is simulated only by the scan shift run on the
   netlist, which has no delays.
-- `make signoff` from a clean checkout is the release path; its last result is in runs/.
+- No ECO was needed, so there is no ECO stage or configuration.
 
 ## Documents
 
