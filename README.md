@@ -29,7 +29,7 @@ passed every check of the project's own. [runs/clean_signoff.rst](runs/clean_sig
 | Hold buffers | < 10% of standard-cell area | 4.1% (5,212 buffers) | `make check-cells` | closed |
 | SLVT share | <= 32% of cells | 2.1% | `make check-cells` | closed |
 | Scan chains | 8, balanced within 10% | 8 of 1,971 to 1,972 flops; all shift correctly | `make check-final-floorplan`, `make scan-sim` | closed |
-| Outline | 2:3 at 53% starting utilization | 195.48 x 293.22 um, 53.0% at floorplan | `make check-floorplan` | closed |
+| Outline | 2:3 at 53% starting utilization | 195.48 x 293.22 um, 53.1% at floorplan | `make check-floorplan` | closed |
 | Signal layers | M1 to M7; M8, M9 power only | met | sign-off routing; `make check-floorplan` | closed |
 | Frame period, 3-iteration workload | <= 4,200 cycles | 3,930 cycles (4.69 Gb/s of user data) | bench figure `frame_cycles` | closed |
 | Longest iteration in the workload | <= 1,400 cycles | 1,310 cycles (the model gives 1,380 for the worst table) | bench figure `iteration_cycles` | closed |
