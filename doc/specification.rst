@@ -399,13 +399,16 @@ uses at most one part of each bank per cycle and has priority. The output reads 
 Reset
 =====
 
-``rst_n`` is a synchronous, active-low reset of the whole block. It goes straight to the registers that need a reset,
-without a register of its own, so that ``in_ready`` and ``out_valid`` fall in the cycle after the first edge that
-samples it low and stay low until the first cycle after it rises (doc/interface.rst, Reset). Reset returns the configuration to its defaults, empties both LLR slots, drops
-any frame being loaded, decoded or sent, and restarts the planner on the default table. ``in_ready`` rises when the
-planner is done, at most 36 x 36 + 16 cycles after reset. Memory contents are not cleared, and no result depends on
-them: column 0 of a frame's first pass builds every check afresh, pass 1 takes its decisions from the LLRs, and a field
-is only read after a pass has written it.
+``rst_n`` is a synchronous, active-low reset of the whole block. One register samples it, and its output resets the
+units over a whole cycle, because the pin's 550 ps budget leaves too little to reach 15,800 registers directly. The
+registered copy also gates ``in_ready`` and ``out_valid`` at the ports, so both fall in the cycle after the first edge
+that samples ``rst_n`` low and stay low until the first cycle after it rises (doc/interface.rst, Reset). The units
+themselves enter and leave reset one cycle after the pin. Hold ``rst_n`` low for at least two cycles.
+
+Reset returns the configuration to its defaults, empties both LLR slots, drops any frame being loaded, decoded or sent,
+and restarts the planner on the default table. ``in_ready`` rises when the planner is done, at most 1,312 cycles after
+reset. Memory contents are not cleared, and no result depends on them: column 0 of a frame's first pass builds every
+check afresh, pass 1 takes its decisions from the LLRs, and a field is only read after a pass has written it.
 
 RTL units
 =========
