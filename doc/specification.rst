@@ -385,8 +385,9 @@ Start of a frame
 ----------------
 
 A loaded frame starts when the loop is idle (the closing bubble of the previous pass has passed), the planner is done,
-and the field it will use has been read out by the output. Frames take field 0 and field 1 in turn, so frame ``n + 2``
-waits for the output to finish reading frame ``n``.
+the field it will use has been read out by the output, and no finished frame's status waits for the output. Frames take
+field 0 and field 1 in turn, so frame ``n + 2`` waits for the output to finish reading frame ``n``. The last condition
+keeps a status from ever being lost, and costs nothing while the output keeps up.
 
 Output
 ------
@@ -394,7 +395,9 @@ Output
 The output unit reads a finished frame's field through sign RAM parts that the loop does not use in that cycle. The loop
 uses at most one part of each bank per cycle and has priority. The output reads the 36 words of one block column into a
 576-bit buffer, sends it as 9 beats in bit order, and goes on to the next column. After the 288 data beats of columns 0 to
-31 it sends the status beat. Once it has read the field's last word it releases the field to the loop.
+31 it sends the status beat. Once it has read the field's last word it releases the field to the loop. Reading and
+sending do not overlap, so a frame takes the output 1 + 32 x (36 + 2 + 9) + 2 = 1,507 cycles when nothing waits, well
+within a frame period.
 
 Reset
 =====
