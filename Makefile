@@ -134,7 +134,7 @@ place-timing: $(TIMING)/3_3_place_gp.txt $(TIMING)/3_place.txt
 	@for report in $^; do echo "== $$report"; grep -E "^(wns|tns|worst)" $$report; \
 	  sed -n '/^register to register/,/^Startpoint/p' $$report | head -8; done
 
-$(TIMING)/%.txt: $(RESULTS)/%.odb flow/report_timing.tcl
+$(TIMING)/%.txt: $(RESULTS)/%.odb flow/report_timing.tcl flow/libraries.tcl
 	@mkdir -p $(TIMING)
 	env ODB=$< SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PATHS=30 \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_timing.tcl > $@
@@ -199,7 +199,7 @@ clean-layout:
 # Timing, area and cell mix of the clock tree stage and the routed design
 stage-report: $(TIMING)/4_cts.txt
 
-$(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
+$(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl flow/stage_corners.tcl flow/libraries.tcl
 	@mkdir -p $(TIMING)
 	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_stage.tcl > $@
@@ -208,7 +208,7 @@ $(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 # flops, memory pins against their flops, port registers, latencies used
 clock-report: $(CLOCK_DIR)/clock_6_final.txt
 
-$(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/clock_common.tcl $(CLOCK_DIR)/macro_latency.tcl
+$(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/stage_corners.tcl flow/libraries.tcl flow/clock_common.tcl $(CLOCK_DIR)/macro_latency.tcl
 	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ FLOW_SOURCE=$(abspath flow) \
 	  PARASITICS=$(if $(filter 6_final,$*),extraction,placement) MACRO_LATENCY_TCL=$(CLOCK_DIR)/macro_latency.tcl \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(CLOCK_DIR)/clock_$*.log

@@ -7,7 +7,7 @@ HANDOFF_CORNERS := slow:SS fast:FF
 
 # Each corner's views are written in a session of its own, since with both
 # corners loaded the fast view would get the slow clock-to-output delays.
-handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CLOCK_DIR)/clock_6_final.txt flow/handoff.tcl
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CLOCK_DIR)/clock_6_final.txt flow/handoff.tcl flow/libraries.tcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@cp constraints/func.sdc constraints/shift.sdc constraints/interface.sdc $(HANDOFF_DIR)/
 	@{ grep -v '^source .*interface.sdc' constraints/func.sdc; grep -v set_driving_cell constraints/interface.sdc; } \

@@ -1,19 +1,5 @@
 # Clock report of a stage
-source [file join [file dirname [info script]] libraries.tcl]
-define_corners slow fast
-read_corner_libraries SS slow
-read_corner_libraries FF fast
-read_db $::env(ODB)
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(PARASITICS) eq "extraction"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] stage_corners.tcl]
 source $::env(FLOW_SOURCE)/clock_common.tcl
 source $::env(MACRO_LATENCY_TCL)
 set corners {slow fast}
