@@ -52,5 +52,9 @@ The project's own checks on the same layout::
      - 58,792
      - 58,792
 
+Run ``clean-17ed90a`` repeated it on commit 17ed90a, after the report scripts were made to share the code that reads
+the cell views and loads a stage at both corners. It gave the same verdict (SIGNOFF PASS, 29 checks), the same figures
+to the last digit, the same own checks, and ``make handoff`` wrote every view. It took 31.5 minutes.
+
 Not run here: a DRC pass over the windows that sign-off's sample left out (it checks 120 of 600), and a drop analysis
 fed from a bump map.

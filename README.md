@@ -10,10 +10,11 @@ before scan and repair.
 
 ## Targets and results
 
-Figures are from run `clean-4f84318`: `make signoff` in a fresh clone of commit 4f84318, which built the frozen RTL
+Figures are from run `clean-17ed90a`: `make signoff` in a fresh clone of commit 17ed90a, which built the frozen RTL
 (commit 099758e) to GDS, gave **SIGNOFF PASS** (29 checks passed, figures within 2% of `runs/signoff.csv`) and then
-passed every check of the project's own. [runs/clean_signoff.rst](runs/clean_signoff.rst) is its record, and
-[runs/routed_layout.rst](runs/routed_layout.rst) that of the run that first reached these figures.
+passed every check of the project's own; `make handoff` then wrote the hand-off views.
+[runs/clean_signoff.rst](runs/clean_signoff.rst) is its record, and [runs/routed_layout.rst](runs/routed_layout.rst)
+that of the run that first reached these figures.
 
 | Target (specification) | Limit | Result | Source | State |
 |---|---|---|---|---|
