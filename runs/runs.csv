@@ -17,3 +17,4 @@ scan-buffers,routed (sign-off),173.7,0.0,5.9,,0,31058,routed_layout.rst
 clean-4f84318,routed (sign-off),173.7,0.0,5.9,0,0,31058,clean_signoff.rst
 clean-17ed90a,routed (sign-off),173.7,0.0,5.9,0,0,31058,clean_signoff.rst
 drc-draws,routed (DRC samples),,,,,0,,drc_draws.rst
+mutants-first,sources (mutants),,,,,,,mutants.rst
