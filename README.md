@@ -56,7 +56,7 @@ Open points, none of which fails a limit:
   on a soft channel the min-sum fallback adds nothing over flipping, because the offset silences checks whose minimum
   is 1 or less (tests/cases/README.rst). The rule is the specification's and was not changed.
 - Four mutants survive with reasons that no specified output shows them (a 2-cycle shift of the pass decision inside
-  the closing bubble, and three redundant guards).
+  the closing bubble, and three redundant guards); runs/mutants.rst gives each reason.
 - The bench does not check the exact latency from input to output, the 36-on, 36-off pattern of `in_ready` inside a
   frame, a reset during a configuration packet or while the planner runs, or the iteration time of the worst-case
   table (its frames decode, but their pace is not held). Shift mode is simulated only by the scan shift run on the
