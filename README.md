@@ -49,9 +49,9 @@ Open points, none of which fails a limit:
 
 - Hold at the fast corner has 5.9 ps to spare. The worst paths run from `scan_in` to the first flop of each chain.
 - Memory timing, power, latency and IR figures rest on the memories' typical-only views and a modeled internal latency,
-  and are estimates. The DRC deck ran on sign-off's sample of 120 of the die's 600 windows, and on two more samples that were also clean
-(runs/drc_draws.rst); the windows no sample drew have not been through the deck. The drop is fed over the
-  block's 18 M9 straps of each rail, not from a bump map.
+  and are estimates. The drop is fed over the block's 18 M9 straps of each rail, not from a bump map.
+- The DRC deck ran on sign-off's sample of 120 of the die's 600 windows, and on two more samples that were also clean
+  (runs/drc_draws.rst); the windows that no sample drew have not been through the deck.
 - The reference model measures the hybrid decoder's frame error rate with the specification's in-place min-sum rule:
   on a soft channel the min-sum fallback adds nothing over flipping, because the offset silences checks whose minimum
   is 1 or less (tests/cases/README.rst). The rule is the specification's and was not changed.
