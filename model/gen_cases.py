@@ -228,6 +228,12 @@ def case_config():
         llrs = search.find(worst, lambda r: r.passed and r.passes <= 3, errors=[60, 80])
         beats += model.frame_packet(0x4002 + n, llrs)
 
+    # Two more of three passes right behind 0x4003, so that the first of them is paced at 1,380 cycles an iteration
+    worst_train = Search(4008)
+    for n in range(2):
+        llrs = worst_train.find(worst, kinds_are("FFF"), errors=[60, 80, 100], limit=4)
+        beats += model.frame_packet(0x4009 + n, llrs)
+
     # Write every r as 36 to 63, so the table holds r = 35 throughout (equal shifts).
     clamped = Config(shifts=36 * rng.integers(0, 16, (4, 36)) + 35)
     writes = [(36 * i + j, (int(clamped.shifts[i, j]) // 36) << 6 | int(rng.integers(36, 64)))
@@ -253,8 +259,9 @@ def case_config():
     print(f"config: iterations of {', '.join(f'{count:,}' for count in cycles)} cycles")
     if cycles[1] != 1380:
         raise RuntimeError("the worst-case table does not need a bubble at every column")
-    return beats, f"Two frames with another 4-cycle-free table ({cycles[0]:,} cycles an iteration), two with a " \
-                  f"4-cycle-free table that needs a bubble of 2 before every column ({cycles[1]:,} cycles), " \
+    return beats, f"Two frames with another 4-cycle-free table ({cycles[0]:,} cycles an iteration), four with a " \
+                  f"4-cycle-free table that needs a bubble of 2 before every column ({cycles[1]:,} cycles), the " \
+                  f"last three of three passes, so the third is decoded back to back and its pace checked, " \
                   f"one with a table written with every r field at 36 or more, so every shift has r = 35 " \
                   f"({cycles[2]:,} cycles), three back to back with a 4-cycle-free table whose only start " \
                   f"without a bubble at every column has one row meet its words again after exactly 36 cycles " \
