@@ -56,5 +56,20 @@ Run ``clean-17ed90a`` repeated it on commit 17ed90a, after the report scripts we
 the cell views and loads a stage at both corners. It gave the same verdict (SIGNOFF PASS, 29 checks), the same figures
 to the last digit, the same own checks, and ``make handoff`` wrote every view. It took 31.5 minutes.
 
+The bench then gained checks of the 36-cycle input hold, of a reset inside a configuration packet and during the
+planner, and of the pace of the worst-case table (commits 8b87205 and 0c16758). Run ``bench-0c16758`` repeated the
+checks that read the bench, on the layout of ``clean-17ed90a``
+(``--only lock,design,bench,coverage,mutants,gatesim,goals``)::
+
+    PASS  bench        15 of 15 items passed, 64 s
+    PASS  coverage     3 of 3 items passed, 78 s
+    PASS  gatesim      24 of 24 items passed, 558 s
+    PASS  mutants      2 of 2 items passed, 706 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+with the same figures (coverage 99.3% of lines and 98.9% of branches, mutants 96.7% and 85%, frame 3,930 and
+iteration 1,310 cycles). The layout checks do not read the bench, and the power check reads only the workload run,
+whose case did not change.
+
 Not run here: a DRC pass over the windows that sign-off's sample left out (it checks 120 of 600), and a drop analysis
 fed from a bump map.

@@ -18,3 +18,4 @@ clean-4f84318,routed (sign-off),173.7,0.0,5.9,0,0,31058,clean_signoff.rst
 clean-17ed90a,routed (sign-off),173.7,0.0,5.9,0,0,31058,clean_signoff.rst
 drc-draws,routed (DRC samples),,,,,0,,drc_draws.rst
 mutants-first,sources (mutants),,,,,,,mutants.rst
+bench-0c16758,sources and netlists (bench checks),,,,,,,clean_signoff.rst

@@ -14,7 +14,8 @@ Figures are from run `clean-17ed90a`: `make signoff` in a fresh clone of commit 
 (commit 099758e) to GDS, gave **SIGNOFF PASS** (29 checks passed, figures within 2% of `runs/signoff.csv`) and then
 passed every check of the project's own; `make handoff` then wrote the hand-off views.
 [runs/clean_signoff.rst](runs/clean_signoff.rst) is its record, and [runs/routed_layout.rst](runs/routed_layout.rst)
-that of the run that first reached these figures.
+that of the run that first reached these figures. The bench has since gained checks; run `bench-0c16758` passed every
+check that reads it on the same layout, with the same figures.
 
 | Target (specification) | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -57,10 +58,9 @@ Open points, none of which fails a limit:
   is 1 or less (tests/cases/README.rst). The rule is the specification's and was not changed.
 - Four mutants survive with reasons that no specified output shows them (a 2-cycle shift of the pass decision inside
   the closing bubble, and three redundant guards); runs/mutants.rst gives each reason.
-- The bench does not check the exact latency from input to output, the 36-on, 36-off pattern of `in_ready` inside a
-  frame, a reset during a configuration packet or while the planner runs, or the iteration time of the worst-case
-  table (its frames decode, but their pace is not held). Shift mode is simulated only by the scan shift run on the
-  netlist, which has no delays.
+- The bench does not check the exact latency from input to output, the 36-cycle input hold in the runs with random
+  input gaps, or a reset late in a long planner run. Shift mode is simulated only by the scan shift run on the netlist,
+  which has no delays.
 - No ECO was needed, so there is no ECO stage or configuration.
 
 ## Documents
