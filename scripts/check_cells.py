@@ -6,21 +6,12 @@ import re
 import sys
 from pathlib import Path
 
+from unit_area import lef_areas
+
 HOLD_SHARE = 0.10  # of standard-cell area, at most
 SLVT_SHARE = 0.32  # of standard cells, at most
 HOLD_NAME = re.compile(r"hold\d+$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = Path(path).read_text()
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if found:
-                sizes[name] = float(found.group(1)) * float(found.group(2))
-    return sizes
 
 
 def components(path):
@@ -46,7 +37,7 @@ def main():
 
     print(f"check_cells: reading {args.def_file}")
     try:
-        sizes = lef_sizes(args.lef)
+        sizes = lef_areas(args.lef)
         cells = components(args.def_file)
     except (OSError, ValueError) as error:
         print(f"FAIL input: {error}")
