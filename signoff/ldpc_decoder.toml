@@ -3,10 +3,14 @@ include = "signoff/ldpc_decoder.limits.toml"
 design = "design.json"
 patience = 3
 
+# Routed layout; -D results=DIR judges a copy of it
+[vars]
+results = "build/layout/results/asap7/ldpc_decoder/base"
+
 [files]
 synth = "build/synth/ldpc_decoder.v"
-def = "build/layout/results/asap7/ldpc_decoder/base/6_final.def"
-gds = "build/layout/results/asap7/ldpc_decoder/base/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
