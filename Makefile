@@ -51,9 +51,9 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 # Floorplan: outline and memories from the generator, then grid and taps
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.py
+$(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.py flow/outline.json
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) \
+	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) --outline flow/outline.json \
 	  --tcl $@ --make $(dir $@)floorplan.mk --summary $(dir $@)floorplan.json
 
 $(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
@@ -168,18 +168,23 @@ $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk
+	  --config flow/config.mk --outline flow/outline.json
 
-# The check must fail on the bad case, and for the reasons that the case holds
+# The check must fail on the bad case, for the reasons that the case holds,
+# and on an outline of the right shape that is not the frozen one
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
-	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk \
+	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --outline flow/outline.json \
 	  > $(BUILD)/check_floorplan_bad.txt; test $$? -eq 1
 	@cat $(BUILD)/check_floorplan_bad.txt
-	@for check in outline utilization halos keep-outs orientation "pin sides" "routing layers" "scan chains"; do \
+	@for check in outline utilization halos keep-outs orientation "pin sides" "frozen pins" "routing layers" "scan chains"; do \
 	  grep -q "^FAIL $$check:" $(BUILD)/check_floorplan_bad.txt || { echo "missed: $$check"; exit 1; }; done
-	@echo "check-floorplan-bad: the check failed on the bad case, as it must"
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/moved_outline.def \
+	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --outline flow/outline.json \
+	  > $(BUILD)/check_floorplan_moved.txt; test $$? -eq 1
+	@grep "^FAIL outline:" $(BUILD)/check_floorplan_moved.txt || { echo "missed: a 2:3 outline off the frozen one"; exit 1; }
+	@echo "check-floorplan-bad: the check failed on the bad case and on a moved 2:3 outline, as it must"
 
 # Sign-off's early checks on the placed design
 early: $(RESULTS)/3_place.def
@@ -225,7 +230,7 @@ check-cells: $(RESULTS)/6_final.def
 
 check-final-floorplan: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk
+	  --config flow/config.mk --outline flow/outline.json
 
 # The check must fail on the bad case, for both of its reasons
 check-cells-bad:

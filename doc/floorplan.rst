@@ -13,10 +13,15 @@ Outline
 =======
 
 The outline is a 2:3 rectangle (width to height) whose core holds the synthesized cells, with scan flops, and the
-memories at 53% utilization. ``flow/floorplan.py`` reads the synthesized netlist, counts every cell at the area of its
-scan twin, and sizes the core from it. The die side is rounded to 20 sites (1.08 um) so that both sides stay on the
-site and row grids. The first synthesis set the outline (runs/first_placement.rst), and the frozen RTL (49,685 cells)
-keeps it, at 53.1%.
+memories at 53% utilization. The first synthesis sized it: every cell was counted at the area of its scan twin, and
+the die side was rounded to 20 sites (1.08 um) so that both sides stay on the site and row grids
+(runs/first_placement.rst). The frozen RTL (49,685 cells) keeps it, at 53.1%.
+
+The outline and the pins are frozen since the RTL freeze. ``flow/outline.json`` holds the die and the place, layer and
+size of every signal pin, as the layout of run clean-17ed90a had them, and ``scripts/freeze_outline.py`` wrote it from
+that layout. ``flow/floorplan.py`` takes the die and the pins from that file, whatever netlist it is given, and only
+reports the utilization that the netlist reaches on it. ``make check-floorplan`` fails when the die or any pin differs
+from the file, and its bad cases include a 2:3 outline of another size.
 
 ===============================================  ==================  ==================
 Figure                                           First synthesis     Frozen RTL
@@ -56,20 +61,21 @@ arrangement of the check-state towers over one with both pairs side by side.
 Pins
 ====
 
-Pins lie on M4 (west and east edges) and M5 (south edge).
+Pins lie on M4 (west and east edges) and M5 (south edge). The pin placer put them within the regions below at the first
+layout, and they are frozen where that placed them (Outline).
 
-========================================  ======  =====================================
-Ports                                     Edge    Span
-========================================  ======  =====================================
-``clk``                                   south   0.5 to 2.5 um, the south-west corner
-``rst_n``                                 south   4 to 10 um
-``in_valid``, ``in_ready``, ``in_last``,  west    45% to 95% of the height
+========================================  ======  ====================  ===========================
+Ports                                     Edge    Region given          Frozen places
+========================================  ======  ====================  ===========================
+``clk``                                   south   0.5 to 2.5 um         2.46 um, south-west corner
+``rst_n``                                 south   4 to 10 um            9.95 um
+``in_valid``, ``in_ready``, ``in_last``,  west    45% to 95% of height  132.0 to 156.5 um (45-53%)
 ``in_data``
-``scan_en``, ``scan_in``                  west    30% to 40%
-``out_valid``, ``out_ready``,             east    3% to 45%, beside the output unit
+``scan_en``, ``scan_in``                  west    30% to 40%            88.0 to 117.3 um
+``out_valid``, ``out_ready``,             east    3% to 45%             94.5 to 108.7 um (32-37%)
 ``out_last``, ``out_data``
-``scan_out``                              east    45% to 50%
-========================================  ======  =====================================
+``scan_out``                              east    45% to 50%            137.9 to 144.0 um
+========================================  ======  ====================  ===========================
 
 Power grid
 ==========

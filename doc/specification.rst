@@ -8,8 +8,10 @@ returns the 2,304 data bytes of the frame with a status word. The block is ``ldp
 clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
 
 The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
-configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) joins the targets at
-the freeze; ``make check-floorplan`` holds its 2:3 shape and its 53% starting utilization.
+configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) and its pins joined the
+targets at the freeze. The floorplan generator takes both from the frozen outline file, whatever netlist it is given,
+and ``make check-floorplan`` fails when the outline or a pin moves, besides holding the 2:3 shape and the 53% starting
+utilization.
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of ldpc_decoder from its synthesized netlist."""
+"""Floorplan of ldpc_decoder on its frozen outline."""
 
 import argparse
 import json
@@ -10,8 +10,6 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-UTILIZATION = 0.53
-ASPECT = 1.5  # height over width
 CORE_MARGIN = 1.08
 HALO = 2.0
 
@@ -79,22 +77,18 @@ def cell_area(counts, sizes):
     return cells, macros, missing
 
 
-def outline(total_area):
-    core_width = math.sqrt(total_area / UTILIZATION / ASPECT)
-    # die is 2:3 on a grid of 20 sites by 6 rows, so both sides stay on their grids
-    unit = 20 * SITE_WIDTH
-    steps = round((core_width + 2 * CORE_MARGIN) / unit)
-    die_width = round(steps * unit, 4)
-    die_height = round(die_width * ASPECT, 4)
-    return die_width, die_height
+def frozen_outline(path):
+    frozen = json.loads(Path(path).read_text())
+    return frozen["die"], frozen["pins"]
 
 
 class Floorplan:
-    def __init__(self, die_width, die_height, sizes, plan):
+    def __init__(self, die_width, die_height, sizes, plan, pins):
         self.die = (die_width, die_height)
         self.core = (CORE_MARGIN, CORE_MARGIN, die_width - CORE_MARGIN, die_height - CORE_MARGIN)
         self.sizes = sizes
         self.plan = plan
+        self.pins = pins
         self.macros = []  # (master, indices, x, y, orientation)
         self.soft = []
 
@@ -163,17 +157,6 @@ class Floorplan:
             sys.exit(f"error: channel memories (y {llr_bottom:.1f}) overlap the sign memories (y {sign_top:.1f})")
         return self
 
-    def pin_regions(self):
-        height = self.die[1]
-        return [
-            ("bottom", ["clk"], (0.5, 2.5)),
-            ("bottom", ["rst_n"], (4.0, 10.0)),
-            ("left", ["in_valid", "in_ready", "in_last", "in_data[*]"], (0.45 * height, 0.95 * height)),
-            ("left", ["scan_en", "scan_in[*]"], (0.30 * height, 0.40 * height)),
-            ("right", ["out_valid", "out_ready", "out_last", "out_data[*]"], (0.03 * height, 0.45 * height)),
-            ("right", ["scan_out[*]"], (0.45 * height, 0.50 * height)),
-        ]
-
     def tcl(self):
         lines = ["# Floorplan of ldpc_decoder, written by flow/floorplan.py", ""]
         lines += [
@@ -206,11 +189,11 @@ class Floorplan:
         ]
         for x0, y0, x1, y1 in self.soft:
             lines.append(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} -soft")
-        lines += ["", "# Place the pins by edge"]
-        for edge, names, (low, high) in self.pin_regions():
-            lines.append(f"set_io_pin_constraint -pin_names [get_ports {{{' '.join(names)}}}] -region {edge}:{low:.2f}-{high:.2f}")
+        lines += ["", "# Place the pins where the frozen outline has them"]
+        for name, pin in self.pins.items():
+            lines.append(f"place_pin -pin_name {{{name}}} -layer {pin['layer']} -location {{{pin['x']:.3f} {pin['y']:.3f}}} "
+                         f"-pin_size {{{pin['size'][0]:.3f} {pin['size'][1]:.3f}}}")
         lines += [
-            "place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks",
             "foreach bterm [[ord::get_db_block] getBTerms] {",
             "  foreach bpin [$bterm getBPins] { $bpin setPlacementStatus FIRM }",
             "}",
@@ -223,6 +206,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--outline", required=True, help="frozen outline and pins")
     parser.add_argument("--plan", choices=["spread", "cluster"], default="spread")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--make", required=True)
@@ -235,12 +219,13 @@ def main():
     cells, macros, missing = cell_area(counts, sizes)
     if missing:
         sys.exit(f"error: no LEF size for {', '.join(sorted(missing)[:5])}")
-    die_width, die_height = outline(cells + macros)
-    plan = Floorplan(die_width, die_height, sizes, args.plan).build()
+    (die_width, die_height), pins = frozen_outline(args.outline)
+    plan = Floorplan(die_width, die_height, sizes, args.plan, pins).build()
     core = plan.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print(f"floorplan: cells {cells:.0f} um2 with scan, memories {macros:.0f} um2")
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, utilization {(cells + macros) / core_area:.3f}, plan {args.plan}")
+    print(f"floorplan: frozen die {die_width:.3f} x {die_height:.3f} um, utilization {(cells + macros) / core_area:.3f}, "
+          f"plan {args.plan}")
 
     Path(args.tcl).write_text(plan.tcl())
     Path(args.make).write_text(
@@ -261,7 +246,7 @@ def main():
             for master, indices, x, y, orientation in plan.macros
         ],
         "soft_blockages": plan.soft,
-        "pins": [{"edge": edge, "names": names, "range": list(span)} for edge, names, span in plan.pin_regions()],
+        "pins": len(pins),
     }
     Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
 

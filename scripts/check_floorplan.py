@@ -71,11 +71,13 @@ def read_def(path):
     pins = {}
     for item in section(text, "PINS"):
         name = item.split()[1]
-        layer = re.search(r"\+ LAYER (\S+)", item)
+        layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
         placed = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", item)
         use = re.search(r"\+ USE (\S+)", item)
         pins[name] = {
             "layer": layer.group(1) if layer else None,
+            "size": [(int(layer.group(4)) - int(layer.group(2))) / scale,
+                     (int(layer.group(5)) - int(layer.group(3))) / scale] if layer else None,
             "x": int(placed.group(1)) / scale if placed else None,
             "y": int(placed.group(2)) / scale if placed else None,
             "use": use.group(1) if use else "SIGNAL",
@@ -197,6 +199,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--summary", required=True, help="floorplan summary from the generator")
     parser.add_argument("--config", required=True, help="layout settings (make include)")
+    parser.add_argument("--outline", required=True, help="frozen outline and pins")
     args = parser.parse_args()
 
     report = Report()
@@ -205,6 +208,7 @@ def main():
         design = read_def(args.def_file)
         summary = json.loads(Path(args.summary).read_text())
         settings = read_settings(args.config)
+        frozen = json.loads(Path(args.outline).read_text())
     except (OSError, ValueError, AttributeError) as error:
         print(f"FAIL input: {error}")
         return 1
@@ -212,8 +216,11 @@ def main():
     # Outline and utilization
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check("outline", abs(height / width - ASPECT) <= 0.002 * ASPECT,
-                 f"{width:.3f} x {height:.3f} um, height/width {height / width:.4f}")
+    frozen_width, frozen_height = frozen["die"]
+    report.check("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001
+                 and die[0] == 0 and die[1] == 0 and abs(height / width - ASPECT) <= 0.002 * ASPECT,
+                 f"{width:.3f} x {height:.3f} um (frozen {frozen_width:.3f} x {frozen_height:.3f}), "
+                 f"height/width {height / width:.4f}")
     core = design["core"]
     if core is None:
         report.check("utilization", False, "no rows in the DEF")
@@ -267,6 +274,21 @@ def main():
         else:
             misplaced.append(f"{name} (unknown port)")
     report.check("pin sides", not misplaced, ", ".join(misplaced[:5]) or "all ports on their edges")
+
+    # Pins where the frozen outline has them
+    moved = []
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signal_pins) | set(frozen["pins"])):
+        pin, wanted = signal_pins.get(name), frozen["pins"].get(name)
+        if pin is None or wanted is None:
+            moved.append(f"{name} ({'missing' if pin is None else 'not in the frozen outline'})")
+        elif pin["layer"] != wanted["layer"] or pin["size"] is None or \
+                max(abs(pin["x"] - wanted["x"]), abs(pin["y"] - wanted["y"]),
+                    abs(pin["size"][0] - wanted["size"][0]), abs(pin["size"][1] - wanted["size"][1])) >= 0.001:
+            moved.append(f"{name} ({pin['layer']} at {pin['x']}, {pin['y']})")
+    report.check("frozen pins", not moved,
+                 f"{len(moved)} of {len(frozen['pins'])} moved: {', '.join(moved[:4])}" if moved
+                 else f"{len(signal_pins)} pins where the frozen outline has them")
 
     # Layers
     layers_ok = settings.get("MAX_ROUTING_LAYER") == "M7" and settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS
