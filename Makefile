@@ -22,7 +22,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 
 .PHONY: all synth floorplan place cts grt route final gds clock-report stage-report check-cells \
   check-cells-bad check-final-floorplan clock-report-bad signoff place-timing compare-floorplan ci-flow equivalence early check-floorplan \
-  check-floorplan-bad picture clean-layout FORCE
+  check-floorplan-bad picture clean-layout scan-hold-report FORCE
 all: place
 
 # A stamp holds the checksums of a step's inputs and changes only with their
@@ -87,7 +87,7 @@ $(CLOCK_DIR)/macro_latency.tcl: scripts/macro_latency.py
 	$(PYTHON) scripts/macro_latency.py --platform $(PLATFORM_DIR) --json $(CLOCK_DIR)/macro_latency.json --tcl $@
 
 $(LAYOUT_STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CLOCK_DIR)/macro_latency.tcl flow/cts_trunk.tcl \
-    flow/cts_finish.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
+    flow/cts_finish.tcl flow/scan_order.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
 	$(call update_stamp)
 
 $(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
@@ -208,6 +208,14 @@ $(TIMING)/4_cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl flow/stage_corne
 	@mkdir -p $(TIMING)
 	env ODB=$< SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=placement \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/report_stage.tcl > $@
+
+# Hold buffers on scan paths and the clock leaves of the flops that they join
+scan-hold-report: $(TIMING)/scan_hold.txt
+
+$(TIMING)/scan_hold.txt: $(RESULTS)/6_final.odb flow/scan_hold_report.tcl
+	@mkdir -p $(TIMING)
+	env ODB=$< $(LAYOUT_SCRIPT) flow/scan_hold_report.tcl > $@
+	@sed -n '/^scan hold report/,$$p' $@
 
 # Clock report: arrivals at the memory clock pins, insertion, skew at the
 # flops, memory pins against their flops, port registers, latencies used

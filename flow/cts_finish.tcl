@@ -7,6 +7,9 @@ set tap_master [$db findMaster $::env(MACRO_TAP_CELL)]
 
 source $::env(FLOW_SOURCE)/clock_common.tcl
 
+# Restitch the scan chains by clock leaf
+source $::env(FLOW_SOURCE)/scan_order.tcl
+
 # Mean clock arrival of the flops that a memory pin group talks to
 proc partner_arrival {inst pattern_in pattern_out} {
   set times {}
