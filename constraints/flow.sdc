@@ -10,3 +10,10 @@ set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 source [file join [file dirname [info script]] interface.sdc]
+
+# Repair the scan inputs and the memory inputs against 10 ps more hold than
+# sign-off asks, because sign-off reads these paths up to 10 ps below the
+# flow's estimate and they set the block's worst hold.
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set memory_clocks [get_pins {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+set_clock_uncertainty -hold 18 $memory_clocks

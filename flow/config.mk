@@ -63,7 +63,7 @@ export MACRO_TAP_WIRE_CAP = 0.172
 export MACRO_TAP_PIN_CAP = 25
 export MACRO_LATENCY_TCL = $(LAYOUT_BUILD)/clock/macro_latency.tcl
 export LAYOUT_SDC = $(abspath $(FLOW_SOURCE)/../constraints/flow.sdc)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 13
 
 # Routing: signals up to M7, the grid alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
