@@ -1,8 +1,10 @@
 # Scan shift mode
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Hold scan_en high because this mode only shifts: every flop then loads its
-# scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, as the data input that it is in this mode: its
+# network to the scan multiplexers and the clock gates' test enables is
+# timed at the shift period, beside the shift paths and the functional ones.
+# The tester may change it only while the clock runs at this period
+# (Integration notes, Scan).
 
 source [file join [file dirname [info script]] interface.sdc]
