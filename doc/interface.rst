@@ -5,7 +5,7 @@ tetouan-ldpc interface
 ``ldpc_decoder`` has one input stream from the NAND read path and one output stream to the buffer manager, both
 valid/ready, on one clock. This page gives everything that is seen at the ports: the packets, the configuration
 registers, the output beats, the status word, the order in which requests that meet on one resource are served, and what
-a reset does. It is written to verify from; the decoding itself is in the specification (doc/specification.rst).
+a reset does. It is written to verify from; the decoding itself is in the specification (tetouan-ldpc specification).
 
 Ports
 =====
@@ -262,3 +262,7 @@ Throughput
 An iteration takes ``1,310`` cycles with the default table and at most 1,380 with any table. A stream of frames that
 converge in three flipping passes leaves one frame every ``3 x 1,310 = 3,930`` cycles with the default table, as long as
 the input keeps the next frame loaded and the output keeps up.
+
+The latency from a frame's last input beat to its first output beat is not specified. It depends on the passes that
+frame and the frame ahead of it run, up to the iteration limit at up to 1,380 cycles each, and on ``out_ready``, which
+can hold it without bound. Only the output time of a frame is fixed, when nothing waits (tetouan-ldpc specification, Output).

@@ -401,6 +401,10 @@ uses at most one part of each bank per cycle and has priority. The output reads 
 sending do not overlap, so a frame takes the output 1 + 32 x (36 + 2 + 9) + 2 = 1,507 cycles when nothing waits, well
 within a frame period.
 
+Nothing waits when ``out_ready`` stays high and no other frame is decoding, so the loop leaves every sign RAM part
+to the output. The ports see this time from the first data beat on, since column 0 is read before that beat, and the
+status beat then follows the first data beat by 31 x (36 + 2 + 9) + 9 = 1,466 cycles.
+
 Reset
 =====
 
