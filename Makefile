@@ -190,13 +190,13 @@ check-floorplan-bad:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-picture: runs/routed.png
+# Cells of the routed layout coloured by unit, memories labelled by role;
+# PICTURE_RUN names the run that built the layout
+PICTURE_RUN ?= layout-$(shell git rev-parse --short HEAD)
+picture: runs/floorplan.png
 
-# Routed layout without the grid, reduced to 64 colours to keep it small
-runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
-	env DEF=$< PNG=$(abspath $(BUILD))/routed_full.png RESOLUTION=0.3 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
-	convert $(BUILD)/routed_full.png -colors 64 $@
+runs/floorplan.png: $(RESULTS)/6_final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
