@@ -157,7 +157,7 @@ def main():
               f"{delay:.1f} ps (fast corner {fast_delay:.1f} ps), slew {slew:.1f} ps")
 
     source = (f"fastest repeated {LINE_LAYER} line from the clock pin to the far corner of the array, "
-              f"LVT buffers at SS 0.63 V 100 C (and the same line at FF 0.77 V 25 C), edges within {MAX_SLEW:.0f} ps, "
+              f"LVT buffers at SS 0.63 V 100 C (and the same line at FF 0.77 V 0 C), edges within {MAX_SLEW:.0f} ps, "
               f"wire values of the platform's setRC.tcl")
     Path(args.json).write_text(json.dumps({"source": source, "memories": results}, indent=1) + "\n")
     lines = ["# Modeled clock latency inside the memories, written by scripts/macro_latency.py"]
