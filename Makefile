@@ -251,10 +251,12 @@ check-cells-bad:
 	@echo "check-cells-bad: the check failed on the bad case, as it must"
 
 # Whole sign-off of the routed design, then the project's own checks of the
-# targets that sign-off does not measure; all of them run before it fails
+# targets that sign-off does not measure; all of them run before it fails.
+# SIGNOFF_FLAGS=--release adds the release bars.
+SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
