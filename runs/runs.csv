@@ -19,3 +19,8 @@ clean-17ed90a,routed (sign-off),173.7,0.0,5.9,0,0,31058,clean_signoff.rst
 drc-draws,routed (DRC samples),,,,,0,,drc_draws.rst
 mutants-first,sources (mutants),,,,,,,mutants.rst
 bench-0c16758,sources and netlists (bench checks),,,,,,,clean_signoff.rst
+restitch-m10,routed (slack and electrical),170.1,0.0,5.9,,,,scan_closure.rst
+restitch-m15,routed (slack and electrical),158.5,0.0,5.1,,,,scan_closure.rst
+restitch-m12,routed (slack and electrical),157.7,0.0,9.8,,,,scan_closure.rst
+restitch-m13,routed (slack and electrical),171.1,0.0,10.5,,,,scan_closure.rst
+closure-c20f2e2,routed (sign-off),171.1,0.0,10.5,0,0,30565,scan_closure.rst

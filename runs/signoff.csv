@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_frame_cycles,3930
 ldpc_decoder,bench_iteration_cycles,1310
-ldpc_decoder,cell_area_um2,10196.6
+ldpc_decoder,cell_area_um2,9994.9
 ldpc_decoder,core_area_um2,56267.7
 ldpc_decoder,die_area_um2,57318.6
 ldpc_decoder,excepted_endpoints,0
-ldpc_decoder,exceptions,2
-ldpc_decoder,hold_slack_ns,0.005946
+ldpc_decoder,exceptions,1
+ldpc_decoder,hold_slack_ns,0.010457
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,172.717
-ldpc_decoder,setup_slack_ns,0.173655
+ldpc_decoder,power_mw,172.863
+ldpc_decoder,setup_slack_ns,0.171074
 ldpc_decoder,synth_cells,49663
-ldpc_decoder,timed_endpoints,68504
-ldpc_decoder,wire_length_um,437512
+ldpc_decoder,timed_endpoints,84615
+ldpc_decoder,wire_length_um,440962
