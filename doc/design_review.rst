@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second reading of the plan later added cases 8 to 11. Each row gives the failing case, its
+design's own hazards. A second reading of the plan later added cases 8 to 11, and a reading of the signed-off layout,
+its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names are the bench's runs
 (``+test=NAME``) and the model's tests (``model/test_model.py``).
 
@@ -93,3 +94,39 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - The interface specification requires the source to abandon the packet and start with a header after reset, and
        the sink to discard a frame without its status beat.
      - Bench ``reset``: reset in mid-packet on both streams, a header in the first cycle after reset.
+   * - 12
+     - The planned size stood as a ceiling of twice the estimate (98,000 cells), and the floorplan generator sized the
+       core from the netlist, so a larger netlist would have moved the frozen outline and every pin with it.
+     - low
+     - The limits name 49,000 cells as the planned size. The generator takes the die and the 137 pins from the frozen
+       outline file, whatever netlist it is given, and ``make check-floorplan`` fails when either moves.
+     - ``make check-floorplan`` and its bad cases, one a 2:3 outline of another size; sign-off's goal on die area.
+   * - 13
+     - The chains were ordered by place before the clock tree existed: 7,740 of 15,771 chain links joined flops under
+       different clock leaves, 3,453 of the 5,212 hold buffers sat on those links, and hold at FF had 5.9 ps.
+     - medium
+     - Each chain is restitched after the tree so that neighbours share a clock leaf (773 links across leaves), within
+       the same eight west-to-east bands. Hold buffers fell to 2,141 at the same margin.
+     - ``make scan-hold-report`` before and after (runs/scan_closure.rst); chains in ``make check-final-floorplan``
+       and the scan shift run.
+   * - 14
+     - Both sign-off modes held ``scan_en`` by case analysis, so its network to every scan multiplexer and clock-gate
+       test enable was timed in no mode, and the flow's ten-cycle multicycle on it had no figure behind it.
+     - medium
+     - Shift mode leaves ``scan_en`` free at the 10 ns period. Its network settles 0.60 ns after the pin at SS; the
+       integration notes give the tester's rule, and the multicycle's reason cites the figure.
+     - Sign-off slack in mode shift (setup from ``scan_en`` at SS, hold at FF); runs/scan_closure.rst.
+   * - 15
+     - Hold at FF had 5.9 ps, less than the few ps by which flat timing at the controller's top reads a block's hold
+       worse than the block alone. A flow margin of 15 ps doubled the hold buffers and still left 5.1 ps.
+     - low
+     - Flow margin 13 ps, with 10 ps more on the ``scan_in`` and memory-input paths that sign-off reads up to 10 ps
+       below the flow. Sign-off then reads 10.5 ps with fewer hold buffers than before the restitch.
+     - Sign-off slack, hold at FF in both modes (runs/scan_closure.rst).
+   * - 16
+     - The timing views had no arc for ``scan_en``, and the integration notes asked for ``clk`` at the block's pin with
+       the neighbours' latency, which takes the block's insertion off every input's hold budget.
+     - medium
+     - The views are timed with ``scan_en`` free. The integration notes give the insertion per corner that the top's
+       tree must bring ``clk`` early by.
+     - ``make check-views`` on the hand-off views (runs/release.rst).

@@ -33,8 +33,8 @@ Die                                              195.48 x 293.22 um  195.48 x 29
 Core (1.08 um margin)                            193.32 x 291.06 um  193.32 x 291.06 um
 ===============================================  ==================  ==================
 
-Repair, the clock tree and hold buffers bring the placed cells to 10,197 um2, 55.2% of the core with the memories and
-taps (run ``scan-buffers``).
+Repair, the clock tree and hold buffers bring the cells to 9,995 um2 by sign-off's count, 54.3% of the core with the
+memories (run ``closure-c20f2e2``).
 
 Memories
 ========
@@ -102,7 +102,7 @@ arrays break the deck's cut spacing there. The kit gives M8 and M9 no resistance
 extraction rules' values (8.4e-3 and 8.9e-3 in the platform's units) before its drop analysis.
 
 The grid was sized by its static drop. Sign-off feeds each rail over its M9 straps (18 of them, the block's pins) at
-the workload's power (172.7 mW, of which the memory estimates of the specification are 45 mW) and the typical corner.
+the workload's power (172.9 mW, of which the memory estimates of the specification are 45 mW) and the typical corner.
 The first grid, with the M7 to M9 mesh at 21.6 um and two M5 straps over each check-state memory, dropped 4.7%, most
 of it in the loop band (runs/ir_grid.rst). With the mesh at 10.8 um and memory straps at 1.35 um:
 
@@ -110,11 +110,11 @@ of it in the loop band (runs/ir_grid.rst). With the mesh at 10.8 um and memory s
 Rail   Drop (mV)   Drop    Worst place                                   Limit
 =====  ==========  ======  ============================================  ======
 VDD    10.7        1.54%   check-state memory of row 2, part 0           3%
-VSS    11.5        1.64%   a memory tap buffer between rows 2 and 3      3%
+VSS    10.4        1.48%   check-state memory of row 2, part 0           3%
 =====  ==========  ======  ============================================  ======
 
-These figures are from run ``scan-buffers`` and are estimates, since the memories' power is the specification's
-estimate.
+These figures are from run ``closure-c20f2e2`` at 172.9 mW and are estimates, since the memories' power is the
+specification's estimate.
 
 Clock
 =====
@@ -183,19 +183,34 @@ Clock figures
 
 The clock report (``make clock-report``, ``flow/clock_report.tcl``, written to ``build/layout/clock/``) times the final
 layout with extracted parasitics at both corners. Arrivals are midway between the early and late arrival with the
-5% derates. The figures below are from run ``scan-buffers`` (runs/routed_layout.rst).
+5% derates. The figures below are from run ``closure-c20f2e2`` (runs/scan_closure.rst).
 
 =============================================  =============  =========  ===========
 Figure                                         Slow (SS)      Fast (FF)  Target
 =============================================  =============  =========  ===========
-Insertion, clock pin to flops, latest          282.2 ps       180.9 ps   350 ps
-Insertion, earliest of flops and memory pins   115.1 ps
-Memory clock pins, midpoints                   123 to 253 ps
-Mean flop arrival                              245.2 ps       155.9 ps
-Skew across flops                              32.0 ps        26.4 ps    80 ps
-Port registers, worst from the mean            16.3 ps        13.6 ps    30 ps
-Memory pin plus latency, worst from its flops  54.2 ps        39.4 ps    80 ps
+Insertion, clock pin to flops, latest          263.8 ps       166.6 ps   350 ps
+Insertion, earliest of flops and memory pins   120.2 ps
+Memory clock pins, midpoints                   128 to 216 ps  83 to 139 ps
+Mean flop arrival                              231.5 ps       146.2 ps
+Skew across flops                              27.6 ps        21.2 ps    80 ps
+Port registers, worst from the mean            15.1 ps        11.7 ps    30 ps
+Memory pin plus latency, worst from its flops  62.7 ps        54.0 ps    80 ps
 =============================================  =============  =========  ===========
 
-Sign-off reads the same layout with a skew of 31.8 ps and its port registers within 13.4 ps of the mean
-(runs/routed_layout.rst).
+Sign-off reads the same layout with a skew of 28.6 ps and its port registers within 13.1 ps of the mean in mode func.
+
+Scan chains
+===========
+
+Every flop is swapped for its scan twin after the floorplan (``flow/scan_swap.tcl``), and eight chains are stitched
+by place after global placement (``flow/scan_stitch.tcl``), each in a band of equal count from south to north, from
+its ``scan_in`` on the west edge to a buffer before its ``scan_out`` on the east edge. That order comes before the
+clock tree, so half the links joined flops under different clock leaves, and the skew between leaves took hold
+buffers. Once the tree is built, ``flow/scan_order.tcl`` restitches every chain: the flops are grouped by the cell
+that drives their clock pin, the groups are cut into eight bands of equal count by the height of their centres and
+visited from west to east, and a group's flops are visited nearest first. Of the 15,771 links, 796 then join
+different leaves. The chains hold 1,953 to 1,982 flops (runs/scan_closure.rst).
+
+The flow repairs hold with a margin of 13 ps, and with 10 ps more on the ``scan_in`` and memory-input paths, which
+sign-off reads up to 10 ps below the flow's estimate. Sign-off then reads at least 10 ps of hold at FF, which leaves
+room for the few ps by which flat timing at the controller's top reads a block's hold worse than the block alone.

@@ -133,8 +133,8 @@ The decoder accepts 36 beats, then holds ``in_ready`` low for at least 36 cycles
 Configuration packet
 --------------------
 
-The header of a configuration packet is accepted at once. ``in_ready`` then stays low until the decoder is idle: no frame
-loaded or being decoded. The output may still be sending. Each payload beat then writes one register:
+The header of a configuration packet is accepted at once. ``in_ready`` then stays low until the decoder is idle: no
+frame loaded or being decoded. The output may still be sending. Each payload beat then writes one register:
 
 .. list-table::
    :header-rows: 1
@@ -245,12 +245,12 @@ Shared resources and order
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and resets the whole block at every rising edge of ``clk`` that samples it
-low. From the cycle after the first such edge until the first cycle after the edge that samples it high again,
-``in_ready`` and ``out_valid`` are 0, so no port accepts or offers a transfer while the logic behind it is in reset. A
-beat that meets ``in_ready`` or ``out_ready`` at the first edge that samples ``rst_n`` low belongs to the packet or
-frame that the reset abandons. After reset the configuration is at its defaults, no frame is held, and ``in_ready`` rises once the planner has
-run on the default table (at most 1,312 cycles).
+``rst_n`` is synchronous and active low, and resets the whole block at every rising edge of ``clk`` that samples it low.
+From the cycle after the first such edge until the first cycle after the edge that samples it high again, ``in_ready``
+and ``out_valid`` are 0, so no port accepts or offers a transfer while the logic behind it is in reset. A beat that
+meets ``in_ready`` or ``out_ready`` at the first edge that samples ``rst_n`` low belongs to the packet or frame that the
+reset abandons. After reset the configuration is at its defaults, no frame is held, and ``in_ready`` rises once the
+planner has run on the default table (at most 1,312 cycles).
 
 A reset in the middle of a packet abandons it on both sides. The source must start again with a header; a beat it held
 across the reset would otherwise be taken as a header. The buffer manager discards a frame whose status beat it has not
@@ -265,4 +265,5 @@ the input keeps the next frame loaded and the output keeps up.
 
 The latency from a frame's last input beat to its first output beat is not specified. It depends on the passes that
 frame and the frame ahead of it run, up to the iteration limit at up to 1,380 cycles each, and on ``out_ready``, which
-can hold it without bound. Only the output time of a frame is fixed, when nothing waits (tetouan-ldpc specification, Output).
+can hold it without bound. Only the output time of a frame is fixed, when nothing waits (tetouan-ldpc specification,
+Output).

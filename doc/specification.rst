@@ -3,9 +3,9 @@ tetouan-ldpc specification
 ==========================
 
 tetouan-ldpc is the LDPC decoder of one NAND channel of a mobile flash controller. It takes 3-bit channel LLRs from the
-read path, decodes each 20,736-bit frame by weighted bit flipping, falls back to offset min-sum when flipping stalls, and
-returns the 2,304 data bytes of the frame with a status word. The block is ``ldpc_decoder``, one flat ASAP7 level with one
-clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
+read path, decodes each 20,736-bit frame by weighted bit flipping, falls back to offset min-sum when flipping stalls,
+and returns the 2,304 data bytes of the frame with a status word. The block is ``ldpc_decoder``, one flat ASAP7 level
+with one clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
 
 The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
 configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) and its pins joined the
@@ -15,8 +15,8 @@ utilization.
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
-specification (doc/interface.rst). The reference model (``model/``) follows this page bit for bit, and where the two
-disagree, this page is corrected first.
+specification (tetouan-ldpc interface). The reference model (``model/``) follows this page bit for bit, and where the
+two disagree, this page is corrected first.
 
 .. contents::
    :local:
@@ -25,10 +25,10 @@ disagree, this page is corrected first.
 Code
 ====
 
-The parity-check matrix H has 4 block rows and 36 block columns of 576 x 576 circulant permutation matrices, every one of
-them present. Each variable has four edges (one per block row) and each check has 36 (one per block column). Variable
-``v = 576 j + x`` of block column ``j`` meets check ``(x + s(i,j)) mod 576`` of block row ``i``. Block columns 0 to 31 carry
-the 18,432 data bits (2,304 bytes) and columns 32 to 35 the parity.
+The parity-check matrix H has 4 block rows and 36 block columns of 576 x 576 circulant permutation matrices, every one
+of them present. Each variable has four edges (one per block row) and each check has 36 (one per block column). Variable
+``v = 576 j + x`` of block column ``j`` meets check ``(x + s(i,j)) mod 576`` of block row ``i``. Block columns 0 to 31
+carry the 18,432 data bits (2,304 bytes) and columns 32 to 35 the parity.
 
 Each shift is stored as ``s(i,j) = 36 q(i,j) + r(i,j)`` with ``q`` in 0 to 15 and ``r`` in 0 to 35.
 
@@ -40,8 +40,8 @@ The default table, loaded at reset, is
    b(j) = (13 j mod 72) + 72 (5 j mod 8)
    s(i,j) = (a(i) b(j) + c(i)) mod 576
 
-It has no 4-cycle. A 4-cycle needs ``(a(i1) - a(i2)) (b(j1) - b(j2)) = 0 mod 576``. The differences of ``a`` share at most
-a factor 8 with 576, and the values of ``b`` are distinct modulo 72, so the product is never a multiple of 576. The
+It has no 4-cycle. A 4-cycle needs ``(a(i1) - a(i2)) (b(j1) - b(j2)) = 0 mod 576``. The differences of ``a`` share at
+most a factor 8 with 576, and the values of ``b`` are distinct modulo 72, so the product is never a multiple of 576. The
 reference model checks this exhaustively (``make model-test``).
 
 H is not of full rank. The rows of each block row add up to the all-ones word, and the default table's H has rank
@@ -55,11 +55,11 @@ Lane mapping and check words
 The decoder has ``LANES = 16`` lanes and works through one block column at a time. A block column takes 36 cycles. At
 position ``k`` (0 to 35) of block column ``j``, lane ``l`` holds variable ``576 j + 36 l + k``.
 
-Checks are stored in check words. Check ``c`` of block row ``i`` lies in word ``w = c mod 36``, slot ``c div 36``. A word
-holds the 16 checks ``36 t + w`` for slots ``t = 0 .. 15``. At position ``k`` of block column ``j``, every lane of block
-row ``i`` reads the same word, ``w = (k + r(i,j)) mod 36``, and lane ``l`` meets slot ``(l + q(i,j) + c) mod 16`` where
-``c = 1`` when ``k + r(i,j) >= 36`` and 0 otherwise. The forward rotator of row ``i`` therefore hands slot
-``(l + rot) mod 16`` to lane ``l``, with ``rot = (q(i,j) + c) mod 16``, and the reverse rotator puts it back.
+Checks are stored in check words. Check ``c`` of block row ``i`` lies in word ``w = c mod 36``, slot ``c div 36``. A
+word holds the 16 checks ``36 t + w`` for slots ``t = 0 .. 15``. At position ``k`` of block column ``j``, every lane of
+block row ``i`` reads the same word, ``w = (k + r(i,j)) mod 36``, and lane ``l`` meets slot ``(l + q(i,j) + c) mod 16``
+where ``c = 1`` when ``k + r(i,j) >= 36`` and 0 otherwise. The forward rotator of row ``i`` therefore hands slot ``(l +
+rot) mod 16`` to lane ``l``, with ``rot = (q(i,j) + c) mod 16``, and the reverse rotator puts it back.
 
 Within one block column no two variables share a check, because every circulant is a permutation. The order of
 positions within a column therefore never changes a result, only the timing. The model decodes column by column and
@@ -83,13 +83,10 @@ Memories
    * - Edge signs and decisions
      - fakeram_256x64
      - 6
-     - Two banks of three. Word (j, p) of block column ``j`` and position ``p`` lies in bank ``p mod 2``, part ``j mod 3``,
-       row ``18 (j div 3) + (p div 2)``. Rows 0 to 215 are used.
-   * - Channel LLRs
-     - fakeram7_2048x39
-     - 4
-     - Two frame slots of two RAMs. Word (j, k) lies at row ``36 j + k``. The first RAM holds lanes 0 to 7 in bits 23:0,
-       the second lanes 8 to 15. Bits 38:24 are written as 0.
+- Two banks of three. Word (j, p) of block column ``j`` and position ``p`` lies in bank ``p mod 2``, part ``j mod 3``,
+row ``18 (j div 3) + (p div 2)``. Rows 0 to 215 are used. * - Channel LLRs - fakeram7_2048x39 - 4 - Two frame slots of
+two RAMs. Word (j, k) lies at row ``36 j + k``. The first RAM holds lanes 0 to 7 in bits 23:0, the second lanes 8 to 15.
+Bits 38:24 are written as 0.
 
 Check state
 -----------
@@ -123,11 +120,11 @@ holds bits ``64 n + 63 .. 64 n``.
 Edge signs and decisions
 ------------------------
 
-A sign word serves 16 variables. In min-sum passes that keep edge signs, bit ``4 l + i`` is the sign of lane ``l``'s edge
-in block row ``i`` (1 for negative). In flipping passes and decision passes, the word holds two 16-bit decision fields:
-field ``f`` is bits ``16 f + 15 .. 16 f`` with lane ``l`` at bit ``16 f + l``. Frames alternate between field 0 and field 1
-in the order they start decoding, beginning with field 0 after reset. Such a pass writes its own field, copies the other
-field from the word it read, and writes bits 63:32 as 0.
+A sign word serves 16 variables. In min-sum passes that keep edge signs, bit ``4 l + i`` is the sign of lane ``l``'s
+edge in block row ``i`` (1 for negative). In flipping passes and decision passes, the word holds two 16-bit decision
+fields: field ``f`` is bits ``16 f + 15 .. 16 f`` with lane ``l`` at bit ``16 f + l``. Frames alternate between field 0
+and field 1 in the order they start decoding, beginning with field 0 after reset. Such a pass writes its own field,
+copies the other field from the word it read, and writes bits 63:32 as 0.
 
 A decision is 1 when the bit is decided as 1 (negative LLR).
 
@@ -141,11 +138,11 @@ in a min-sum sum. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A 
 Macro wrappers and models
 -------------------------
 
-Every macro sits in its own wrapper: ``ldpc_check_ram``, ``ldpc_sign_ram`` and ``ldpc_llr_ram``. The project keeps its own
-behavioural models in ``rtl/models``. The kit's model of fakeregfile_64x64 has other ports than its views, so the project
-writes one from the LEF and Liberty pins. A read of a row in the cycle that row is written returns unknown data (X in a
-four-state simulator). The kit's single-port models OR a write into the old word, so the project's models replace the
-word. A read with ``ce_in`` low leaves ``rd_out`` unchanged.
+Every macro sits in its own wrapper: ``ldpc_check_ram``, ``ldpc_sign_ram`` and ``ldpc_llr_ram``. The project keeps its
+own behavioural models in ``rtl/models``. The kit's model of fakeregfile_64x64 has other ports than its views, so the
+project writes one from the LEF and Liberty pins. A read of a row in the cycle that row is written returns unknown data
+(X in a four-state simulator). The kit's single-port models OR a write into the old word, so the project's models
+replace the word. A read with ``ce_in`` low leaves ``rd_out`` unchanged.
 
 Check-state loop
 ================
@@ -180,8 +177,8 @@ The loop reads a check word at clock edge 0 and writes it back at edge 9. The re
      - The macros sample the write data from R8.
 
 The sign word of the same variable group is read at edge 0 with the check words and written at edge 9 into the other
-bank, which the loop does not read in that cycle. Nine is odd and bank parity follows time parity, so the two never meet.
-The loop length is fixed, and the schedule below depends on it.
+bank, which the loop does not read in that cycle. Nine is odd and bank parity follows time parity, so the two never
+meet. The loop length is fixed, and the schedule below depends on it.
 
 Schedule
 --------
@@ -196,9 +193,9 @@ again after ``e(i) + b(j)`` cycles at the least, where
    e(i) = (r(i,j-1) + ks(j-1) - r(i,j) - ks(j)) mod 36
 
 and ``e(i) = 0`` means the words return after ``36 + b(j)`` cycles. A start is legal when every row has ``e(i) = 0`` or
-``e(i) >= 10 - b(j)``, and when ``ks(j) - ks(j-1) - b(j)`` is even. The second rule keeps time parity and position parity
-in step, so a sign write-back never meets a read in the same bank. Bubbles are even and ``ks(0) = 0``, so every ``ks(j)``
-is even.
+``e(i) >= 10 - b(j)``, and when ``ks(j) - ks(j-1) - b(j)`` is even. The second rule keeps time parity and position
+parity in step, so a sign write-back never meets a read in the same bank. Bubbles are even and ``ks(0) = 0``, so every
+``ks(j)`` is even.
 
 The schedule planner runs after reset and after every configuration packet. For each column ``j = 1 .. 35`` it takes the
 first legal start in the order ``b = 0, 2`` and, for each ``b``, ``ks = 0, 2, .. 34``. With ``b = 2`` each row forbids 7
@@ -244,7 +241,7 @@ Pass kinds
      - Min-sum pass. Reads and writes edge signs; replaces each variable's contribution in the check state in place.
    * - D
      - Decision pass. A min-sum pass that writes each variable's decision into the frame's field in place of its edge
-       signs. It runs when the pass reaches the iteration limit in min-sum mode, or after an M pass whose syndrome was zero.
+signs. It runs when the pass reaches the iteration limit in min-sum mode, or after an M pass whose syndrome was zero.
 
 A min-sum pass (M or D) is *seeded* when the pass before it was F or D. A seeded pass takes all four edge signs of a
 variable from its decision in the frame's field, and each check's parity from the syndrome bit read at the check's
@@ -255,13 +252,12 @@ Flipping mode
 
 For a variable with LLR sign ``sgn`` and magnitude ``mag``:
 
-1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards.
-2. The syndrome bit of each of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome preload,
-   and otherwise from the check state.
-3. ``u`` is the number of the four syndrome bits that are 1. They are the live bits, so flips made earlier in the same
-   pass count. The variable flips when ``u >= T(mag)``, where ``T(0..3)``
-   are the configured flip thresholds (each 1 to 7; a threshold of 5 or more never flips).
-4. The new decision is the old one XOR flip. A flip toggles the syndrome bit of all four checks.
+1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards. 2. The syndrome bit of each
+of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome preload, and otherwise from the
+check state. 3. ``u`` is the number of the four syndrome bits that are 1. They are the live bits, so flips made earlier
+in the same pass count. The variable flips when ``u >= T(mag)``, where ``T(0..3)`` are the configured flip thresholds
+(each 1 to 7; a threshold of 5 or more never flips). 4. The new decision is the old one XOR flip. A flip toggles the
+syndrome bit of all four checks.
 
 The check update of each edge is:
 
@@ -363,9 +359,9 @@ window, the controller switches. The counter starts at 0 with each frame.
 A switch needs the whole sign word, so it waits until the output has read the previous frame's field. The loop idles at
 the pass boundary until then. Backpressure on the output therefore changes only the timing of a frame, never its result.
 
-A frame never runs more passes than its limit, and the status always reports the syndrome of the decisions that are sent.
-A D pass that fails below the limit (a decision pass can undo convergence) goes back to min-sum from the decisions it
-wrote, as at the mode switch.
+A frame never runs more passes than its limit, and the status always reports the syndrome of the decisions that are
+sent. A D pass that fails below the limit (a decision pass can undo convergence) goes back to min-sum from the decisions
+it wrote, as at the mode switch.
 
 Frame flow
 ==========
@@ -396,8 +392,8 @@ Output
 
 The output unit reads a finished frame's field through sign RAM parts that the loop does not use in that cycle. The loop
 uses at most one part of each bank per cycle and has priority. The output reads the 36 words of one block column into a
-576-bit buffer, sends it as 9 beats in bit order, and goes on to the next column. After the 288 data beats of columns 0 to
-31 it sends the status beat. Once it has read the field's last word it releases the field to the loop. Reading and
+576-bit buffer, sends it as 9 beats in bit order, and goes on to the next column. After the 288 data beats of columns 0
+to 31 it sends the status beat. Once it has read the field's last word it releases the field to the loop. Reading and
 sending do not overlap, so a frame takes the output 1 + 32 x (36 + 2 + 9) + 2 = 1,507 cycles when nothing waits, well
 within a frame period.
 
@@ -411,7 +407,7 @@ Reset
 ``rst_n`` is a synchronous, active-low reset of the whole block. One register samples it, and its output resets the
 units over a whole cycle, because the pin's 550 ps budget leaves too little to reach 15,800 registers directly. The
 registered copy also gates ``in_ready`` and ``out_valid`` at the ports, so both fall in the cycle after the first edge
-that samples ``rst_n`` low and stay low until the first cycle after it rises (doc/interface.rst, Reset). The units
+that samples ``rst_n`` low and stay low until the first cycle after it rises (tetouan-ldpc interface, Reset). The units
 themselves enter and leave reset one cycle after the pin. Hold ``rst_n`` low for at least two cycles.
 
 Reset returns the configuration to its defaults, empties both LLR slots, drops any frame being loaded, decoded or sent,
@@ -422,8 +418,8 @@ check afresh, pass 1 takes its decisions from the LLRs, and a field is only read
 RTL units
 =========
 
-The RTL is SystemVerilog, one module per file in ``rtl/``, with types and constants in ``ldpc_pkg``. The files are listed
-in compile order in ``rtl/files.f``.
+The RTL is SystemVerilog, one module per file in ``rtl/``, with types and constants in ``ldpc_pkg``. The files are
+listed in compile order in ``rtl/files.f``.
 
 .. list-table::
    :header-rows: 1
@@ -467,9 +463,9 @@ in compile order in ``rtl/files.f``.
 Floorplan and clocking
 ======================
 
-The outline, the macro places, the power grid and the clock structure are derived in doc/floorplan.rst from the first
-synthesis. Port budgets count from the mean clock arrival at the registers, so the port registers must be clocked within
-30 ps of that mean.
+The outline, the macro places, the power grid and the clock structure are derived from the first synthesis in
+tetouan-ldpc floorplan, grid and clock. Port budgets count from the mean clock arrival at the registers, so the port
+registers must be clocked within 30 ps of that mean.
 
 References
 ==========
