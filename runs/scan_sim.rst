@@ -73,6 +73,21 @@ the chain::
 An earlier layout run (15,770 scan flops, placed at 15:31 and routed at
 15:33) passed in the same way.
 
+Release layout
+--------------
+
+Since the chains are restitched by clock leaf after the tree (runs/scan_closure.rst), their lengths come from the
+leaf groups. In run ``release-fad812c`` the routed netlist passed with every chain, after 6,074 shift cycles::
+
+    chain 0: 1982 flops, true, 4093 bits checked, 0 wrong: pass
+    chain 1: 1981 flops, inverted, 4094 bits checked, 0 wrong: pass
+    chain 2: 1970 flops, true, 4105 bits checked, 0 wrong: pass
+    chain 3: 1953 flops, inverted, 4122 bits checked, 0 wrong: pass
+    chain 4: 1972 flops, true, 4103 bits checked, 0 wrong: pass
+    chain 5: 1974 flops, true, 4101 bits checked, 0 wrong: pass
+    chain 6: 1977 flops, inverted, 4098 bits checked, 0 wrong: pass
+    chain 7: 1962 flops, true, 4113 bits checked, 0 wrong: pass
+
 Unchecked
 ---------
 

@@ -15,10 +15,12 @@ beside the east pins.
 
 ## Targets and results
 
-Figures are from run `closure-c20f2e2`: the whole sign-off of the layout built from commit c20f2e2, whose layout inputs
-are those of the release, gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels and faults had
-nothing to judge) and the project's own checks passed ([runs/scan_closure.rst](runs/scan_closure.rst)). The RTL is the
-frozen RTL of commit 099758e.
+Figures are from run `release-fad812c`: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit fad812c
+(tag `v1.0`) built the frozen RTL (commit 099758e) to GDS, gave **SIGNOFF PASS** with the release bars (29 checks
+passed; frozen, antenna, rebuilt, levels and faults had nothing to judge), and then passed every check of the project's
+own; `make handoff` and `make check-views` then wrote and read the hand-off views
+([runs/release.rst](runs/release.rst)). Run `closure-c20f2e2` had signed off the same layout before
+([runs/scan_closure.rst](runs/scan_closure.rst)).
 
 | Target (specification) | Limit | Result | Source | State |
 |---|---|---|---|---|
@@ -46,8 +48,9 @@ frozen RTL of commit 099758e.
 
 ## Status
 
-The block is **signed off**: the whole sign-off gave SIGNOFF PASS on the layout of the release inputs, and the
-project's own checks pass on it. `signoff/pending` is empty and the bench has no pending row.
+The block is **signed off** and released as `v1.0` (commit fad812c): the whole sign-off with the release bars gave
+SIGNOFF PASS from a clean checkout of that commit, and the project's own checks pass on the same layout.
+`signoff/pending` is empty and the bench has no pending row.
 
 Closed since the first sign-off (run `clean-17ed90a`, [runs/clean_signoff.rst](runs/clean_signoff.rst)):
 
