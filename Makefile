@@ -62,7 +62,7 @@ $(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan
 
 $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	@echo "floorplan: plan $(PLAN)"
-	rm -rf $(RESULTS)/[1-6]_* $(RESULTS)/*.tcl
+	rm -rf $(RESULTS)/[12]_* $(RESULTS)/2_*.tcl
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
@@ -71,11 +71,11 @@ $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 # Placement: global placement, scan stitching, repair, detailed placement
 place: $(RESULTS)/3_place.odb
 
-$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/config.mk FORCE
+$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/config.mk FORCE
 	$(call update_stamp)
 
 $(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
-	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
+	rm -f $(RESULTS)/3_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc place
 
 # Clock tree: trunk, tree, memory taps, then repair against the tree
@@ -87,7 +87,7 @@ $(CLOCK_DIR)/macro_latency.tcl: scripts/macro_latency.py
 	$(PYTHON) scripts/macro_latency.py --platform $(PLATFORM_DIR) --json $(CLOCK_DIR)/macro_latency.json --tcl $@
 
 $(LAYOUT_STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CLOCK_DIR)/macro_latency.tcl flow/cts_trunk.tcl \
-    flow/cts_finish.tcl flow/scan_order.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
+    flow/cts_finish.tcl flow/scan_order.tcl flow/scan_common.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
 	$(call update_stamp)
 
 $(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
@@ -154,7 +154,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	env ODB=$< SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) flow/ci_checks.tcl
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
 

@@ -77,15 +77,7 @@ proc nearest_path {members x y} {
   return [list $path $x $y]
 }
 
-# Return the net on a pin, making one if it has none
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(FLOW_SOURCE)/scan_common.tcl
 
 # Note each chain's head net and tail buffer before any pin moves
 set heads {}

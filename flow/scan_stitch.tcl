@@ -48,15 +48,7 @@ proc serpentine {flops strip_width} {
   return $ordered
 }
 
-# Return the net on a pin, making one if it has none
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(FLOW_SOURCE)/scan_common.tcl
 
 # Remove the logic that only drove a net which nothing reads any more
 proc remove_dead_driver {net} {
