@@ -25,3 +25,4 @@ restitch-m12,routed (slack and electrical),157.7,0.0,9.8,,,,scan_closure.rst
 restitch-m13,routed (slack and electrical),171.1,0.0,10.5,,,,scan_closure.rst
 closure-c20f2e2,routed (sign-off),171.1,0.0,10.5,0,0,30565,scan_closure.rst
 release-fad812c,routed (sign-off with release bars),171.1,0.0,10.5,0,0,30565,release.rst
+drc-release,routed (DRC samples, seeds 2 to 5),,,,,0,,drc_draws.rst

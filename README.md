@@ -69,8 +69,9 @@ Open points, none of which fails a limit:
 
 - Memory timing, power, latency and IR figures rest on the memories' typical-only views and a modeled internal latency,
   and are estimates. The drop is fed over the block's 18 M9 straps of each rail, not from a bump map.
-- The DRC deck ran on sign-off's sample of 120 of the die's 600 windows; three other samples were clean on the layout of
-  `clean-17ed90a` (runs/drc_draws.rst), and the windows that no sample drew have not been through the deck.
+- The DRC deck ran on sign-off's sample of 120 of the die's 600 windows, and four more samples of the release layout
+  were clean too (run `drc-release`, runs/drc_draws.rst); the windows that no sample drew have not been through the
+  deck.
 - Sign-off's RTL-to-netlist check rests 3 of its 49,770 compare points (`u_datapath.flip_count[3:1]`) on 20,000 random
   cycles rather than a proof; the equivalence run in CI proves the placed netlist equal to the RTL.
 - The reference model measures the hybrid decoder's frame error rate with the specification's in-place min-sum rule:
