@@ -50,7 +50,8 @@ own; `make handoff` and `make check-views` then wrote and read the hand-off view
 
 The block is **signed off** and released as `v1.0` (commit fad812c): the whole sign-off with the release bars gave
 SIGNOFF PASS from a clean checkout of that commit, and the project's own checks pass on the same layout.
-`signoff/pending` is empty and the bench has no pending row.
+`signoff/pending` is empty and the bench has no pending row. The later commits add records and share one helper of
+the scan scripts; the layout rebuilt from them equals the release's DEF byte for byte.
 
 Closed since the first sign-off (run `clean-17ed90a`, [runs/clean_signoff.rst](runs/clean_signoff.rst)):
 
