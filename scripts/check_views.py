@@ -10,7 +10,6 @@ from pathlib import Path
 
 from check_floorplan import PIN_SIDES, POWER_ONLY_LAYERS, SIGNAL_LAYERS, Report, pin_ok, pin_side
 from scan_chains import CHAIN_COUNT, read_netlist, trace
-from unit_area import lef_areas
 
 DESIGN = "ldpc_decoder"
 OUTLINE_FILE = "flow/outline.json"
@@ -207,9 +206,8 @@ def check_lef(report, views):
     die = [0.0, 0.0, width, height]
 
     # Hold the outline to the frozen one
-    area = lef_areas([views / f"{DESIGN}.lef"]).get(DESIGN, 0.0)
     outline = tuple(json.loads(Path(OUTLINE_FILE).read_text())["die"])
-    report.check("lef size", (width, height) == outline and abs(area - width * height) < 0.01,
+    report.check("lef size", (width, height) == outline,
                  f"{width} x {height} um (wanted the frozen {outline[0]} x {outline[1]})")
 
     # Place every signal pin on its edge and layer

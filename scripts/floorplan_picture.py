@@ -11,6 +11,8 @@ import tempfile
 from array import array
 from pathlib import Path
 
+from check_floorplan import read_def as read_layout
+
 SCALE = 3.0  # pixels per um
 SMOOTHING = 1.0  # um on each side of a pixel
 DENSE = 0.22  # share of the window covered by cells
@@ -88,52 +90,12 @@ def read_lef(paths):
 
 def read_def(path):
     """Die, components and signal pins, in um."""
-    units = 1000.0
-    die = None
-    components = []
-    pins = []
-    section = None
-    done = set()
-    statement = []
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS":
-                    units = float(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                    xs, ys = numbers[0::2], numbers[1::2]
-                    die = (min(xs), min(ys), max(xs), max(ys))
-                elif words[0] in ("COMPONENTS", "PINS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and words[1] == section:
-                done.add(section)
-                section = None
-                if done == {"COMPONENTS", "PINS"}:
-                    break
-                continue
-            statement.extend(words)
-            if words[-1] != ";":
-                continue
-            place = next((index for index, word in enumerate(statement)
-                          if word in ("PLACED", "FIXED", "COVER")), None)
-            if statement[0] == "-" and place is not None:
-                name = statement[1].replace("\\", "")
-                x = float(statement[place + 2]) / units
-                y = float(statement[place + 3]) / units
-                orient = statement[place + 5]
-                if section == "COMPONENTS":
-                    components.append((name, statement[2], x, y, orient))
-                elif "USE" not in statement or statement[statement.index("USE") + 1] == "SIGNAL":
-                    pins.append((name, x, y))
-            statement = []
-    if die is None or "COMPONENTS" not in done:
-        raise ValueError(f"{path}: no DIEAREA or COMPONENTS")
-    return tuple(value / units for value in die), components, pins
+    design = read_layout(path)
+    components = [(name.replace("\\", ""), item["master"], item["x"], item["y"], item["orient"])
+                  for name, item in design["components"].items() if item["x"] is not None]
+    pins = [(name, pin["x"], pin["y"]) for name, pin in design["pins"].items()
+            if pin["use"] == "SIGNAL" and pin["x"] is not None]
+    return tuple(design["die"]), components, pins
 
 
 def blur(grid, width, height, radius):
@@ -181,7 +143,7 @@ def main():
     try:
         masters = read_lef(args.lef)
         die, components, pins = read_def(args.def_file)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, AttributeError) as error:
         print(f"floorplan_picture: FAIL input: {error}")
         return 1
     unknown = sorted({master for _, master, *_ in components if master not in masters})
