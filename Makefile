@@ -229,6 +229,10 @@ $(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/stage_corn
 # Verification
 include verify.mk
 
+# Syndrome weight ECO
+include eco.mk
+include eco_layout.mk
+
 # Hold-buffer share and Vt mix of the final layout, and the floorplan and
 # scan targets held again after routing
 STD_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef

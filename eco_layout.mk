@@ -1,0 +1,68 @@
+# Syndrome weight ECO: synthesis of the patched sources, then the scripted
+# stage on the routed release 1.0 database, the final report and the GDS
+
+include tools/eco_tools.mk
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LAYOUT_DIR := $(abspath $(ECO_DIR)/layout)
+ECO_RESULTS := $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/base
+ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports
+ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_SETUP_MARGIN ?= 60
+HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+ECO_LIBERTY = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)
+
+.PHONY: eco eco-synth
+
+eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+# Synthesis of the patched sources
+eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+$(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/sources.sha $(ECO_SRC)/files.f $(wildcard constraints/*.sdc) tools/eco_synth.tcl \
+    tools/synth.tcl tools/eco_tools.mk FORCE
+	$(call update_stamp)
+
+$(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log || true
+
+# The release's final views come with its DEF
+$(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.def
+
+# Database edits: the changed and new registers' cones, against the routed release
+$(ECO_STAMPS)/patch.sha: $(ECO_SYNTH_DIR)/$(DESIGN).v $(RESULTS)/6_final.v scripts/eco_patch.py FORCE
+	$(call update_stamp)
+
+$(ECO_LAYOUT_DIR)/edits.tcl: $(ECO_STAMPS)/patch.sha
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	$(PYTHON) scripts/eco_patch.py --patched $(ECO_SYNTH_DIR)/$(DESIGN).v --routed $(RESULTS)/6_final.v \
+	  --lef $(STD_LEFS) $(MEMORY_LEFS) --liberty $(ECO_LIBERTY) --tcl $@ --json $(ECO_LAYOUT_DIR)/patch.json
+
+# The ECO stage on the routed release: edits, placement, clock, scan, repair, routing, fill
+$(ECO_STAMPS)/stage.sha: $(ECO_LAYOUT_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl \
+    flow/libraries.tcl flow/config.mk eco_layout.mk FORCE
+	$(call update_stamp)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	env FLOW_SOURCE=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(RESULTS)/6_final.odb \
+	  START_SDC=$(RESULTS)/6_final.sdc ECO_EDITS=$(ECO_LAYOUT_DIR)/edits.tcl OUT_ODB=$@ \
+	  OUT_SDC=$(ECO_RESULTS)/5_route.sdc REPORT_DIR=$(ECO_REPORTS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1)
+	@grep "^eco:" $(ECO_LAYOUT_DIR)/eco.log
+
+# Final report, DEF, netlist and parasitics, then the GDS, as the release has them
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_FLOW) do-finish > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/finish.log; exit 1)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1)
