@@ -5,9 +5,11 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan later added cases 8 to 11, and a reading of the signed-off layout,
-its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Test names are the bench's runs
-(``+test=NAME``) and the model's tests (``model/test_model.py``).
+its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Cases E1 to E5 cover the ECO of
+release 1.1, which adds the syndrome weight to the status word of the signed-off release 1.0 layout. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the
+bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1 to E5 are
+those of the ECO's patched testbench and cases.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,41 @@ severity, the fix or the reason for none, and the test or run that covers it. Te
      - The views are timed with ``scan_en`` free. The integration notes give the insertion per corner that the top's
        tree must bring ``clk`` early by.
      - ``make check-views`` on the hand-off views (runs/release.rst).
+   * - E1
+     - The ECO sign-off's frozen check failed at placement on removed cells. Release 1.0 drives status bits 43:32
+       through gating to 0 on the status beat, the patched cones replace those cells, and the check counts every start
+       cell that is removed or moved as a failure unless it is listed.
+     - high
+     - Every cell that the ECO adds, removes, or resizes and moves, and every flop added to the clock tree, is listed
+       with its reason under the ECO sign-off's frozen exceptions.
+     - ECO sign-off run, frozen check with its exception list, compared with ``make eco``'s count (runs/eco.rst).
+   * - E2
+     - One weight register would be overwritten. With one-pass frames and ``out_ready`` high, frame ``N`` ends at
+       about cycle 1,310 while the status beat of frame ``N - 1`` waits until about 1,509, and frame ``N + 1`` starts
+       at about 1,498 and clears the accumulator. A single status register would send the weight of frame ``N`` in the
+       beat of frame ``N - 1``.
+     - high
+     - The weight is a field of the status record and travels through the output's two-entry status queue.
+     - Bench ``weight_queue``: six back-to-back one-pass frames of six different weights, with ``out_ready`` held low
+       across two frame ends, every weight checked against the model.
+   * - E3
+     - The weight depends on the shift table. Hard 1s at variables 0 and 576 alone give a weight of 8 under the default
+       table and 0 under a table of equal shifts.
+     - medium
+     - The weight is defined under the table the frame is decoded with (the one in force when its header was
+       accepted), and the model computes it so.
+     - Model: ``test_weight_matches_the_syndrome_of_the_hard_decisions`` (default and equal-shift tables, against a
+       count over every check) and ``test_weight_of_two_hard_ones_depends_on_the_table``. Bench ``config``: the weight
+       of every frame after each new table.
+   * - E4
+     - A 64-input population count in one cycle needs about 10 full-adder levels, about 978 ps at SS.
+     - medium
+     - Four 16-bit counts are registered, then summed into the accumulator one cycle later. The weight is complete
+       about 42 cycles after the frame starts, against at least 1,296 busy cycles a pass.
+     - ECO sign-off setup slack at SS, worst path through the count in runs/eco.rst.
+   * - E5
+     - Stitching the new flops into the shortest chain would cross bands.
+     - low
+     - The new flops are stitched by place into the chains of the bands where they lie, and the chains stay within 5%
+       of one another.
+     - Scan shift simulation of the ECO netlist and the floorplan and scan check on the ECO layout (runs/eco.rst).

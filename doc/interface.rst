@@ -212,8 +212,21 @@ Status word
      - Number of the first min-sum pass, 0 if none
    * - 30
      - 1 when the frame packet had the wrong length
-   * - 63:31
+   * - 31
      - 0
+   * - 43:32
+     - Syndrome weight, 0 to 2,304 (release 1.1). Release 1.0 sends 0.
+   * - 63:44
+     - 0
+
+The syndrome weight is the number of the 2,304 parity checks that the frame's channel hard decisions (the LLR signs)
+leave unsatisfied, under the shift table the frame is decoded with. That is the table in force when the frame's header
+was accepted. A frame packet of the wrong length has the weight of the padded or truncated frame that is decoded, and a
+header-only frame packet has a weight of 0. Every frame's status carries its weight, whatever the iteration limit,
+thresholds, stall window, passes run or outcome, so you can read it as the raw error level of the page. For example, a
+frame whose only hard 1s are bits 0 and 576 has a weight of 8 under the default table and 0 under a table of equal
+shifts. The weight is always even, because each block row meets every bit once, so the four rows' counts all have the
+parity of the number of hard 1s.
 
 Shared resources and order
 ==========================

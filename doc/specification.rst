@@ -8,7 +8,8 @@ and returns the 2,304 data bytes of the frame with a status word. The block is `
 with one clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
 
 The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
-configuration, and CI holds its coverage. The outline of the frozen layout (195.48 x 293.22 um) and its pins joined the
+configuration, and CI holds its coverage. Release 1.1 is such an ECO, which adds the syndrome weight to the status word
+(Frame flow, Syndrome weight). The outline of the frozen layout (195.48 x 293.22 um) and its pins joined the
 targets at the freeze. The floorplan generator takes both from the frozen outline file, whatever netlist it is given,
 and ``make check-floorplan`` fails when the outline or a pin moves, besides holding the 2:3 shape and the 53% starting
 utilization.
@@ -387,6 +388,26 @@ the field it will use has been read out by the output, and no finished frame's s
 field 0 and field 1 in turn, so frame ``n + 2`` waits for the output to finish reading frame ``n``. The last condition
 keeps a status from ever being lost, and costs nothing while the output keeps up.
 
+Syndrome weight
+---------------
+
+Release 1.1 reports each frame's syndrome weight in its status word (tetouan-ldpc interface, Status word). The weight
+is counted where column 0 of the frame's first pass reads the preload, 36 words of 4 block rows x 16 slots at one word a
+cycle. These words hold the syndrome of the channel hard decisions under the frame's table, so the count needs no copy
+of the preload, and a padded or truncated frame gets the weight of the frame that is decoded.
+
+The count has two registered stages. The first registers four 16-bit population counts of the preload word held in R1.
+One cycle later the second adds their sum into a 12-bit accumulator, which clears when the frame starts. A 64-input
+count in one cycle would need about 10 full-adder levels (about 978 ps at SS). The weight is complete about 42 cycles
+after the frame starts, while a pass keeps the loop busy for at least 1,296 cycles.
+
+The mode controller takes the accumulator's value into the frame's status record at each pass end (12 flops). The
+accumulator does not change after column 0 of pass 1 until the next frame starts, so the record holds the weight when
+the frame ends. The record then carries it through the output unit's two-entry status queue (24 flops) until the status
+beat is sent. One weight register would not be enough, because the next frame can start and clear the accumulator while
+two finished frames' statuses still wait for the output. The queue keeps the weight in an array of its own beside the
+release's status fields, so that the release's registers keep their names.
+
 Output
 ------
 
@@ -444,9 +465,10 @@ listed in compile order in ``rtl/files.f``.
    * - ldpc_sequencer
      - Loop addresses (RF words, rotations, sign and LLR rows), column and pass timing, frame start and end.
    * - ldpc_mode_controller
-     - Pass kinds, stall counter, limit, status of each frame.
+     - Pass kinds, stall counter, limit, status of each frame with its syndrome weight.
    * - ldpc_loop_datapath
-     - Stages R1 to R8: read registers, rotators, node processors, check-update units, write staging.
+     - Stages R1 to R8: read registers, rotators, node processors, check-update units, write staging, and the
+       syndrome weight count.
    * - ldpc_rotator
      - A 16-slot barrel rotator, forward or reverse.
    * - ldpc_node_processor
@@ -454,7 +476,7 @@ listed in compile order in ``rtl/files.f``.
    * - ldpc_check_update
      - One lane and block row: new check state.
    * - ldpc_output
-     - Field reader, 576-bit corner turn, status beat, output skid buffer.
+     - Field reader, 576-bit corner turn, status queue and status beat, output skid buffer.
    * - ldpc_check_ram, ldpc_sign_ram, ldpc_llr_ram
      - Macro wrappers.
    * - ldpc_clock_gate

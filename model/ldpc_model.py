@@ -33,6 +33,8 @@ DEFAULT_LIMIT = 16
 DEFAULT_THRESHOLDS = (2, 3, 3, 4)
 DEFAULT_WINDOW = 2
 
+RELEASES = ("1.0", "1.1")
+
 
 # Code
 
@@ -425,6 +427,7 @@ class FrameResult:
     kinds: str
     flips: list
     unsatisfied: list
+    weight: int = 0
 
     @property
     def switched(self):
@@ -450,6 +453,7 @@ class Decoder:
         self.magnitude = llrs & 3
         self.value = np.where(self.sign == 1, -self.magnitude, self.magnitude)
         self.preload = syndrome_of(self.sign, self.shifts).astype(np.int64)
+        self.weight = int(self.preload.sum())
 
         shape = (BLOCK_ROWS, Z)
         self.min1 = np.zeros(shape, dtype=np.int64)
@@ -515,7 +519,8 @@ class Decoder:
         decisions = self.decision.astype(np.uint8)
         if bool(syndrome_of(decisions, self.shifts).any()) == passed:
             raise AssertionError("status disagrees with the syndrome of the decisions")
-        return FrameResult(decisions, number, passed, first_minsum, "".join(kinds), flips, unsatisfied)
+        return FrameResult(decisions, number, passed, first_minsum, "".join(kinds), flips, unsatisfied,
+                           self.weight)
 
     def flipping_pass(self, first):
         rows = self.rows
@@ -602,13 +607,14 @@ def decode(llrs, config=None):
 
 # Status word and output beats
 
-def pack_status(tag, passes, passed, switched, first_minsum, length_error):
+def pack_status(tag, passes, passed, switched, first_minsum, length_error, weight=0):
     return ((tag & 0xFFFF)
             | (passes & 0x3F) << 16
             | int(bool(passed)) << 22
             | int(bool(switched)) << 23
             | (first_minsum & 0x3F) << 24
-            | int(bool(length_error)) << 30)
+            | int(bool(length_error)) << 30
+            | (weight & 0xFFF) << 32)
 
 
 def unpack_status(word):
@@ -619,7 +625,8 @@ def unpack_status(word):
         "switched": (word >> 23) & 1,
         "first_minsum": (word >> 24) & 0x3F,
         "length_error": (word >> 30) & 1,
-        "reserved": word >> 31,
+        "weight": (word >> 32) & 0xFFF,
+        "reserved": (word >> 31) & 1 | (word >> 44) << 1,
     }
 
 
@@ -680,6 +687,7 @@ class FrameRecord:
     result: FrameResult
     config: Config
     status: int
+    weight: int
 
 
 def packets(beats):
@@ -695,8 +703,14 @@ def packets(beats):
             current = None
 
 
-def run_stream(beats, config=None):
-    """Output beats (last, data) of an input beat stream, and a record of every frame."""
+def run_stream(beats, config=None, release="1.0"):
+    """Output beats (last, data) of an input beat stream, and a record of every frame.
+
+    Release 1.1 sends each frame's syndrome weight in status bits 43:32, where release 1.0 sends 0. The records
+    carry the weight in both.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
     config = (config or Config()).copy()
     output = []
     records = []
@@ -706,11 +720,12 @@ def run_stream(beats, config=None):
             tag = head & 0xFFFF
             llrs, length_error = payload_llrs(payload)
             result = decode(llrs, config)
+            weight = result.weight if release == "1.1" else 0
             status = pack_status(tag, result.passes, result.passed, result.switched,
-                                 result.first_minsum, length_error)
+                                 result.first_minsum, length_error, weight)
             output += [(0, word) for word in data_beats(result.data_bits)]
             output.append((1, status))
-            records.append(FrameRecord(tag, length_error, result, config.copy(), status))
+            records.append(FrameRecord(tag, length_error, result, config.copy(), status, result.weight))
         elif kind == PACKET_CONFIG:
             for word in payload:
                 config.write((word >> 40) & 0xFF, word & 0xFFFF)

@@ -331,7 +331,7 @@ def status_faults(pack):
     word = pack(0xBEEF, 13, True, True, 7, True)
     fields = model.unpack_status(word)
     expected = {"tag": 0xBEEF, "passes": 13, "passed": 1, "switched": 1, "first_minsum": 7, "length_error": 1,
-                "reserved": 0}
+                "weight": 0, "reserved": 0}
     if fields != expected:
         faults.append(f"fields {fields}")
     if pack(0, 1, False, False, 0, False) != 1 << 16:
@@ -507,6 +507,223 @@ def test_controller_check_catches_a_run_past_the_limit():
     assert "length" in controller_faults(fake, Config(limit=2))
     fake = model.FrameResult(None, 3, True, 3, "FFM", [9, 5, 2], [8, 6, 0])
     assert controller_faults(fake, Config(limit=4))
+
+
+# Syndrome weight
+
+EQUAL_SHIFTS = np.full((4, 36), 35, dtype=np.int64)
+WEIGHT_TABLES = {"default": model.default_shifts(), "equal": EQUAL_SHIFTS}
+
+
+def weight_by_checks(llrs, shifts):
+    """Unsatisfied checks of the hard decisions, each check's 36 variables found from its own equation."""
+    hard = (np.asarray(llrs, dtype=np.int64).reshape(36, model.Z) >> 2) & 1
+    shifts = np.asarray(shifts)
+    columns = np.arange(36)
+    weight = 0
+    for i in range(4):
+        for check in range(model.Z):
+            x = (check - shifts[i]) % model.Z
+            weight += int(hard[columns, x].sum()) % 2
+    return weight
+
+
+def weight_frames(seed):
+    """Frames of few, some and many hard 1s, and one of random LLRs."""
+    rng = np.random.default_rng(seed)
+    frames = []
+    for errors in (3, 40, 700):
+        llrs = rng.integers(0, 4, model.FRAME_BITS).astype(np.uint8)
+        llrs[rng.choice(model.FRAME_BITS, errors, replace=False)] |= 4
+        frames.append(llrs)
+    frames.append(rng.integers(0, 8, model.FRAME_BITS).astype(np.uint8))
+    return frames
+
+
+def weight_faults(frames, shifts):
+    """Weights that the model records and sends in release 1.1 against the direct count, under one table."""
+    config = Config(shifts=np.array(shifts), limit=1)
+    beats = model.config_packet(model.config_writes(config))
+    for n, llrs in enumerate(frames):
+        beats += model.frame_packet(n, llrs)
+    output, records, _ = model.run_stream(beats, release="1.1")
+    statuses = [word for last, word in output if last]
+    faults = []
+    for n, llrs in enumerate(frames):
+        expected = weight_by_checks(llrs, shifts)
+        sent = model.unpack_status(statuses[n])["weight"]
+        print(f"frame {n}: weight {records[n].weight}, sent {sent}, counted by check {expected}")
+        if records[n].weight != expected or sent != expected:
+            faults.append(n)
+    return faults
+
+
+@pytest.mark.parametrize("table", list(WEIGHT_TABLES))
+def test_weight_matches_the_syndrome_of_the_hard_decisions(table):
+    assert weight_faults(weight_frames(81), WEIGHT_TABLES[table]) == []
+
+
+def test_weight_check_catches_a_weight_under_the_default_table(monkeypatch):
+    decode = model.decode
+
+    def default_table(llrs, config=None):
+        result = decode(llrs, config)
+        hard = (np.asarray(llrs).reshape(36, model.Z) >> 2) & 1
+        result.weight = int(model.syndrome_of(hard, model.default_shifts()).sum())
+        return result
+    monkeypatch.setattr(model, "decode", default_table)
+    assert weight_faults(weight_frames(81), WEIGHT_TABLES["default"]) == []
+    assert weight_faults(weight_frames(81), EQUAL_SHIFTS) == [1, 2, 3]
+
+
+def test_weight_check_catches_the_weight_of_the_decisions(monkeypatch):
+    decode = model.decode
+
+    def decisions(llrs, config=None):
+        result = decode(llrs, config)
+        result.weight = int(model.syndrome_of(result.decisions, config.shifts).sum())
+        return result
+    monkeypatch.setattr(model, "decode", decisions)
+    assert weight_faults(weight_frames(81), WEIGHT_TABLES["default"])
+
+
+def test_weight_of_two_hard_ones_depends_on_the_table():
+    # Variables 0 and 576 are bit 0 of block columns 0 and 1. In block row i they meet checks s(i,0) and s(i,1),
+    # which the default table sets to (0, 101, 233, 419) and (373, 68, 540, 490): eight different checks, so the
+    # weight is 8. Under equal shifts both meet the same check in every row, and the weight is 0.
+    llrs = np.full(model.FRAME_BITS, 3, dtype=np.uint8)
+    llrs[[0, 576]] |= 4
+    default = model.default_shifts()
+    assert list(default[:, 0]) == [0, 101, 233, 419] and list(default[:, 1]) == [373, 68, 540, 490]
+    assert weight_by_checks(llrs, default) == 8 and weight_by_checks(llrs, EQUAL_SHIFTS) == 0
+    assert weight_faults([llrs], default) == [] and weight_faults([llrs], EQUAL_SHIFTS) == []
+
+    # Take the table in force when each header is accepted
+    beats = model.frame_packet(1, llrs)
+    beats += model.config_packet(model.config_writes(Config(shifts=EQUAL_SHIFTS)))
+    beats += model.frame_packet(2, llrs)
+    beats += model.config_packet(model.config_writes(Config()))
+    beats += model.frame_packet(3, llrs)
+    output, records, _ = model.run_stream(beats, release="1.1")
+    assert [record.weight for record in records] == [8, 0, 8]
+    assert [model.unpack_status(word)["weight"] for last, word in output if last] == [8, 0, 8]
+
+
+def length_weight_faults():
+    """Weights of a short, a long and a header-only frame packet against the frame that is decoded."""
+    rng = np.random.default_rng(82)
+    llrs = rng.integers(0, 4, model.FRAME_BITS).astype(np.uint8)
+    llrs[rng.choice(model.FRAME_BITS, 300, replace=False)] |= 4
+    short = llrs.copy()
+    short[1000 * 16:] = 0
+    beats = model.frame_packet(1, llrs, beats=1000)
+    beats += model.frame_packet(2, llrs, beats=model.FRAME_BEATS + 5)
+    beats += model.frame_packet(3, llrs, beats=0)
+    _, records, _ = model.run_stream(beats, release="1.1")
+    expected = [weight_by_checks(short, model.default_shifts()), weight_by_checks(llrs, model.default_shifts()), 0]
+    recorded = [record.weight for record in records]
+    print(f"short, long and header-only packets: weights {recorded}, counted by check {expected}")
+    faults = [] if recorded == expected else ["weights"]
+    if not all(record.length_error for record in records):
+        faults.append("length error")
+    if expected[0] == expected[1]:
+        faults.append("the short packet's padding does not change its weight")
+    return faults
+
+
+def test_weight_of_a_frame_of_the_wrong_length():
+    assert length_weight_faults() == []
+
+
+def test_length_weight_check_catches_a_parser_that_keeps_the_tail(monkeypatch):
+    payload_llrs = model.payload_llrs
+
+    def tail(payload):
+        llrs, error = payload_llrs(list(payload)[-model.FRAME_BEATS:])
+        return llrs, error or len(payload) != model.FRAME_BEATS
+    monkeypatch.setattr(model, "payload_llrs", tail)
+    assert length_weight_faults() == ["weights"]
+
+
+def test_weight_does_not_depend_on_the_decoding_settings():
+    rng = np.random.default_rng(83)
+    shifts = model.default_shifts()
+    codeword = model.encoder_for(shifts).encode(rng.integers(0, 2, model.DATA_BITS))
+    llrs = model.channel_llrs(codeword, rng, 120, clean=(0, 0, 0.02, 0.98))
+    results = [model.decode(llrs, config) for config in
+               (Config(), Config(limit=1), Config(window=1, limit=8), Config(thresholds=(1, 1, 1, 1)))]
+    print("passes " + ", ".join(result.kinds for result in results))
+    assert len({result.kinds for result in results}) > 1
+    assert {result.weight for result in results} == {weight_by_checks(llrs, shifts)}
+
+
+def test_weight_reaches_every_check():
+    # Every bit of block column 0 wrong puts one wrong bit in every check, and the first pass flips them all.
+    rng = np.random.default_rng(84)
+    codeword = model.encoder_for(model.default_shifts()).encode(rng.integers(0, 2, model.DATA_BITS))
+    llrs = model.channel_llrs(codeword, rng, 0, positions=np.arange(model.Z))
+    output, records, _ = model.run_stream(model.frame_packet(5, llrs), release="1.1")
+    assert records[0].weight == model.CHECKS and records[0].result.kinds == "F" and records[0].result.passed
+    assert output[-1][1] >> 32 == 0x900
+
+
+def test_weight_is_even():
+    # Each block row meets every variable once, so its count has the parity of the hard 1s, and four such counts
+    # add up to an even number.
+    for n, llrs in enumerate(weight_frames(85)):
+        for table, shifts in WEIGHT_TABLES.items():
+            hard = (llrs.reshape(36, model.Z) >> 2) & 1
+            rows = model.syndrome_of(hard, shifts).sum(axis=1)
+            assert (rows % 2 == hard.sum() % 2).all() and rows.sum() % 2 == 0, f"frame {n}, {table} table"
+
+
+def status_bit_faults():
+    """Status words of both releases for frames of several weights."""
+    frames = weight_frames(86)
+    beats = []
+    for n, llrs in enumerate(frames):
+        beats += model.frame_packet(0x10 + n, llrs, beats=model.FRAME_BEATS - n)
+    beats = model.config_packet([(model.REGISTER_LIMIT, 2)]) + beats
+    older, _, _ = model.run_stream(beats, release="1.0")
+    newer, records, _ = model.run_stream(beats, release="1.1")
+    faults = []
+    if [beat for beat in older if not beat[0]] != [beat for beat in newer if not beat[0]]:
+        faults.append("data beats differ")
+    older = [word for last, word in older if last]
+    newer = [word for last, word in newer if last]
+    for n, record in enumerate(records):
+        print(f"frame {n}: release 1.0 {older[n]:016x}, release 1.1 {newer[n]:016x}, weight {record.weight}")
+        if older[n] >> 31:
+            faults.append(f"frame {n}: release 1.0 sets bits 63:31")
+        if newer[n] & (2**31 - 1) != older[n]:
+            faults.append(f"frame {n}: bits 30:0 differ")
+        if (newer[n] >> 32) & 0xFFF != record.weight or newer[n] >> 44 or (newer[n] >> 31) & 1:
+            faults.append(f"frame {n}: bits 63:31 of release 1.1")
+    if not all(record.weight for record in records) or not any(record.length_error for record in records):
+        faults.append("frames")
+    return faults
+
+
+def test_status_word_carries_the_weight():
+    assert status_bit_faults() == []
+
+
+def test_status_bit_check_catches_a_weight_one_bit_up(monkeypatch):
+    pack_status = model.pack_status
+
+    def one_up(tag, passes, passed, switched, first_minsum, length_error, weight=0):
+        return pack_status(tag, passes, passed, switched, first_minsum, length_error) | weight << 33
+    monkeypatch.setattr(model, "pack_status", one_up)
+    assert status_bit_faults()
+
+
+def test_status_bit_check_catches_a_weight_in_release_1_0(monkeypatch):
+    run_stream = model.run_stream
+
+    def always(beats, config=None, release="1.0"):
+        return run_stream(beats, config, "1.1")
+    monkeypatch.setattr(model, "run_stream", always)
+    assert status_bit_faults()
 
 
 # Cases
