@@ -233,6 +233,9 @@ include verify.mk
 include eco.mk
 include eco_layout.mk
 
+# Hand-off views, of the ECO layout
+include handoff.mk
+
 # Hold-buffer share and Vt mix of the final layout, and the floorplan and
 # scan targets held again after routing
 STD_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -254,14 +257,15 @@ check-cells-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad.txt || { echo "missed: $$check"; exit 1; }; done
 	@echo "check-cells-bad: the check failed on the bad case, as it must"
 
-# Whole sign-off of the routed design, then the project's own checks of the
-# targets that sign-off does not measure; all of them run before it fails.
+# Whole sign-off of the release 1.0 layout, then the project's own checks of
+# the targets that sign-off does not measure, then the syndrome weight ECO
+# and the same on its layout; all of them run before it fails.
 # SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
+	for check in check-cells check-final-floorplan clock-report scan-sim xcheck eco-signoff; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
 	exit $$status

@@ -7,9 +7,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_LAYOUT_DIR := $(abspath $(ECO_DIR)/layout)
 ECO_RESULTS := $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports
-ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO_SETUP_MARGIN ?= 60
-HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+include flow/eco.mk
 ECO_LIBERTY = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
@@ -45,7 +43,7 @@ $(ECO_LAYOUT_DIR)/edits.tcl: $(ECO_STAMPS)/patch.sha
 
 # The ECO stage on the routed release: edits, placement, clock, scan, repair, routing, fill
 $(ECO_STAMPS)/stage.sha: $(ECO_LAYOUT_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl \
-    flow/libraries.tcl flow/config.mk eco_layout.mk FORCE
+    flow/libraries.tcl flow/config.mk flow/eco.mk FORCE
 	$(call update_stamp)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
@@ -64,5 +62,47 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) do-finish > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/finish.log; exit 1)
 
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1)
+
+# Own checks on the ECO layout, as on the release's
+ECO_CLOCK_DIR := $(ECO_LAYOUT_DIR)/clock
+ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)_eco/report.json
+
+.PHONY: eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-signoff
+
+# The configuration's frozen exceptions against the stage's change report,
+# and the stage's counts against sign-off's where it has run
+eco-check-exceptions: $(ECO_RESULTS)/5_route.odb
+	$(PYTHON) scripts/eco_exceptions.py --check --report $(ECO_REPORTS)/eco_changes.txt \
+	  --config signoff/$(DESIGN)_eco.toml $(if $(wildcard $(ECO_SIGNOFF_REPORT)),--figures $(ECO_SIGNOFF_REPORT))
+
+eco-check-cells: $(ECO_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_cells.py --def $< --lef $(STD_LEFS)
+
+eco-check-floorplan: $(ECO_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
+	  --config flow/config.mk --outline flow/outline.json
+
+eco-clock-report: $(ECO_CLOCK_DIR)/clock_6_final.txt
+
+$(ECO_CLOCK_DIR)/clock_6_final.txt: $(ECO_RESULTS)/6_final.def flow/clock_report.tcl flow/stage_corners.tcl \
+    flow/libraries.tcl flow/clock_common.tcl $(CLOCK_DIR)/macro_latency.tcl
+	@mkdir -p $(ECO_CLOCK_DIR)
+	env ODB=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	  FLOW_SOURCE=$(abspath flow) PARASITICS=extraction MACRO_LATENCY_TCL=$(CLOCK_DIR)/macro_latency.tcl \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(ECO_CLOCK_DIR)/clock_6_final.log
+
+eco-scan-sim: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-sim RESULTS=$(ECO_RESULTS) SCAN_DIR=$(ECO_DIR)/scan_sim SCAN_STAGE=6_final
+
+# Sign-off of the ECO layout, then the project's own checks on it
+eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck; do \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
+	done; \
+	exit $$status

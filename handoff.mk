@@ -1,5 +1,7 @@
-# Hand-off views of the final layout
+# Hand-off views of the final layout: release 1.1, the syndrome weight ECO
 
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_CLOCK_REPORT ?= $(ECO_CLOCK_DIR)/clock_6_final.txt
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow:SS fast:FF
 
@@ -10,7 +12,8 @@ HANDOFF_CORNERS := slow:SS fast:FF
 # They are timed with scan_en free, so that they carry its arcs for the
 # top's shift mode beside the functional ones, and without the ports'
 # driving cells, which the top replaces with its own.
-handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CLOCK_DIR)/clock_6_final.txt flow/handoff.tcl flow/libraries.tcl
+handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_CLOCK_REPORT) flow/handoff.tcl \
+    flow/libraries.tcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@cp constraints/func.sdc constraints/shift.sdc constraints/interface.sdc $(HANDOFF_DIR)/
 	@{ grep -v -e '^source .*interface.sdc' -e '^#' -e set_case_analysis constraints/func.sdc; \
@@ -24,12 +27,12 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(CLOCK_DIR)/clock_6_fina
 	    || { tail -20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
 	  first=0; \
 	done
-	@cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/ldpc_decoder.gds
-	@cp $(CLOCK_DIR)/clock_6_final.txt $(HANDOFF_DIR)/clock_report.txt
+	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/ldpc_decoder.gds
+	@cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
 	@ls -l $(HANDOFF_DIR)
 
 # Views read as the top level reads them, against sign-off's port slack on the same layout
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)_eco/report.json
 CHECK_VIEWS_BAD := $(BUILD)/check_views_bad
 
 .PHONY: check-views check-views-bad

@@ -61,9 +61,6 @@ signoff-rtl:
 # Scan shift simulation on the layout netlist
 include scan.mk
 
-# Hand-off views
-include handoff.mk
-
 # The clock report must fail with memory latencies far from the model's
 clock-report-bad: $(RESULTS)/6_final.odb flow/clock_report.tcl flow/clock_common.tcl
 	@mkdir -p $(BUILD)/clock-report-bad

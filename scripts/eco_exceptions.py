@@ -3,7 +3,8 @@
 #
 # Writes the except list of the ECO sign-off configuration from the ECO
 # stage's change report, or with --check holds the committed list to the
-# report: the same cells, added flops and changes, each under its reason.
+# report: the removed and moved cells and the added flops, each group under
+# its reason.
 # With --figures it also holds the stage's counts to the sign-off run's.
 
 import argparse
@@ -20,8 +21,7 @@ REASONS = {
                "their registers' inputs",
     "flop": "added flops: the weight's counts, accumulator, status record and status queue, on leaves of the "
             "ungated clock tree",
-    "resized": "resized in place by the ECO's hold repair, not moved",
-    "moved": "moved by the ECO's legalization",
+    "moved": "moved by the ECO's legalization, resized or not",
 }
 
 
@@ -54,12 +54,16 @@ def read_report(path):
 
 def block(changes):
     lines = [BEGIN, "except = ["]
-    for kind in ("removed", "flop", "resized", "moved"):
+    for kind in ("removed", "flop", "moved"):
         if not changes[kind]:
             continue
         lines.append(f"  # {REASONS[kind]}")
         lines += [f'  "{name}",' for name in sorted(changes[kind])]
     lines.append("]")
+    # Cells resized where they stand keep their places, which is all that
+    # the frozen placement holds, so they need no entry
+    if changes["resized"]:
+        lines.append(f"# Resized in place by the ECO's repair, not listed: {', '.join(sorted(changes['resized']))}")
     lines.append(END)
     return "\n".join(lines)
 
@@ -83,7 +87,7 @@ def main():
     text = open(args.config).read()
     failed = False
     if args.check:
-        expected = sorted(set(changes["removed"] + changes["flop"] + changes["resized"] + changes["moved"]))
+        expected = sorted(set(changes["removed"] + changes["flop"] + changes["moved"]))
         have = listed(text)
         missing = sorted(set(expected) - set(have))
         extra = sorted(set(have) - set(expected))
@@ -92,8 +96,8 @@ def main():
             print(f"FAIL exceptions: {len(missing)} changes not listed (such as {missing[:3]}), "
                   f"{len(extra)} listed but not changed (such as {extra[:3]})")
         else:
-            print(f"PASS exceptions: the configuration lists the {len(have)} cells that the stage removed, resized "
-                  f"or moved and the flops it added")
+            print(f"PASS exceptions: the configuration lists the {len(have)} cells that the stage removed or "
+                  f"moved and the flops it added ({len(changes['resized'])} more resized in place)")
     else:
         new = block(changes)
         if BEGIN in text:
@@ -101,7 +105,7 @@ def main():
         else:
             text = text.rstrip("\n") + "\n" + new + "\n"
         open(args.config, "w").write(text)
-        print(f"eco exceptions: wrote {sum(len(changes[k]) for k in ('removed', 'flop', 'resized', 'moved'))} names")
+        print(f"eco exceptions: wrote {sum(len(changes[k]) for k in ('removed', 'flop', 'moved'))} names")
 
     if args.figures:
         figures = json.load(open(args.figures)).get("figures", {})

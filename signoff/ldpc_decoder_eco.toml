@@ -209,9 +209,6 @@ except = [
   "u_sequencer.u_mode_controller.status_weight[7]$_DFFE_PP_",
   "u_sequencer.u_mode_controller.status_weight[8]$_DFFE_PP_",
   "u_sequencer.u_mode_controller.status_weight[9]$_DFFE_PP_",
-  # resized in place by the ECO's hold repair, not moved
-  "hold7839",
-  "hold7954",
-  "rebuffer404",
 ]
+# Resized in place by the ECO's repair, not listed: hold7839, hold7954, rebuffer404
 # End of the exceptions
