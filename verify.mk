@@ -58,6 +58,14 @@ xcheck-bad:
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-rtl
 
+# The same of the ECO configuration, on the patched sources, bench and cases
+ECO_CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: eco-signoff-rtl
+
+eco-signoff-rtl: eco-sources
+	signoff run signoff/$(DESIGN)_eco.toml --only $(ECO_CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-eco-sources
+
 # Scan shift simulation on the layout netlist
 include scan.mk
 

@@ -50,7 +50,10 @@ proc eco_register {name master pins} {
   set block [ord::get_db_block]
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $master -> drive vt]} { error "eco: register $name is a $master" }
   set scan_master [[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_${vt}]
-  set inst [odb::dbInst_create $block $scan_master $name]
+
+  # Store the name as the netlist reader stores the release's registers,
+  # with its brackets escaped, or timing takes them for a bus index
+  set inst [odb::dbInst_create $block $scan_master [string map [list {[} {\[} {]} {\]}] $name]]
   dict for {pin net} $pins {
     [$inst findITerm $pin] connect [find_net $net]
   }

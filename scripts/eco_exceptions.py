@@ -25,6 +25,11 @@ REASONS = {
 }
 
 
+def plain(name):
+    # Sign-off prints database names without the escapes of their brackets
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
 def read_report(path):
     changes = {"added": [], "removed": [], "resized": [], "moved": [], "flop": []}
     counts = {}
@@ -36,11 +41,11 @@ def read_report(path):
                                              "nets_rerouted", "flops_added"):
             counts[words[0]] = int(words[1])
         elif words[0] == "added":
-            changes["added"].append(words[1])
+            changes["added"].append(plain(words[1]))
             if words[2].startswith(("SDF", "DFF")):
-                changes["flop"].append(words[1])
+                changes["flop"].append(plain(words[1]))
         elif words[0] in ("removed", "resized", "moved"):
-            changes[words[0]].append(words[1])
+            changes[words[0]].append(plain(words[1]))
         elif words[0] not in ("clock", "stitch", "rerouted"):
             raise SystemExit(f"eco exceptions: unparsed line in {path}: {line.strip()}")
     for key, kind in (("cells_added", "added"), ("cells_removed", "removed"), ("cells_resized", "resized"),

@@ -43,7 +43,7 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement; the ECO's flops are stitched into the chains of their bands"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,case_dir=cases"
 
 # The release 1.0 layout stays as it is, but for the cells that the ECO
 # adds, removes, resizes or moves
