@@ -190,14 +190,6 @@ check-floorplan-bad:
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Cells of the routed layout coloured by unit, memories labelled by role;
-# PICTURE_RUN names the run that built the layout
-PICTURE_RUN ?= layout-$(shell git rev-parse --short HEAD)
-picture: runs/floorplan.png
-
-runs/floorplan.png: $(RESULTS)/6_final.def scripts/floorplan_picture.py
-	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@
-
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
@@ -269,3 +261,11 @@ signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Cells of the routed layout of release 1.1 (the ECO) coloured by unit,
+# memories labelled by role; PICTURE_RUN names the run that built the layout
+PICTURE_RUN ?= layout-$(shell git rev-parse --short HEAD)
+picture: runs/floorplan.png
+
+runs/floorplan.png: $(ECO_RESULTS)/6_final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@

@@ -71,7 +71,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 ECO_CLOCK_DIR := $(ECO_LAYOUT_DIR)/clock
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)_eco/report.json
 
-.PHONY: eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-signoff
+.PHONY: eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-signoff \
+  eco-count-report
 
 # The configuration's frozen exceptions against the stage's change report,
 # and the stage's counts against sign-off's where it has run
@@ -106,3 +107,12 @@ eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Worst paths of the weight count, record and queue at both corners
+eco-count-report: $(ECO_LAYOUT_DIR)/timing/count_paths.txt
+
+$(ECO_LAYOUT_DIR)/timing/count_paths.txt: $(ECO_RESULTS)/6_final.def flow/eco_count_report.tcl flow/stage_corners.tcl
+	@mkdir -p $(dir $@)
+	env ODB=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=extraction \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/eco_count_report.tcl > $@
+	@grep " ends " $@

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fad812c, tagged ``v1.0``. Run ``release-fad812c`` rebuilt it from a fresh clone of that commit:
+Release 1.0 is commit fad812c. Run ``release-fad812c`` rebuilt it from a fresh clone of that commit:
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` built the frozen RTL (commit 099758e) to GDS and ran the whole
 sign-off with the release bars and then the project's own checks, and ``make handoff`` and ``make check-views`` wrote
 and read the hand-off views. The routed DEF equals that of runs ``restitch-m13`` and ``closure-c20f2e2`` byte for

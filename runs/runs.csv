@@ -26,3 +26,7 @@ restitch-m13,routed (slack and electrical),171.1,0.0,10.5,,,,scan_closure.rst
 closure-c20f2e2,routed (sign-off),171.1,0.0,10.5,0,0,30565,scan_closure.rst
 release-fad812c,routed (sign-off with release bars),171.1,0.0,10.5,0,0,30565,release.rst
 drc-release,routed (DRC samples, seeds 2 to 5),,,,,0,,drc_draws.rst
+eco-placement,ECO stage (placement estimate),-438.7,-2886.2,,,,,eco.rst
+eco-dev1,ECO routed (frozen slack electrical routing placement),145.1,0.0,9.4,0,,30927,eco.rst
+eco-layout1,ECO routed (layout and timing groups),145.1,0.0,9.4,0,0,30927,eco.rst
+eco-12bfe1c,ECO routed (sign-off),131.0,0.0,10.5,0,0,30927,eco.rst
