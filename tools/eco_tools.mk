@@ -3,3 +3,7 @@
 # Synthesis of the patched sources: gatesyn runs tools/eco_synth.tcl
 ECO_SYNTH_COMMAND = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) SYNTH_THREADS=$(THREADS) \
   SYNTH_FILELIST=$(ECO_SRC)/files.f SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(ECO_SYNTH_DIR) gatesyn tools/eco_synth.tcl
+
+# Timing repair of the ECO stage, with the router's options that keep it to
+# the failing paths
+ECO_REPAIR_TCL = $(abspath tools/eco_repair.tcl)
