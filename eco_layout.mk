@@ -43,7 +43,7 @@ $(ECO_LAYOUT_DIR)/edits.tcl: $(ECO_STAMPS)/patch.sha
 
 # The ECO stage on the routed release: edits, placement, clock, scan, repair, routing, fill
 $(ECO_STAMPS)/stage.sha: $(ECO_LAYOUT_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl \
-    flow/libraries.tcl flow/config.mk flow/eco.mk FORCE
+    flow/libraries.tcl flow/config.mk flow/eco.mk tools/eco_repair.tcl FORCE
 	$(call update_stamp)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
@@ -52,7 +52,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
 	env FLOW_SOURCE=$(abspath flow) PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(RESULTS)/6_final.odb \
 	  START_SDC=$(RESULTS)/6_final.sdc ECO_EDITS=$(ECO_LAYOUT_DIR)/edits.tcl OUT_ODB=$@ \
 	  OUT_SDC=$(ECO_RESULTS)/5_route.sdc REPORT_DIR=$(ECO_REPORTS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) FILL_CELLS="$(ECO_FILL_CELLS)" ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/eco.tcl > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1)
 	@grep "^eco:" $(ECO_LAYOUT_DIR)/eco.log

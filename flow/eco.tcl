@@ -243,9 +243,7 @@ lock_start_cells START
 # repair added, with the start cells locked again
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells -skip_cell_moves -skip_placing_again -skip_pin_swap \
-  -skip_gate_cloning -skip_remap -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
+source $::env(ECO_REPAIR_TCL)
 lock_start_cells LOCKED
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -55,7 +55,7 @@ release's multiplexer of status bits 43:32 (36 OA332, 12 OA331, 12 AND3, 12 OAI2
 on the status beat inside it and drove nothing once the patched cones took the 24 register inputs. The three resized
 cells were changed in place by the repair: two hold buffers became delay cells (``hold7839``, ``hold7954``) and an
 inverter a smaller size (``rebuffer404``). Fourteen new cells were legalized more than 12 rows from their starts, at
-most 8.6 um (DPL-9537). Sign-off counts 209 more rerouted nets than the stage removed
+most 8.6 um. Sign-off counts 209 more rerouted nets than the stage removed
 wires of: the router also touched the wires of neighbouring nets while it routed the 837. It never stopped on a net
 that the ECO had not touched, so nothing else was rerouted. ``make eco-check-exceptions`` holds the configuration's
 frozen exceptions (the 85 removed cells and the 69 flops, which the clock tree check counts) to the change report, and
@@ -133,7 +133,8 @@ New flops without outputs                       Registers read only by later reg
 No scan flop on the nearest leaf                Some leaves drive only memories and clock gates: the flop now joins
                                                 the leaf of the nearest scan flop on the ungated tree
 18,763 nets to reroute                          Repair sized and moved cells across the die: the ECO's repair keeps
-                                                to failing paths (``-few_cells``), moves no cell and swaps no pins
+                                                to failing paths, moves no cell and swaps no pins
+                                                (``tools/eco_repair.tcl``)
 No fill for SLVT rows                           The stage named the LVT fill cells alone: it now fills with both
 Accumulator -438.7 ps at placement              Synthesis mapped the sum to a chain of ten full-adder cells: the
                                                 ECO's synthesis bars ``FAx1`` and ``HAxp5``, +31 ps at placement and
