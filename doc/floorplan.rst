@@ -185,17 +185,17 @@ The clock report (``make clock-report``, ``flow/clock_report.tcl``, written to `
 layout with extracted parasitics at both corners. Arrivals are midway between the early and late arrival with the
 5% derates. The figures below are from run ``closure-c20f2e2`` (runs/scan_closure.rst).
 
-=============================================  =============  =========  ===========
-Figure                                         Slow (SS)      Fast (FF)  Target
-=============================================  =============  =========  ===========
-Insertion, clock pin to flops, latest          263.8 ps       166.6 ps   350 ps
+=============================================  =============  =============  ===========
+Figure                                         Slow (SS)      Fast (FF)      Target
+=============================================  =============  =============  ===========
+Insertion, clock pin to flops, latest          263.8 ps       166.6 ps       350 ps
 Insertion, earliest of flops and memory pins   120.2 ps
 Memory clock pins, midpoints                   128 to 216 ps  83 to 139 ps
 Mean flop arrival                              231.5 ps       146.2 ps
-Skew across flops                              27.6 ps        21.2 ps    80 ps
-Port registers, worst from the mean            15.1 ps        11.7 ps    30 ps
-Memory pin plus latency, worst from its flops  62.7 ps        54.0 ps    80 ps
-=============================================  =============  =========  ===========
+Skew across flops                              27.6 ps        21.2 ps        80 ps
+Port registers, worst from the mean            15.1 ps        11.7 ps        30 ps
+Memory pin plus latency, worst from its flops  62.7 ps        54.0 ps        80 ps
+=============================================  =============  =============  ===========
 
 Sign-off reads the same layout with a skew of 28.6 ps and its port registers within 13.1 ps of the mean in mode func.
 
@@ -214,3 +214,27 @@ different leaves. The chains hold 1,953 to 1,982 flops (runs/scan_closure.rst).
 The flow repairs hold with a margin of 13 ps, and with 10 ps more on the ``scan_in`` and memory-input paths, which
 sign-off reads up to 10 ps below the flow's estimate. Sign-off then reads at least 10 ps of hold at FF, which leaves
 room for the few ps by which flat timing at the controller's top reads a block's hold worse than the block alone.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 changes the routed release 1.0 layout by the syndrome weight ECO (``make eco``, ``flow/eco.tcl``) and
+keeps its outline, pins, memories, grid, trunk and tree. The ECO's 464 logic cells and 69 flops were placed in the
+free sites left by the fill, with every cell of release 1.0 locked, each starting at the centre of the placed pins that
+it joins: the two stages of the count beside the loop's read registers in the north-west of the loop band, the status
+record by the mode controller, and the queue in the output unit. The 85 cells of the release's status bits 43:32 were
+removed. Each new flop hangs on the leaf of the nearest scan flop of the ungated tree (15 leaves, up to 12 new flops
+on one) and enters that flop's chain just ahead of it, so it joins the chain of its band: chains 3, 4 and 5 took 36,
+13 and 20 flops and now hold 1,989, 1,985 and 1,994. Its figures, from run ``eco-12bfe1c``:
+
+==============================================  ==============  ==============  =======
+Figure                                          Slow (SS)       Fast (FF)       Target
+==============================================  ==============  ==============  =======
+Insertion, clock pin to flops, latest           268.2 ps        166.6 ps        350 ps
+Skew across flops                               31.3 ps         21.2 ps         80 ps
+Memory pin plus latency, worst from its flops   62.6 ps         54.0 ps         80 ps
+Static drop, VDD and VSS                        1.54%, 1.48%                    3%
+==============================================  ==============  ==============  =======
+
+Sign-off reads the ECO layout with a skew of 31.6 ps. runs/eco.rst gives the worst paths of the count and the changes
+cell by cell.

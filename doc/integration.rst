@@ -4,13 +4,14 @@ Integration notes
 
 ``ldpc_decoder`` is delivered as a hard block for the flash controller's top level, which carries eight of them, four
 per NAND channel. This page gives what you need to place, clock, power, connect and test the block there without reading
-its flow. The behaviour at its ports is in tetouan-ldpc interface. Figures are from run closure-c20f2e2 and rest on the
-memories' typical-only views where they involve the memories, so those are estimates.
+its flow. The behaviour at its ports is in tetouan-ldpc interface. The views and figures are those of release 1.1,
+the syndrome weight ECO on the release 1.0 layout. Figures are from run eco-12bfe1c and rest on the memories'
+typical-only views where they involve the memories, so those are estimates.
 
 Views
 =====
 
-``make handoff`` builds every view from the release commit into ``build/handoff/``:
+``make handoff`` builds every view of the ECO layout into ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ Views
      - Arrival at every memory clock pin, spread at the flops, memory latencies and their source, at both corners
 
 ``make check-views`` reads these views as the top will and compares their port arcs with the budgets and with
-sign-off's port slack on the same layout (runs/release.rst). ``interface.sdc`` counts its budgets from the mean clock
+sign-off's port slack on the same layout (runs/eco.rst). ``interface.sdc`` counts its budgets from the mean clock
 arrival through the sign-off command's ``at_mean_arrival``, which names a register inside the block. At the top, give
 the same budgets from the mean arrival of the table in Clock.
 
@@ -95,13 +96,13 @@ The block's registers see the edge an insertion delay after the pin:
      - SS
      - FF
    * - Mean arrival at the flops
-     - 231.5 ps
-     - 146.2 ps
+     - 231.6 ps
+     - 146.3 ps
    * - Earliest and latest flop
-     - 200.0 to 263.8 ps
+     - 200.0 to 268.2 ps
      - 125.0 to 166.6 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 118.2, 241.6 ps
+     - 118.2, 245.8 ps
      - 78.6, 154.2 ps
 
 Your tree must therefore bring ``clk`` to the block's pin earlier than to the neighbouring registers by the mean
@@ -110,8 +111,8 @@ arrives with the neighbours' latency instead, every budget loses the block's ins
 it, and the outputs' hold gains it. The Liberty views carry the insertion twice: in each port arc, which counts from
 the pin, and in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, at the pin's transition.
 Sign-off counts each budget from one reference register, whose arrival midway between early and late is the mean
-(231.5 ps at SS, 151.5 ps at FF by its own reading). It launches from that register's late arrival and captures at its
-early one, so its port slack lies up to a few tens of ps below what the views imply (runs/release.rst).
+(231.6 ps at SS, 151.6 ps at FF by its own reading). It launches from that register's late arrival and captures at its
+early one, so its port slack lies up to a few tens of ps below what the views imply (runs/eco.rst).
 
 Reset
 =====
@@ -161,13 +162,13 @@ gives back the pattern shifted in, and one of odd length its complement. A buffe
      - 1,970
      - the same pattern
    * - 3
-     - 1,953
+     - 1,989
      - the complement
    * - 4
-     - 1,972
-     - the same pattern
+     - 1,985
+     - the complement
    * - 5
-     - 1,974
+     - 1,994
      - the same pattern
    * - 6
      - 1,977
@@ -180,7 +181,7 @@ Shift at the 10 ns period at most. ``scan_en`` is also the test enable of the bl
 high every gated register is clocked.
 
 ``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.60 ns from the pin to
-its last load at SS (sign-off's shift mode, run closure-c20f2e2). The tester must keep this rule:
+its last load at SS (sign-off's shift mode, run eco-12bfe1c). The tester must keep this rule:
 
 - Change ``scan_en`` only while the clock runs at the shift period, from the rising edge at the block's registers
   to 550 ps after it, and never while the clock runs at 1.0 GHz.
@@ -214,5 +215,5 @@ block's drop below its straps, with every strap of a rail at the supply's voltag
      - 1.48%
      - 1.52%, 10.6 mV
 
-These come from the workload's activity at the typical corner, 172.9 mW, of which the specification's memory
+These come from the workload's activity at the typical corner, 173.1 mW, of which the specification's memory
 estimates are 45 mW. Connect every strap of both rails.

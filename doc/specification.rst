@@ -84,10 +84,13 @@ Memories
    * - Edge signs and decisions
      - fakeram_256x64
      - 6
-- Two banks of three. Word (j, p) of block column ``j`` and position ``p`` lies in bank ``p mod 2``, part ``j mod 3``,
-row ``18 (j div 3) + (p div 2)``. Rows 0 to 215 are used. * - Channel LLRs - fakeram7_2048x39 - 4 - Two frame slots of
-two RAMs. Word (j, k) lies at row ``36 j + k``. The first RAM holds lanes 0 to 7 in bits 23:0, the second lanes 8 to 15.
-Bits 38:24 are written as 0.
+     - Two banks of three. Word (j, p) of block column ``j`` and position ``p`` lies in bank ``p mod 2``, part
+       ``j mod 3``, row ``18 (j div 3) + (p div 2)``. Rows 0 to 215 are used.
+   * - Channel LLRs
+     - fakeram7_2048x39
+     - 4
+     - Two frame slots of two RAMs. Word (j, k) lies at row ``36 j + k``. The first RAM holds lanes 0 to 7 in bits
+       23:0, the second lanes 8 to 15. Bits 38:24 are written as 0.
 
 Check state
 -----------
@@ -242,7 +245,8 @@ Pass kinds
      - Min-sum pass. Reads and writes edge signs; replaces each variable's contribution in the check state in place.
    * - D
      - Decision pass. A min-sum pass that writes each variable's decision into the frame's field in place of its edge
-signs. It runs when the pass reaches the iteration limit in min-sum mode, or after an M pass whose syndrome was zero.
+       signs. It runs when the pass reaches the iteration limit in min-sum mode, or after an M pass whose syndrome was
+       zero.
 
 A min-sum pass (M or D) is *seeded* when the pass before it was F or D. A seeded pass takes all four edge signs of a
 variable from its decision in the frame's field, and each check's parity from the syndrome bit read at the check's
@@ -253,12 +257,13 @@ Flipping mode
 
 For a variable with LLR sign ``sgn`` and magnitude ``mag``:
 
-1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards. 2. The syndrome bit of each
-of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome preload, and otherwise from the
-check state. 3. ``u`` is the number of the four syndrome bits that are 1. They are the live bits, so flips made earlier
-in the same pass count. The variable flips when ``u >= T(mag)``, where ``T(0..3)`` are the configured flip thresholds
-(each 1 to 7; a threshold of 5 or more never flips). 4. The new decision is the old one XOR flip. A flip toggles the
-syndrome bit of all four checks.
+1. The old decision is ``sgn`` in pass 1 of a frame, and the frame's field bit afterwards.
+2. The syndrome bit of each of the four checks is read. At column 0 of pass 1 it comes from the channel-syndrome
+   preload, and otherwise from the check state.
+3. ``u`` is the number of the four syndrome bits that are 1. They are the live bits, so flips made earlier in the same
+   pass count. The variable flips when ``u >= T(mag)``, where ``T(0..3)`` are the configured flip thresholds (each 1
+   to 7; a threshold of 5 or more never flips).
+4. The new decision is the old one XOR flip. A flip toggles the syndrome bit of all four checks.
 
 The check update of each edge is:
 
