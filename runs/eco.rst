@@ -8,6 +8,43 @@ steps follow. All of ``make eco`` takes 75 s on 8 threads and gives the same DEF
 the result off: ``signoff run signoff/ldpc_decoder_eco.toml -j 8 --record`` on a copy of the ECO layout built from
 commit 12bfe1c gave **SIGNOFF PASS** (29 checks, 24.7 min), and the project's own checks passed on the same layout.
 
+Release run
+-----------
+
+Release 1.1 is commit 8c24168. Run ``release-8c24168`` rebuilt it from a fresh clone of that commit:
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` built release 1.0 from its RTL to GDS, signed it off with the
+release bars and ran its own checks, then built the ECO and signed it off with the release bars and ran the same checks
+on it (56 min, exit 0). ``make handoff`` (15 s) and ``make check-views`` (0 failed) followed. The release 1.0 DEF of
+that run equals run ``release-fad812c``'s byte for byte (MD5 3ea9bfd0...), and the ECO DEF equals the one that run
+``eco-12bfe1c`` signed off (MD5 58692aee...). CI (``.ci/run``, 13 steps) passed on commit 183f668, whose files differ
+from 8c24168 only in documents, in a fresh clone with an empty HOME in 9.7 minutes.
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells
+    PASS  check-final-floorplan
+    PASS  clock-report
+    PASS  scan-sim
+    PASS  xcheck
+    PASS  frozen       7 of 7 items passed, 233 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_frame_cycles=3930 bench_iteration_cycles=1310 synth_cells=50324 die_area_um2=57319
+      core_area_um2=56268 cell_area_um2=10065 wire_length_um=4.4705e+05 power_mw=173.09 period_ns=1
+      setup_slack_ns=0.13103 hold_slack_ns=0.010457 timed_endpoints=84960 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS figures: cells_added = 534 in both
+    PASS  eco-check-exceptions
+    PASS  eco-check-cells
+    PASS  eco-check-floorplan
+    PASS  eco-clock-report
+    PASS  eco-scan-sim
+    PASS  eco-xcheck
+    PASS  eco-signoff
+
+The ECO's record check compared the run's figures with those that run ``eco-12bfe1c`` wrote into runs/signoff.csv.
+Sign-off's gatesim check ran the ECO bench, weights included, on the ECO's synthesized and final netlists.
+
 Patch
 -----
 

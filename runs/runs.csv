@@ -30,3 +30,4 @@ eco-placement,ECO stage (placement estimate),-438.7,-2886.2,,,,,eco.rst
 eco-dev1,ECO routed (frozen slack electrical routing placement),145.1,0.0,9.4,0,,30927,eco.rst
 eco-layout1,ECO routed (layout and timing groups),145.1,0.0,9.4,0,0,30927,eco.rst
 eco-12bfe1c,ECO routed (sign-off),131.0,0.0,10.5,0,0,30927,eco.rst
+release-8c24168,routed release 1.0 and ECO (sign-off with release bars),131.0,0.0,10.5,0,0,30927,eco.rst

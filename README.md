@@ -17,11 +17,13 @@ the loop's read registers, the status record by the mode controller, and the sta
 
 ## Targets and results
 
-Figures are those of release 1.1 from run `eco-12bfe1c`: `signoff run signoff/ldpc_decoder_eco.toml` on the ECO
-layout that `make eco` built from commit 12bfe1c gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels
-and faults had nothing to judge), and the project's own checks passed on the same layout
-([runs/eco.rst](runs/eco.rst)). Release 1.0's figures are in [runs/release.rst](runs/release.rst) (run
-`release-fad812c`).
+Release 1.1 is commit 8c24168, the syndrome weight ECO on release 1.0 (commit fad812c). Run `release-8c24168`:
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 8c24168 rebuilt release 1.0 (its DEF equal to
+release 1.0's byte for byte) and gave **SIGNOFF PASS** with the release bars, then built the ECO and gave **SIGNOFF
+PASS** for it with the release bars (30 checks passed; antenna, rebuilt, levels and faults had nothing to judge), and
+every own check passed on both layouts; `make handoff` and `make check-views` then wrote and read the views of the ECO
+layout ([runs/eco.rst](runs/eco.rst)). The figures below are those of release 1.1; run `eco-12bfe1c` had signed off
+the same ECO layout and recorded them. Release 1.0's figures are in [runs/release.rst](runs/release.rst).
 
 | Target (specification) | Limit | Result, release 1.1 | Source | State |
 |---|---|---|---|---|
@@ -51,12 +53,12 @@ and faults had nothing to judge), and the project's own checks passed on the sam
 
 ## Status
 
-Release 1.0 is commit fad812c, signed off by run `release-fad812c` (runs/release.rst). Release 1.1 is the syndrome
-weight ECO on release 1.0: the RTL, testbench and case changes are patches in `eco/`, and `make eco` applies them to a
-copy and changes the routed release 1.0 database by script. Its layout is **signed off** (run `eco-12bfe1c`), and the
-hand-off views are those of the ECO layout. `make signoff` builds release 1.0 and signs it off, then runs the ECO and
-its sign-off, with the project's own checks on both layouts. `signoff/pending` is empty and the bench has no pending
-row.
+Release 1.0 is commit fad812c, signed off by run `release-fad812c` (runs/release.rst). Release 1.1 is commit
+8c24168: the syndrome weight ECO on release 1.0, **signed off** by run `release-8c24168`. Its RTL, testbench and case
+changes are patches in `eco/`, and `make eco` applies them to a copy and changes the routed release 1.0 database by
+script. The hand-off views are those of the ECO layout. `make signoff` builds release 1.0 and signs it off, then runs
+the ECO and its sign-off, with the project's own checks on both layouts. `signoff/pending` is empty and the bench has
+no pending row. The commits after 8c24168 add records only.
 
 The ECO kept the release's outline, pins, pin order, placement and clock tree but for the listed cells; the status bits
 43:32 carry the weight, 0 to 2,304, under the shift table that the frame is decoded with (doc/interface.rst, Status
