@@ -9,8 +9,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set fill_masters $::env(FILL_CELLS)
 
 proc is_fill {inst} {
@@ -22,10 +20,6 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   if {[is_fill $inst]} continue
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set start_nets [dict create]
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
 }
 puts "eco: start has [dict size $start_cells] cells besides fill"
 

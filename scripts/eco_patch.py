@@ -245,16 +245,11 @@ def main():
             changed.append((name, pin))
     new_registers = sorted(name for name, (master, _) in patched.instances.items()
                            if patched.is_leaf(master) and name not in routed.instances)
-    for name, (master, _) in routed.instances.items():
-        if patched.is_leaf(master) and not master.startswith("SDF") and name not in patched.instances:
-            raise SystemExit(f"eco patch: {name} of the database is not in the patched netlist")
-    for name, (master, _) in patched.instances.items():
-        if patched.is_leaf(master) and name in routed.instances:
-            continue
     missing = [name for name, (master, _) in routed.instances.items()
-               if master.startswith("SDF") and name not in patched.instances]
+               if routed.is_leaf(master) and name not in patched.instances]
     if missing:
-        raise SystemExit(f"eco patch: {len(missing)} registers of the database are gone, such as {missing[0]}")
+        raise SystemExit(f"eco patch: {len(missing)} registers, memories or clock gates of the database are gone, "
+                         f"such as {missing[0]}; removing them is not handled")
     print(f"eco patch: {len(changed)} changed sinks, {len(new_registers)} new registers")
 
     # Database nets by signature, for the nets that carry information
