@@ -9,9 +9,6 @@ ECO_RESULTS := $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 ECO_REPORTS := $(ECO_LAYOUT_DIR)/reports
 include flow/eco.mk
 ECO_LIBERTY = $(foreach group,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
-  SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)
 
 .PHONY: eco eco-synth
 
@@ -27,7 +24,6 @@ $(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/sources.sha $(ECO_SRC)/files.f $(wildcard
 $(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log || true
 
 # The release's final views come with its DEF
 $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.def
