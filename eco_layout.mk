@@ -68,7 +68,7 @@ ECO_CLOCK_DIR := $(ECO_LAYOUT_DIR)/clock
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)_eco/report.json
 
 .PHONY: eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-signoff \
-  eco-count-report
+  eco-count-report eco-check-exceptions-bad
 
 # The configuration's frozen exceptions against the stage's change report,
 # and the stage's counts against sign-off's where it has run
@@ -112,3 +112,17 @@ $(ECO_LAYOUT_DIR)/timing/count_paths.txt: $(ECO_RESULTS)/6_final.def flow/eco_co
 	env ODB=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=extraction \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/eco_count_report.tcl > $@
 	@grep " ends " $@
+
+# The exception check must fail on a change report with a removed cell that
+# the configuration leaves out, and on sign-off figures that differ from it
+eco-check-exceptions-bad:
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco_exceptions.py --check --report tests/cases/eco_changes_unlisted.txt \
+	  --config signoff/$(DESIGN)_eco.toml --figures tests/cases/eco_signoff_figures_bad.json \
+	  > $(ECO_DIR)/check_exceptions_bad.txt; test $$? -eq 1
+	@cat $(ECO_DIR)/check_exceptions_bad.txt
+	@grep -q "^FAIL exceptions: 1 changes not listed (such as \['u_output._9999_'\])" $(ECO_DIR)/check_exceptions_bad.txt \
+	  || { echo "missed: the unlisted cell"; exit 1; }
+	@grep -q "^FAIL figures: sign-off counts cells_removed = 84, the ECO stage 86" $(ECO_DIR)/check_exceptions_bad.txt \
+	  || { echo "missed: the figures"; exit 1; }
+	@echo "eco-check-exceptions-bad: the check failed on both, as it must"

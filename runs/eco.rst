@@ -96,7 +96,9 @@ most 8.6 um. Sign-off counts 209 more rerouted nets than the stage removed
 wires of: the router also touched the wires of neighbouring nets while it routed the 837. It never stopped on a net
 that the ECO had not touched, so nothing else was rerouted. ``make eco-check-exceptions`` holds the configuration's
 frozen exceptions (the 85 removed cells and the 69 flops, which the clock tree check counts) to the change report, and
-the counts to sign-off's (``PASS figures: cells_added = 534 in both`` and the same for the other three).
+the counts to sign-off's (``PASS figures: cells_added = 534 in both`` and the same for the other three). It fails, as
+``make eco-check-exceptions-bad`` shows in CI, on a change report with one removed cell that the list leaves out and on
+sign-off figures that differ from the stage's.
 
 ::
 

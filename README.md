@@ -110,13 +110,13 @@ from committed files.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage, mutants) and on the ECO's patched sources (lock, design, bench), the ECO bench's failing cases, a four-state reset run and its failing case, the flow through placement with its checks, equivalence, the early sign-off and the floorplan checks |
+| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage, mutants) and on the ECO's patched sources (lock, design, bench), the ECO bench's failing cases and the exception check's, a four-state reset run and its failing case, the flow through placement with its checks, equivalence, the early sign-off and the floorplan checks |
 | `make bench` | The 12 testbench runs on the RTL |
 | `make model-test`, `make cases` | The reference model's tests; the testbench's vectors from the model |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
 | `make signoff` | Everything from a clean checkout: release 1.0 to GDS with its sign-off and own checks, then the ECO and its sign-off and own checks (`make eco-signoff`) |
 | `make eco` | The ECO layout: patched sources, their synthesis, the edits and the ECO stage on the routed release 1.0 database, final report and GDS |
 | `make eco-bench`, `make eco-bench-bad` | The ECO's 12 testbench runs on the patched sources; the weight queue run against three wrong designs |
-| `make eco-count-report`, `make eco-check-exceptions` | The worst paths of the weight count; the frozen exceptions against the ECO stage's change report |
+| `make eco-count-report`, `make eco-check-exceptions` | The worst paths of the weight count; the frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
 | `make handoff`, `make check-views` | The hand-off views of the ECO layout (GDS, LEF, Liberty, netlist, SPEF, SDC, clock report), and their reading against the budgets and sign-off |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
