@@ -58,8 +58,8 @@ Release 1.0 is commit fad812c, signed off by run `release-fad812c` (runs/release
 changes are patches in `eco/`, and `make eco` applies them to a copy and changes the routed release 1.0 database by
 script. The hand-off views are those of the ECO layout. `make signoff` builds release 1.0 and signs it off, then runs
 the ECO and its sign-off, with the project's own checks on both layouts. `signoff/pending` is empty and the bench has
-no pending row. The commits after 8c24168 add records and take three unused lines out of the ECO scripts; the ECO
-layout rebuilt from them equals release 1.1's DEF byte for byte.
+no pending row. The commits after 8c24168 add records and the exception check's failing cases, and take three unused lines
+out of the ECO scripts; the ECO layout rebuilt from them equals release 1.1's DEF byte for byte.
 
 The ECO kept the release's outline, pins, pin order, placement and clock tree but for the listed cells; the status bits
 43:32 carry the weight, 0 to 2,304, under the shift table that the frame is decoded with (doc/interface.rst, Status
