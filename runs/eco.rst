@@ -17,7 +17,8 @@ release bars and ran its own checks, then built the ECO and signed it off with t
 on it (56 min, exit 0). ``make handoff`` (15 s) and ``make check-views`` (0 failed) followed. The release 1.0 DEF of
 that run equals run ``release-fad812c``'s byte for byte (MD5 3ea9bfd0...), and the ECO DEF equals the one that run
 ``eco-12bfe1c`` signed off (MD5 58692aee...). CI (``.ci/run``, 13 steps) passed on commit 183f668, whose files differ
-from 8c24168 only in documents, in a fresh clone with an empty HOME in 9.7 minutes.
+from 8c24168 only in documents, in a fresh clone with an empty HOME in 9.7 minutes, and again (14 steps, with the
+exception check's failing cases) on commit 6df57ff in 10.9 minutes.
 
 ::
 
