@@ -31,23 +31,15 @@ ECO_BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' 
 
 .PHONY: eco-bench eco-xcheck eco-bench-bad
 
-$(ECO_BENCH_DIR)/obj/bench: $(ECO_SRC)/files.f $(BENCH_MODELS)
-	@mkdir -p $(ECO_BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(DESIGN)_tb -j $(THREADS) \
-	  --Mdir $(ECO_BENCH_DIR)/obj -o bench -f $(ECO_SRC)/files.f $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/build.log 2>&1 \
-	  || (tail -30 $(ECO_BENCH_DIR)/build.log; exit 1)
+# The release's bench targets, on the patched sources, bench and cases. They
+# take a copy of the file list, since the list of the patched copy has a rule
+# of its own, which the inner make would run with the wrong list.
+ECO_BENCH_MAKE = $(MAKE) --no-print-directory BENCH_FILES="$(ECO_BENCH_FILES)"
 
-# Log names leave out the case folder, which every run names
-eco-bench: $(ECO_BENCH_DIR)/obj/bench
-	@failed=0; for run in $(ECO_BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); \
-	  name=$$(echo $$args | sed 's/ +case_dir=[^ ]*//'); \
-	  log=$(ECO_BENCH_DIR)/$$(echo $$name | tr -d '+' | tr ' =' '__').log; \
-	  $(ECO_BENCH_DIR)/obj/bench $$args +period_ns=1 > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$name"; \
-	  else echo "FAIL  $$name: $$(grep -m 1 'BENCH FAIL' $$log || echo $$last)"; failed=1; fi; \
-	done; exit $$failed
+eco-bench: $(ECO_SRC)/files.f
+	@mkdir -p $(ECO_BENCH_DIR)
+	@cp -p $(ECO_SRC)/files.f $(ECO_BENCH_DIR)/files.f
+	@$(ECO_BENCH_MAKE) bench FILELIST=$(ECO_BENCH_DIR)/files.f BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
 # Four-state reset run on the patched RTL
 eco-xcheck: $(ECO_SRC)/files.f
@@ -66,9 +58,7 @@ eco-bench-bad: $(ECO_SRC)/files.f
 	  patch -s -d $$dir -p1 < eco/rtl.patch && patch -s -d $$dir -p1 < $$bad || exit 1; \
 	  sed "s@^rtl/@$$dir/rtl/@" $(FILELIST) > $$dir/files.f; \
 	  echo "build the bench on eco/rtl.patch and $$bad"; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(DESIGN)_tb -j $(THREADS) \
-	    --Mdir $$dir/obj -o bench -f $$dir/files.f $(ECO_BENCH_FILES) > $$dir/build.log 2>&1 \
-	    || { tail -30 $$dir/build.log; exit 1; }; \
+	  $(ECO_BENCH_MAKE) $$dir/obj/bench FILELIST=$$dir/files.f BENCH_DIR=$$dir || exit 1; \
 	  $$dir/obj/bench $(ECO_BAD_RUN) +period_ns=1 > $$dir/run.log 2>&1; \
 	  last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
 	  caught=$$(grep -m 1 -E '^ERROR .*frame [0-9]+ weight [0-9]+, expected' $$dir/run.log); \

@@ -23,13 +23,15 @@ $(BENCH_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(FILELIST)
 	  --Mdir $(BENCH_DIR)/obj -o bench -f $(FILELIST) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
+# Run and log names leave out a case folder that the runs name
 bench: $(BENCH_DIR)/obj/bench
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  name=$$(echo $$args | sed 's/ +case_dir=[^ ]*//'); \
+	  log=$(BENCH_DIR)/$$(echo $$name | tr -d '+' | tr ' =' '__').log; \
 	  $(BENCH_DIR)/obj/bench $$args +period_ns=1 > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args: $$last"; failed=1; fi; \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$name"; else echo "FAIL  $$name: $$last"; failed=1; fi; \
 	done; exit $$failed
 
 # Four-state run: no control output unknown after reset
