@@ -22,8 +22,10 @@ Release 1.1 is commit 8c24168, the syndrome weight ECO on release 1.0 (commit fa
 release 1.0's byte for byte) and gave **SIGNOFF PASS** with the release bars, then built the ECO and gave **SIGNOFF
 PASS** for it with the release bars (30 checks passed; antenna, rebuilt, levels and faults had nothing to judge), and
 every own check passed on both layouts; `make handoff` and `make check-views` then wrote and read the views of the ECO
-layout ([runs/eco.rst](runs/eco.rst)). The figures below are those of release 1.1; run `eco-12bfe1c` had signed off
-the same ECO layout and recorded them. Release 1.0's figures are in [runs/release.rst](runs/release.rst).
+layout ([runs/eco.rst](runs/eco.rst)). Every figure in the table below is from run `eco-12bfe1c`, the sign-off of the
+ECO layout built from commit 12bfe1c, and in the rows whose source is a `make` target from the project's own checks on
+that layout. Run `release-8c24168` rebuilt the same layout, byte for byte, from commit 8c24168 and gave the same
+sign-off figures. Every row is closed; what stays open is listed under Status. Release 1.0's figures are in [runs/release.rst](runs/release.rst).
 
 | Target (specification) | Limit | Result, release 1.1 | Source | State |
 |---|---|---|---|---|
