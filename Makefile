@@ -5,7 +5,7 @@ FILELIST ?= rtl/files.f
 PLAN ?= spread
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := constraints/func_1200.sdc
 FLOW_SDC := constraints/flow.sdc
 LAYOUT_DIR := $(abspath $(BUILD)/layout)
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
@@ -186,9 +186,10 @@ check-floorplan-bad:
 	@grep "^FAIL outline:" $(BUILD)/check_floorplan_moved.txt || { echo "missed: a 2:3 outline off the frozen one"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on the bad case and on a moved 2:3 outline, as it must"
 
-# Sign-off's early checks on the placed design
+# Sign-off's early checks on the placed design, for both grades
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN)_1200.toml --early $<
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
@@ -221,11 +222,11 @@ $(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/stage_corn
 # Verification
 include verify.mk
 
-# Syndrome weight ECO
+# Functional ECO on the routed layout, from patches in eco/
 include eco.mk
 include eco_layout.mk
 
-# Hand-off views, of the ECO layout
+# Hand-off views of the routed layout, for both grades
 include handoff.mk
 
 # Hold-buffer share and Vt mix of the final layout, and the floorplan and
@@ -249,23 +250,25 @@ check-cells-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad.txt || { echo "missed: $$check"; exit 1; }; done
 	@echo "check-cells-bad: the check failed on the bad case, as it must"
 
-# Whole sign-off of the release 1.0 layout, then the project's own checks of
-# the targets that sign-off does not measure, then the syndrome weight ECO
-# and the same on its layout; all of them run before it fails.
-# SIGNOFF_FLAGS=--release adds the release bars.
+# Whole sign-off of the routed layout at both grades, then the project's own
+# checks of the targets that sign-off does not measure. These read the layout
+# alone, whose clock tree and cells serve both grades, so they run once. All
+# of them run before it fails. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-cells check-final-floorplan clock-report scan-sim xcheck eco-signoff; do \
+	for config in signoff/$(DESIGN).toml signoff/$(DESIGN)_1200.toml; do \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
 	exit $$status
 
-# Cells of the routed layout of release 1.1 (the ECO) coloured by unit,
-# memories labelled by role; PICTURE_RUN names the run that built the layout
+# Cells of the routed layout coloured by unit, memories labelled by role;
+# PICTURE_RUN names the run that built the layout
 PICTURE_RUN ?= layout-$(shell git rev-parse --short HEAD)
 picture: runs/floorplan.png
 
-runs/floorplan.png: $(ECO_RESULTS)/6_final.def scripts/floorplan_picture.py
+runs/floorplan.png: $(RESULTS)/6_final.def scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@

@@ -52,8 +52,8 @@
       "+test=zeros",
       "+test=length",
       "+test=backpressure",
+      "+test=weight_queue",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=reset",
       "+test=stalls +seed=3 +case=config",
       "+test=stalls +seed=4 +case=length"

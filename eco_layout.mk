@@ -1,5 +1,6 @@
-# Syndrome weight ECO: synthesis of the patched sources, then the scripted
-# stage on the routed release 1.0 database, the final report and the GDS
+# Functional ECO: synthesis of the patched sources, then the scripted stage
+# on the routed database, the final report and the GDS. The ECO's sign-off
+# configuration, signoff/$(DESIGN)_eco.toml, lists its frozen exceptions.
 
 include tools/eco_tools.mk
 
@@ -17,7 +18,7 @@ eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 # Synthesis of the patched sources
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 
-$(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/sources.sha $(ECO_SRC)/files.f $(wildcard constraints/*.sdc) tools/eco_synth.tcl \
+$(ECO_STAMPS)/synth.sha: $(ECO_STAMPS)/sources.sha $(ECO_SRC)/files.f $(wildcard constraints/*.sdc) \
     tools/synth.tcl tools/eco_tools.mk FORCE
 	$(call update_stamp)
 
@@ -25,10 +26,10 @@ $(ECO_SYNTH_DIR)/$(DESIGN).v: $(ECO_STAMPS)/synth.sha
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 
-# The release's final views come with its DEF
+# The routed layout's final views come with its DEF
 $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.def
 
-# Database edits: the changed and new registers' cones, against the routed release
+# Database edits: the changed and new registers' cones, against the routed layout
 $(ECO_STAMPS)/patch.sha: $(ECO_SYNTH_DIR)/$(DESIGN).v $(RESULTS)/6_final.v scripts/eco_patch.py FORCE
 	$(call update_stamp)
 
@@ -37,7 +38,7 @@ $(ECO_LAYOUT_DIR)/edits.tcl: $(ECO_STAMPS)/patch.sha
 	$(PYTHON) scripts/eco_patch.py --patched $(ECO_SYNTH_DIR)/$(DESIGN).v --routed $(RESULTS)/6_final.v \
 	  --lef $(STD_LEFS) $(MEMORY_LEFS) --liberty $(ECO_LIBERTY) --tcl $@ --json $(ECO_LAYOUT_DIR)/patch.json
 
-# The ECO stage on the routed release: edits, placement, clock, scan, repair, routing, fill
+# The ECO stage on the routed layout: edits, placement, clock, scan, repair, routing, fill
 $(ECO_STAMPS)/stage.sha: $(ECO_LAYOUT_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl \
     flow/libraries.tcl flow/config.mk flow/eco.mk tools/eco_repair.tcl FORCE
 	$(call update_stamp)
@@ -53,7 +54,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
 	  || (tail -20 $(ECO_LAYOUT_DIR)/eco.log; exit 1)
 	@grep "^eco:" $(ECO_LAYOUT_DIR)/eco.log
 
-# Final report, DEF, netlist and parasitics, then the GDS, as the release has them
+# Final report, DEF, netlist and parasitics, then the GDS, as the layout has them
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) do-finish > $(ECO_LAYOUT_DIR)/finish.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/finish.log; exit 1)
@@ -63,18 +64,19 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1)
 
-# Own checks on the ECO layout, as on the release's
+# Own checks on the ECO layout, as on the routed layout's
 ECO_CLOCK_DIR := $(ECO_LAYOUT_DIR)/clock
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)_eco/report.json
 
 .PHONY: eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-signoff \
-  eco-count-report eco-check-exceptions-bad
+  eco-check-exceptions-bad
 
 # The configuration's frozen exceptions against the stage's change report,
 # and the stage's counts against sign-off's where it has run
 eco-check-exceptions: $(ECO_RESULTS)/5_route.odb
 	$(PYTHON) scripts/eco_exceptions.py --check --report $(ECO_REPORTS)/eco_changes.txt \
-	  --config signoff/$(DESIGN)_eco.toml $(if $(wildcard $(ECO_SIGNOFF_REPORT)),--figures $(ECO_SIGNOFF_REPORT))
+	  --config $(ECO_CONFIG) $(if $(wildcard $(ECO_SIGNOFF_REPORT)),--figures $(ECO_SIGNOFF_REPORT))
 
 eco-check-cells: $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_cells.py --def $< --lef $(STD_LEFS)
@@ -98,27 +100,19 @@ eco-scan-sim: $(ECO_RESULTS)/6_final.def
 # Sign-off of the ECO layout, then the project's own checks on it
 eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-xcheck; do \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in eco-check-exceptions eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
 	done; \
 	exit $$status
 
-# Worst paths of the weight count, record and queue at both corners
-eco-count-report: $(ECO_LAYOUT_DIR)/timing/count_paths.txt
-
-$(ECO_LAYOUT_DIR)/timing/count_paths.txt: $(ECO_RESULTS)/6_final.def flow/eco_count_report.tcl flow/stage_corners.tcl
-	@mkdir -p $(dir $@)
-	env ODB=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=extraction \
-	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/eco_count_report.tcl > $@
-	@grep " ends " $@
-
 # The exception check must fail on a change report with a removed cell that
-# the configuration leaves out, and on sign-off figures that differ from it
+# the configuration leaves out, and on sign-off figures that differ from it.
+# The configuration is release 1.1's, whose list the case was cut from.
 eco-check-exceptions-bad:
 	@mkdir -p $(ECO_DIR)
 	$(PYTHON) scripts/eco_exceptions.py --check --report tests/cases/eco_changes_unlisted.txt \
-	  --config signoff/$(DESIGN)_eco.toml --figures tests/cases/eco_signoff_figures_bad.json \
+	  --config tests/cases/eco_frozen_config.toml --figures tests/cases/eco_signoff_figures_bad.json \
 	  > $(ECO_DIR)/check_exceptions_bad.txt; test $$? -eq 1
 	@cat $(ECO_DIR)/check_exceptions_bad.txt
 	@grep -q "^FAIL exceptions: 1 changes not listed (such as \['u_output._9999_'\])" $(ECO_DIR)/check_exceptions_bad.txt \

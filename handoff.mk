@@ -1,53 +1,72 @@
-# Hand-off views of the final layout: release 1.1, the syndrome weight ECO
+# Hand-off views of the routed layout at both speed grades
 
-HANDOFF_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_CLOCK_REPORT ?= $(ECO_CLOCK_DIR)/clock_6_final.txt
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_CLOCK_REPORT ?= $(CLOCK_DIR)/clock_6_final.txt
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow:SS fast:FF
+HANDOFF_GRADES := 1000:func.sdc 1200:func_1200.sdc
+HANDOFF_SDC := $(addprefix constraints/,func.sdc func_1200.sdc shift.sdc interface.sdc)
 
 .PHONY: handoff
 
-# Each corner's views are written in a session of its own, since with both
+# One layout, so one GDS, LEF, netlist and SPEF per corner serve both grades,
+# and each grade gets its own Liberty views and constraint folder sdc_GRADE.
+# Each Liberty view is written in a session of its own, since with both
 # corners loaded the fast view would get the slow clock-to-output delays.
 # They are timed with scan_en free, so that they carry its arcs for the
 # top's shift mode beside the functional ones, and without the ports'
-# driving cells, which the top replaces with its own.
+# driving cells, which the top replaces with its own. The first grade's
+# sessions extract the SPEF of each corner and the second grade's read it.
 handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_CLOCK_REPORT) flow/handoff.tcl \
-    flow/libraries.tcl
+    flow/libraries.tcl $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@cp constraints/func.sdc constraints/shift.sdc constraints/interface.sdc $(HANDOFF_DIR)/
-	@{ grep -v -e '^source .*interface.sdc' -e '^#' -e set_case_analysis constraints/func.sdc; \
-	  grep -v set_driving_cell constraints/interface.sdc; } > $(HANDOFF_DIR)/views.sdc
-	@first=1; for entry in $(HANDOFF_CORNERS); do \
-	  view=$${entry%%:*}; corner=$${entry##*:}; \
-	  echo "hand-off views at the $$view corner"; \
-	  env ODB=$(abspath $<) SDC=$(abspath $(HANDOFF_DIR))/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CORNER=$$corner VIEW_NAME=ldpc_decoder_$$view OUT=$(abspath $(HANDOFF_DIR)) LAYOUT_VIEWS=$$first \
-	    $(LAYOUT_SCRIPT) -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
-	  first=0; \
+	@for entry in $(HANDOFF_GRADES); do \
+	  folder=$(HANDOFF_DIR)/sdc_$${entry%%:*}; func=constraints/$${entry##*:}; \
+	  mkdir -p $$folder && cp constraints/shift.sdc constraints/interface.sdc $$folder/ && cp $$func $$folder/func.sdc; \
+	  { grep -v -e '^source .*interface.sdc' -e '^#' -e set_case_analysis $$func; \
+	    grep -v set_driving_cell constraints/interface.sdc; } > $$folder/views.sdc; \
 	done
-	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/ldpc_decoder.gds
+	@extract=1; layout=1; for entry in $(HANDOFF_GRADES); do \
+	  grade=$${entry%%:*}; \
+	  for corner_entry in $(HANDOFF_CORNERS); do \
+	    view=$${corner_entry%%:*}; corner=$${corner_entry##*:}; \
+	    echo "hand-off views of the $$grade MHz grade at the $$view corner"; \
+	    env ODB=$(abspath $<) SDC=$(abspath $(HANDOFF_DIR))/sdc_$$grade/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      CORNER=$$corner VIEW_NAME=$(DESIGN)_$${grade}_$$view OUT=$(abspath $(HANDOFF_DIR)) \
+	      SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$$view.spef EXTRACT=$$extract LAYOUT_VIEWS=$$layout \
+	      $(LAYOUT_SCRIPT) -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$${grade}_$$view.log 2>&1 \
+	      || { tail -20 $(HANDOFF_DIR)/$${grade}_$$view.log; exit 1; }; \
+	    layout=0; \
+	  done; \
+	  extract=0; \
+	done
+	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
-	@ls -l $(HANDOFF_DIR)
+	@ls -lR $(HANDOFF_DIR)
 
-# Views read as the top level reads them, against sign-off's port slack on the same layout
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)_eco/report.json
+# Views read as the top level reads them, each grade against sign-off's port
+# slack of its own configuration on the same layout
+SIGNOFF_REPORTS ?= 1000=$(BUILD)/signoff/$(DESIGN)/report.json 1200=$(BUILD)/signoff/$(DESIGN)_1200/report.json
 CHECK_VIEWS_BAD := $(BUILD)/check_views_bad
 
 .PHONY: check-views check-views-bad
 
 check-views:
-	$(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) --signoff $(SIGNOFF_REPORT)
+	$(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) $(patsubst %,--signoff %,$(SIGNOFF_REPORTS))
 
-# The check must fail on the bad case, for each reason that the case holds
+# The check must fail on the bad case, for each reason that the case holds:
+# the 1.0 GHz grade is missing, and the 1.2 GHz grade has the 1.0 GHz
+# constraints and a slow view of the 1.0 GHz grade
 check-views-bad:
-	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)/views
+	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)/views/sdc_1200
 	@cp tests/cases/bad_views.lef $(CHECK_VIEWS_BAD)/views/$(DESIGN).lef
-	@cp tests/cases/bad_views_slow.lib $(CHECK_VIEWS_BAD)/views/$(DESIGN)_slow.lib
+	@cp tests/cases/bad_views_slow.lib $(CHECK_VIEWS_BAD)/views/$(DESIGN)_1200_slow.lib
+	@cp constraints/func.sdc constraints/shift.sdc constraints/interface.sdc $(CHECK_VIEWS_BAD)/views/sdc_1200/
 	$(PYTHON) scripts/check_views.py --views $(CHECK_VIEWS_BAD)/views > $(CHECK_VIEWS_BAD)/report.txt; test $$? -eq 1
 	@cat $(CHECK_VIEWS_BAD)/report.txt
-	@for reason in "lef pins: in_valid on east" "lef obstructions: .*M3 0.0%" "slow lib arcs: .*in_valid hold" \
-	  "fast lib: unreadable" "netlist: unreadable" "clock report: unreadable" "sdc func.sdc: missing"; do \
+	@for reason in "lef pins: in_valid on east" "lef frozen pins: .*out_valid M4" "lef obstructions: .*M3 0.0%" \
+	  "1200 slow lib arcs: .*in_valid hold" "1200 slow lib grade: library ldpc_decoder_1000_slow" \
+	  "1200 slow lib period: .*above" "1200 fast lib: unreadable" "1200 sdc period: 1000 ps" \
+	  "1000 sdc func.sdc: missing" "1000 slow lib: unreadable" "netlist: unreadable" "clock report: unreadable"; do \
 	  grep -q "^FAIL $$reason" $(CHECK_VIEWS_BAD)/report.txt || { echo "missed: $$reason"; exit 1; }; done
 	@echo "check-views-bad: the check failed on the bad case, as it must"

@@ -60,13 +60,34 @@ xcheck-bad:
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-rtl
 
-# The same of the ECO configuration, on the patched sources, bench and cases
-ECO_CI_SIGNOFF_CHECKS ?= lock,design,bench
+# The 1.2 GHz grade's bench runs at its own period, on the same sources
+SIGNOFF_CONFIG_1200 := signoff/$(DESIGN)_1200.toml
+CI_SIGNOFF_CHECKS_1200 ?= lock,design,bench
 
-.PHONY: eco-signoff-rtl
+.PHONY: signoff-rtl-1200 bench-bad
 
-eco-signoff-rtl: eco-sources
-	signoff run signoff/$(DESIGN)_eco.toml --only $(ECO_CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff-eco-sources
+signoff-rtl-1200:
+	signoff run $(SIGNOFF_CONFIG_1200) --only $(CI_SIGNOFF_CHECKS_1200) --out $(BUILD)/signoff-rtl-1200
+
+# The weight queue run must fail, on a weight, on each deliberately wrong design
+BAD_WEIGHT_PATCHES := tests/cases/single_weight.patch tests/cases/held_weight.patch tests/cases/uncleared_weight.patch
+BAD_WEIGHT_RUN := +test=weight_queue
+
+bench-bad:
+	@failed=0; for bad in $(BAD_WEIGHT_PATCHES); do \
+	  dir=$(BUILD)/bench-bad/$$(basename $$bad .patch); \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	  patch -s -d $$dir -p1 < $$bad || exit 1; \
+	  sed "s@^rtl/@$$dir/rtl/@" $(FILELIST) > $$dir/files.f; \
+	  echo "build the bench on $$bad"; \
+	  $(MAKE) --no-print-directory $$dir/obj/bench FILELIST=$$dir/files.f BENCH_DIR=$$dir || exit 1; \
+	  $$dir/obj/bench $(BAD_WEIGHT_RUN) +period_ns=1 > $$dir/run.log 2>&1; \
+	  last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
+	  caught=$$(grep -m 1 -E '^ERROR .*frame [0-9]+ weight [0-9]+, expected' $$dir/run.log); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "FAIL  the weight queue run passed on $$bad"; failed=1; \
+	  elif [ -z "$$caught" ]; then echo "FAIL  the weight queue run failed on $$bad, but not on a weight: $$last"; failed=1; \
+	  else echo "pass  the weight queue run fails on $$bad: $$caught"; fi; \
+	done; exit $$failed
 
 # Scan shift simulation on the layout netlist
 include scan.mk

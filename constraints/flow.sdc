@@ -1,13 +1,13 @@
-# Layout mode: functional clock with scan_en free
-create_clock -name clk -period 1000 [get_ports clk]
+# Layout mode: functional clock of the 1.2 GHz grade with scan_en free
+create_clock -name clk -period 833 [get_ports clk]
 
 # scan_en is left free so that placement and repair see the shift paths
 # (scan_in, QN to SI) beside the functional ones and repair hold on both.
 # The tester changes it only while the clock runs at the 10 ns shift period,
 # and its network settles about 0.6 ns after the pin at the slow corner (shift
 # mode at sign-off; Integration notes, Scan), so its paths to the scan and gate
-# enables get the ten functional cycles of one shift period for setup, with
-# hold kept at the launch edge.
+# enables get ten functional cycles for setup, less than one shift period,
+# with hold kept at the launch edge.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 

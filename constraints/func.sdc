@@ -1,4 +1,4 @@
-# Functional mode
+# Functional mode, 1.0 GHz grade
 create_clock -name clk -period 1000 [get_ports clk]
 
 # Hold scan_en low because the functional mode never shifts: the scan multiplexers

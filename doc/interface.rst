@@ -23,7 +23,8 @@ Ports
      - in
      - 1
      - south-west
-     - Clock, 1.0 GHz in mode func, 100 MHz in mode shift. Every port is timed on its rising edge.
+     - Clock, 1.0 GHz or 1.2 GHz by grade in mode func, 100 MHz in mode shift. Every port is timed on its rising
+       edge.
    * - rst_n
      - in
      - 1
@@ -215,7 +216,7 @@ Status word
    * - 31
      - 0
    * - 43:32
-     - Syndrome weight, 0 to 2,304 (release 1.1). Release 1.0 sends 0.
+     - Syndrome weight, 0 to 2,304
    * - 63:44
      - 0
 
@@ -272,9 +273,10 @@ received. Frames and configuration accepted before the reset are lost.
 Throughput
 ==========
 
-An iteration takes ``1,310`` cycles with the default table and at most 1,380 with any table. A stream of frames that
-converge in three flipping passes leaves one frame every ``3 x 1,310 = 3,930`` cycles with the default table, as long as
-the input keeps the next frame loaded and the output keeps up.
+An iteration takes ``1,310`` cycles with the default table and at most 1,380 with any table, at either clock grade. A
+stream of frames that converge in three flipping passes leaves one frame every ``3 x 1,310 = 3,930`` cycles with the
+default table, as long as the input keeps the next frame loaded and the output keeps up. That is 4.69 Gb/s of user data
+at 1.0 GHz and 5.63 Gb/s at 1.2 GHz.
 
 The latency from a frame's last input beat to its first output beat is not specified. It depends on the passes that
 frame and the frame ahead of it run, up to the iteration limit at up to 1,380 cycles each, and on ``out_ready``, which

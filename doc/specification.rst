@@ -4,15 +4,16 @@ tetouan-ldpc specification
 
 tetouan-ldpc is the LDPC decoder of one NAND channel of a mobile flash controller. It takes 3-bit channel LLRs from the
 read path, decodes each 20,736-bit frame by weighted bit flipping, falls back to offset min-sum when flipping stalls,
-and returns the 2,304 data bytes of the frame with a status word. The block is ``ldpc_decoder``, one flat ASAP7 level
-with one clock (``clk``) at 1.0 GHz and 22 SRAM macros. The controller carries eight of them, four per channel.
+and returns the 2,304 data bytes of the frame with a status word that also carries the frame's syndrome weight. The
+block is ``ldpc_decoder``, one flat ASAP7 level with one clock (``clk``, 1.0 GHz or 1.2 GHz by grade) and 22 SRAM
+macros. The controller carries eight of them, four per channel.
 
-The RTL is frozen at commit 099758e: from there on it changes only by a scripted ECO with its own sign-off
-configuration, and CI holds its coverage. Release 1.1 is such an ECO, which adds the syndrome weight to the status word
-(Frame flow, Syndrome weight). The outline of the frozen layout (195.48 x 293.22 um) and its pins joined the
-targets at the freeze. The floorplan generator takes both from the frozen outline file, whatever netlist it is given,
-and ``make check-floorplan`` fails when the outline or a pin moves, besides holding the 2:3 shape and the 53% starting
-utilization.
+The function is that of release 1.1. The block is laid out once, on the frozen outline (195.48 x 293.22 um) and pins,
+and that layout is signed off at two clock grades: 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz
+(``ldpc_decoder_1200``). Every cycle count on this page holds at both grades. The floorplan generator takes the outline
+and the pins from the frozen outline file, whatever netlist it is given, and ``make check-floorplan`` fails when the
+outline or a pin moves, besides holding the 2:3 shape and the 53% starting utilization. Earlier releases are rebuilt
+from their commits (release 1.0 from fad812c, release 1.1 from 8c24168).
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
@@ -219,8 +220,8 @@ An iteration takes
    cycles = 36 x 36 + b(1) + .. + b(35) + 14
 
 which is at most 1,296 + 70 + 14 = 1,380 cycles, within the 1,400 allowed. The default table needs no bubble and takes
-1,310 cycles an iteration. Three iterations take at most 4,140 cycles, within the 4,200 that the specification's
-throughput needs (18,432 data bits every 4,200 ns is 4.39 Gb/s).
+1,310 cycles an iteration. Three iterations take at most 4,140 cycles, within the 4,200 that the required throughput
+allows. At 18,432 data bits every 4,200 cycles, that throughput is 4.4 Gb/s at 1.0 GHz and 5.3 Gb/s at 1.2 GHz.
 
 Decoding
 ========
@@ -396,8 +397,8 @@ keeps a status from ever being lost, and costs nothing while the output keeps up
 Syndrome weight
 ---------------
 
-Release 1.1 reports each frame's syndrome weight in its status word (tetouan-ldpc interface, Status word). The weight
-is counted where column 0 of the frame's first pass reads the preload, 36 words of 4 block rows x 16 slots at one word a
+Every frame's status word reports the frame's syndrome weight (tetouan-ldpc interface, Status word). The weight is
+counted where column 0 of the frame's first pass reads the preload, 36 words of 4 block rows x 16 slots at one word a
 cycle. These words hold the syndrome of the channel hard decisions under the frame's table, so the count needs no copy
 of the preload, and a padded or truncated frame gets the weight of the frame that is decoded.
 
@@ -410,8 +411,8 @@ The mode controller takes the accumulator's value into the frame's status record
 accumulator does not change after column 0 of pass 1 until the next frame starts, so the record holds the weight when
 the frame ends. The record then carries it through the output unit's two-entry status queue (24 flops) until the status
 beat is sent. One weight register would not be enough, because the next frame can start and clear the accumulator while
-two finished frames' statuses still wait for the output. The queue keeps the weight in an array of its own beside the
-release's status fields, so that the release's registers keep their names.
+two finished frames' statuses still wait for the output. The queue keeps the weights in an array of their own beside
+the other status fields.
 
 Output
 ------

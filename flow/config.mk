@@ -8,7 +8,7 @@ LAYOUT_BUILD ?= $(abspath $(FLOW_SOURCE)/../build/layout)
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(abspath $(FLOW_SOURCE)/../build/synth/ldpc_decoder.v)
-export SDC_FILE = $(abspath $(FLOW_SOURCE)/../constraints/func.sdc)
+export SDC_FILE = $(abspath $(FLOW_SOURCE)/../constraints/func_1200.sdc)
 
 # Libraries: LVT first, SLVT for repair, RVT only for the port driver
 export ASAP7_USE_VT = LVT SLVT

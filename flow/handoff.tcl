@@ -1,7 +1,8 @@
-# Hand-off views of the final layout at one corner
+# Hand-off views of the final layout at one corner and speed grade
 set corner $::env(CORNER)
 set name $::env(VIEW_NAME)
 set out $::env(OUT)
+set spef $::env(SPEF)
 
 # Read the corner's cells and the memories' typical views
 source [file join [file dirname [info script]] libraries.tcl]
@@ -13,10 +14,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and write the corner's views
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${name}.spef
-read_spef $out/${name}.spef
+# Extract the corner's parasitics in the first grade's session only
+if {$::env(EXTRACT)} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Write the grade's timing view with the corner's parasitics
+read_spef $spef
 write_timing_model -library_name $name -cell_name ldpc_decoder $out/${name}.lib
 report_wns -digits 1
 report_worst_slack -min -digits 1

@@ -33,8 +33,6 @@ DEFAULT_LIMIT = 16
 DEFAULT_THRESHOLDS = (2, 3, 3, 4)
 DEFAULT_WINDOW = 2
 
-RELEASES = ("1.0", "1.1")
-
 
 # Code
 
@@ -607,7 +605,7 @@ def decode(llrs, config=None):
 
 # Status word and output beats
 
-def pack_status(tag, passes, passed, switched, first_minsum, length_error, weight=0):
+def pack_status(tag, passes, passed, switched, first_minsum, length_error, weight):
     return ((tag & 0xFFFF)
             | (passes & 0x3F) << 16
             | int(bool(passed)) << 22
@@ -703,14 +701,8 @@ def packets(beats):
             current = None
 
 
-def run_stream(beats, config=None, release="1.0"):
-    """Output beats (last, data) of an input beat stream, and a record of every frame.
-
-    Release 1.1 sends each frame's syndrome weight in status bits 43:32, where release 1.0 sends 0. The records
-    carry the weight in both.
-    """
-    if release not in RELEASES:
-        raise ValueError(f"unknown release {release}")
+def run_stream(beats, config=None):
+    """Output beats (last, data) of an input beat stream, and a record of every frame."""
     config = (config or Config()).copy()
     output = []
     records = []
@@ -720,9 +712,8 @@ def run_stream(beats, config=None, release="1.0"):
             tag = head & 0xFFFF
             llrs, length_error = payload_llrs(payload)
             result = decode(llrs, config)
-            weight = result.weight if release == "1.1" else 0
             status = pack_status(tag, result.passes, result.passed, result.switched,
-                                 result.first_minsum, length_error, weight)
+                                 result.first_minsum, length_error, result.weight)
             output += [(0, word) for word in data_beats(result.data_bits)]
             output.append((1, status))
             records.append(FrameRecord(tag, length_error, result, config.copy(), status, result.weight))

@@ -328,18 +328,20 @@ def test_config_writes_round_trip():
 
 def status_faults(pack):
     faults = []
-    word = pack(0xBEEF, 13, True, True, 7, True)
+    word = pack(0xBEEF, 13, True, True, 7, True, 0x5A6)
     fields = model.unpack_status(word)
     expected = {"tag": 0xBEEF, "passes": 13, "passed": 1, "switched": 1, "first_minsum": 7, "length_error": 1,
-                "weight": 0, "reserved": 0}
+                "weight": 0x5A6, "reserved": 0}
     if fields != expected:
         faults.append(f"fields {fields}")
-    if pack(0, 1, False, False, 0, False) != 1 << 16:
+    if pack(0, 1, False, False, 0, False, 0) != 1 << 16:
         faults.append("one pass")
-    if pack(0x1234, 63, True, True, 63, True) != 0x7FFF1234:
+    if pack(0x1234, 63, True, True, 63, True, 0xFFF) != 0x00000FFF7FFF1234:
         faults.append("all set")
-    if pack(0, 3, True, False, 0, False) != 0x00430000:
+    if pack(0, 3, True, False, 0, False, 0) != 0x00430000:
         faults.append("three passes passed")
+    if pack(0, 1, False, False, 0, False, 2304) != 0x0000090000010000:
+        faults.append("weight of every check")
     return faults
 
 
@@ -348,9 +350,15 @@ def test_status_word_packing():
 
 
 def test_status_check_catches_wrong_packing():
-    def shifted(tag, passes, passed, switched, first_minsum, length_error):
-        return model.pack_status(tag, passes, passed, switched, first_minsum, length_error) ^ (1 << 31)
+    def shifted(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return model.pack_status(tag, passes, passed, switched, first_minsum, length_error, weight) ^ (1 << 31)
     assert status_faults(shifted)
+
+
+def test_status_check_catches_a_short_weight_field():
+    def eleven_bits(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return model.pack_status(tag, passes, passed, switched, first_minsum, length_error, weight & 0x7FF)
+    assert status_faults(eleven_bits) == ["all set", "weight of every check"]
 
 
 def test_data_beats_bit_order():
@@ -541,12 +549,12 @@ def weight_frames(seed):
 
 
 def weight_faults(frames, shifts):
-    """Weights that the model records and sends in release 1.1 against the direct count, under one table."""
+    """Weights that the model records and sends against the direct count, under one table."""
     config = Config(shifts=np.array(shifts), limit=1)
     beats = model.config_packet(model.config_writes(config))
     for n, llrs in enumerate(frames):
         beats += model.frame_packet(n, llrs)
-    output, records, _ = model.run_stream(beats, release="1.1")
+    output, records, _ = model.run_stream(beats)
     statuses = [word for last, word in output if last]
     faults = []
     for n, llrs in enumerate(frames):
@@ -604,7 +612,7 @@ def test_weight_of_two_hard_ones_depends_on_the_table():
     beats += model.frame_packet(2, llrs)
     beats += model.config_packet(model.config_writes(Config()))
     beats += model.frame_packet(3, llrs)
-    output, records, _ = model.run_stream(beats, release="1.1")
+    output, records, _ = model.run_stream(beats)
     assert [record.weight for record in records] == [8, 0, 8]
     assert [model.unpack_status(word)["weight"] for last, word in output if last] == [8, 0, 8]
 
@@ -619,7 +627,7 @@ def length_weight_faults():
     beats = model.frame_packet(1, llrs, beats=1000)
     beats += model.frame_packet(2, llrs, beats=model.FRAME_BEATS + 5)
     beats += model.frame_packet(3, llrs, beats=0)
-    _, records, _ = model.run_stream(beats, release="1.1")
+    _, records, _ = model.run_stream(beats)
     expected = [weight_by_checks(short, model.default_shifts()), weight_by_checks(llrs, model.default_shifts()), 0]
     recorded = [record.weight for record in records]
     print(f"short, long and header-only packets: weights {recorded}, counted by check {expected}")
@@ -662,7 +670,7 @@ def test_weight_reaches_every_check():
     rng = np.random.default_rng(84)
     codeword = model.encoder_for(model.default_shifts()).encode(rng.integers(0, 2, model.DATA_BITS))
     llrs = model.channel_llrs(codeword, rng, 0, positions=np.arange(model.Z))
-    output, records, _ = model.run_stream(model.frame_packet(5, llrs), release="1.1")
+    output, records, _ = model.run_stream(model.frame_packet(5, llrs))
     assert records[0].weight == model.CHECKS and records[0].result.kinds == "F" and records[0].result.passed
     assert output[-1][1] >> 32 == 0x900
 
@@ -677,53 +685,80 @@ def test_weight_is_even():
             assert (rows % 2 == hard.sum() % 2).all() and rows.sum() % 2 == 0, f"frame {n}, {table} table"
 
 
+STATUS_FIELDS = {"tag": (0, 16), "passes": (16, 6), "passed": (22, 1), "switched": (23, 1),
+                 "first_minsum": (24, 6), "length_error": (30, 1), "weight": (32, 12)}
+
+
+def switching_frame():
+    """Frame that switches to min-sum at pass 6 and fails at a limit of 8 with a stall window of 1."""
+    rng = np.random.default_rng(83)
+    codeword = model.encoder_for(model.default_shifts()).encode(rng.integers(0, 2, model.DATA_BITS))
+    return model.channel_llrs(codeword, rng, 120, clean=(0, 0, 0.02, 0.98))
+
+
 def status_bit_faults():
-    """Status words of both releases for frames of several weights."""
+    """Status words of frames of several weights, lengths and outcomes, field by field, against their records."""
     frames = weight_frames(86)
-    beats = []
+    lengths = [model.FRAME_BEATS - n for n in range(len(frames))] + [model.FRAME_BEATS]
+    beats = model.config_packet([(model.REGISTER_LIMIT, 2)])
     for n, llrs in enumerate(frames):
-        beats += model.frame_packet(0x10 + n, llrs, beats=model.FRAME_BEATS - n)
-    beats = model.config_packet([(model.REGISTER_LIMIT, 2)]) + beats
-    older, _, _ = model.run_stream(beats, release="1.0")
-    newer, records, _ = model.run_stream(beats, release="1.1")
+        beats += model.frame_packet(0x10 + n, llrs, beats=lengths[n])
+    beats += model.config_packet([(model.REGISTER_LIMIT, 8), (model.REGISTER_WINDOW, 1)])
+    beats += model.frame_packet(0x10 + len(frames), switching_frame())
+    output, records, _ = model.run_stream(beats)
     faults = []
-    if [beat for beat in older if not beat[0]] != [beat for beat in newer if not beat[0]]:
-        faults.append("data beats differ")
-    older = [word for last, word in older if last]
-    newer = [word for last, word in newer if last]
-    for n, record in enumerate(records):
-        print(f"frame {n}: release 1.0 {older[n]:016x}, release 1.1 {newer[n]:016x}, weight {record.weight}")
-        if older[n] >> 31:
-            faults.append(f"frame {n}: release 1.0 sets bits 63:31")
-        if newer[n] & (2**31 - 1) != older[n]:
-            faults.append(f"frame {n}: bits 30:0 differ")
-        if (newer[n] >> 32) & 0xFFF != record.weight or newer[n] >> 44 or (newer[n] >> 31) & 1:
-            faults.append(f"frame {n}: bits 63:31 of release 1.1")
-    if not all(record.weight for record in records) or not any(record.length_error for record in records):
-        faults.append("frames")
+    if [last for last, _ in output] != ([0] * model.DATA_BEATS + [1]) * len(lengths):
+        faults.append("beat order")
+    statuses = [word for last, word in output if last]
+    for n, (word, record) in enumerate(zip(statuses, records)):
+        result = record.result
+        print(f"frame {n}: status {word:016x}, passes {result.kinds}, weight {record.weight}")
+        expected = {"tag": 0x10 + n, "passes": result.passes, "passed": int(result.passed),
+                    "switched": int(result.switched), "first_minsum": result.first_minsum,
+                    "length_error": int(lengths[n] != model.FRAME_BEATS), "weight": result.weight}
+        for name, (low, width) in STATUS_FIELDS.items():
+            if (word >> low) & ((1 << width) - 1) != expected[name]:
+                faults.append(f"frame {n}: {name}")
+        if (word >> 31) & 1 or word >> 44:
+            faults.append(f"frame {n}: reserved bits")
+    weights = [record.weight for record in records]
+    if not all(weights) or max(weights) < 256 or len(set(weights)) < len(weights):
+        faults.append("weights of the frames")
+    if not any(record.result.passed for record in records) or not any(record.result.switched for record in records):
+        faults.append("outcomes of the frames")
     return faults
 
 
-def test_status_word_carries_the_weight():
+def test_status_word_fields():
     assert status_bit_faults() == []
 
 
 def test_status_bit_check_catches_a_weight_one_bit_up(monkeypatch):
     pack_status = model.pack_status
 
-    def one_up(tag, passes, passed, switched, first_minsum, length_error, weight=0):
-        return pack_status(tag, passes, passed, switched, first_minsum, length_error) | weight << 33
+    def one_up(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return pack_status(tag, passes, passed, switched, first_minsum, length_error, 0) | weight << 33
     monkeypatch.setattr(model, "pack_status", one_up)
-    assert status_bit_faults()
+    assert [fault for fault in status_bit_faults() if fault.endswith("weight")] == \
+        [f"frame {n}: weight" for n in range(5)]
 
 
-def test_status_bit_check_catches_a_weight_in_release_1_0(monkeypatch):
-    run_stream = model.run_stream
+def test_status_bit_check_catches_a_status_without_the_weight(monkeypatch):
+    pack_status = model.pack_status
 
-    def always(beats, config=None, release="1.0"):
-        return run_stream(beats, config, "1.1")
-    monkeypatch.setattr(model, "run_stream", always)
-    assert status_bit_faults()
+    def without(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return pack_status(tag, passes, passed, switched, first_minsum, length_error, 0)
+    monkeypatch.setattr(model, "pack_status", without)
+    assert status_bit_faults() == [f"frame {n}: weight" for n in range(5)]
+
+
+def test_status_bit_check_catches_swapped_flags(monkeypatch):
+    pack_status = model.pack_status
+
+    def swapped(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return pack_status(tag, passes, passed, length_error, first_minsum, switched, weight)
+    monkeypatch.setattr(model, "pack_status", swapped)
+    assert status_bit_faults() == [f"frame {n}: {name}" for n in range(1, 5) for name in ("switched", "length_error")]
 
 
 # Cases
@@ -746,7 +781,8 @@ def case_faults(folder, input_words=None):
     return [n for n, (a, b) in enumerate(zip(produced, expected)) if a != b]
 
 
-CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls", "backpressure"]
+CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls", "backpressure",
+              "weight_queue"]
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -761,6 +797,15 @@ def test_case_check_catches_a_changed_beat():
     words = read_hex(folder / "input.hex")
     words[0] ^= 1
     assert case_faults(folder, words) == [288]
+
+
+def test_case_check_catches_a_status_without_the_weight(monkeypatch):
+    pack_status = model.pack_status
+
+    def without(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return pack_status(tag, passes, passed, switched, first_minsum, length_error, 0)
+    monkeypatch.setattr(model, "pack_status", without)
+    assert case_faults(CASES_DIR / "weight_queue") == [288 + 289 * n for n in range(6)]
 
 
 # Frame outcomes

@@ -71,11 +71,13 @@ module ldpc_decoder
   logic [4:0]                        flip_count;
   logic                              syndrome_valid;
   logic                              syndrome_any;
+  logic [11:0]                       syndrome_weight;
 
   // Output side
   logic                              status_valid;
   logic                              status_ready;
   frame_status_t                     status;
+  logic [11:0]                       status_weight;
   logic                              read_request;
   logic                              read_bank;
   logic [1:0]                        read_part;
@@ -150,9 +152,11 @@ module ldpc_decoder
     .flip_count,
     .syndrome_valid,
     .syndrome_any,
+    .syndrome_weight,
     .status_valid,
     .status_ready,
     .status,
+    .status_weight,
     .field_release,
     .field_release_index
   );
@@ -160,6 +164,7 @@ module ldpc_decoder
   ldpc_loop_datapath u_datapath (
     .clk,
     .rst_n(reset_n),
+    .frame_start,
     .ctrl_r0,
     .thresholds,
     .rf_rdata,
@@ -172,7 +177,8 @@ module ldpc_decoder
     .flip_valid,
     .flip_count,
     .syndrome_valid,
-    .syndrome_any
+    .syndrome_any,
+    .syndrome_weight
   );
 
   ldpc_output u_output (
@@ -182,6 +188,7 @@ module ldpc_decoder
     .status_valid,
     .status_ready,
     .status,
+    .status_weight,
     .read_request,
     .read_bank,
     .read_part,
@@ -346,6 +353,6 @@ module ldpc_decoder
 
   // A status waits unchanged until the output takes it
   status_held: assert property (@(posedge clk) disable iff (!reset_n)
-    !$past(status_valid && !status_ready) || (status_valid && status == $past(status)));
+    !$past(status_valid && !status_ready) || (status_valid && status == $past(status) && status_weight == $past(status_weight)));
 
 endmodule

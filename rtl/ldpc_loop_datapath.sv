@@ -5,6 +5,7 @@ module ldpc_loop_datapath
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            frame_start,
   input  loop_ctrl_t                      ctrl_r0,
   input  logic [11:0]                     thresholds,
   input  logic [ROWS-1:0][WORD_BITS-1:0]  rf_rdata,
@@ -17,7 +18,8 @@ module ldpc_loop_datapath
   output logic                            flip_valid,
   output logic [4:0]                      flip_count,
   output logic                            syndrome_valid,
-  output logic                            syndrome_any
+  output logic                            syndrome_any,
+  output logic [11:0]                     syndrome_weight
 );
 
   // Delay the control, indexed by the edge that loads it
@@ -86,6 +88,41 @@ module ldpc_loop_datapath
   always_ff @(posedge clk) begin
     sign_r2 <= sign_r1;
     llr_r2 <= llr_r1;
+  end
+
+  // Count the unsatisfied checks of the channel read in two stages: four
+  // 16-bit counts, then their sum into the frame's accumulator
+  logic [ROWS-1:0][4:0] weight_count;
+  logic                 weight_count_valid;
+  logic [6:0]           weight_sum;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ROWS; i++) begin
+      weight_count[i] <= 5'($countones(preload_r1[i]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_count_valid <= 1'b0;
+    end else begin
+      weight_count_valid <= ctrl_stage[1].valid && preload_select;
+    end
+  end
+
+  always_comb begin
+    weight_sum = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      weight_sum = weight_sum + 7'(weight_count[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      syndrome_weight <= weight_count_valid ? 12'(weight_sum) : 12'd0;
+    end else if (weight_count_valid) begin
+      syndrome_weight <= syndrome_weight + 12'(weight_sum);
+    end
   end
 
   // Carry the field that the pass leaves alone

@@ -18,6 +18,7 @@ module ldpc_mode_controller
   input  logic        pass_end,
   input  logic        syndrome_any,
   input  logic [14:0] flip_total,
+  input  logic [11:0] syndrome_weight,
 
   // Kind of the pass to run next
   output logic        minsum,
@@ -26,7 +27,8 @@ module ldpc_mode_controller
 
   // Frame result
   output logic        frame_done,
-  output frame_status_t status
+  output frame_status_t status,
+  output logic [11:0] status_weight
 );
 
   logic        decision_pass;
@@ -54,6 +56,13 @@ module ldpc_mode_controller
     stall_full <= stall_count + 4'd1 == window_frame;
     not_below <= flip_total >= previous_flips;
     later_pass <= pass_number != 6'd1;
+  end
+
+  // Take the weight at each pass end; the count is complete long before
+  always_ff @(posedge clk) begin
+    if (pass_end) begin
+      status_weight <= syndrome_weight;
+    end
   end
 
   // Step through the passes of a frame

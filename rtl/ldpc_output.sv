@@ -10,6 +10,7 @@ module ldpc_output
   input  logic          status_valid,
   output logic          status_ready,
   input  frame_status_t status,
+  input  logic [11:0]   status_weight,
 
   output logic          read_request,
   output logic          read_bank,
@@ -67,9 +68,12 @@ module ldpc_output
   logic skid_last;
   logic [63:0] skid_data;
 
-  // Status queue
+  // Status queue. The weight has an array of its own beside the release's
+  // fields, so that their registers keep their names and bits.
   frame_status_t [1:0] queue;
+  logic [1:0][11:0] queue_weight;
   frame_status_t head;
+  logic [11:0] head_weight;
   logic [1:0] queue_count;
   logic status_push;
   logic status_pop;
@@ -78,6 +82,7 @@ module ldpc_output
   assign status_push = status_valid && status_ready;
   assign status_pop = state == STATE_STATUS && beat_push;
   assign head = queue[0];
+  assign head_weight = queue_weight[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,11 +97,14 @@ module ldpc_output
   always_ff @(posedge clk) begin
     if (status_push && (queue_count == 2'd0 || status_pop)) begin
       queue[0] <= status;
+      queue_weight[0] <= status_weight;
     end else if (status_pop) begin
       queue[0] <= queue[1];
+      queue_weight[0] <= queue_weight[1];
     end
     if (status_push && queue_count == 2'd1 && !status_pop) begin
       queue[1] <= status;
+      queue_weight[1] <= status_weight;
     end
   end
 
@@ -239,7 +247,7 @@ module ldpc_output
   end
 
   // Beat select
-  assign status_word = {33'd0, head.length_error, head.switch_pass, head.switched, head.passed, head.passes, head.tag};
+  assign status_word = {20'd0, head_weight, 1'b0, head.length_error, head.switch_pass, head.switched, head.passed, head.passes, head.tag};
   assign beat_push = (state == STATE_SEND || state == STATE_STATUS) && !skid_valid;
   assign beat_last = state == STATE_STATUS;
   assign beat_data = beat_last ? status_word : column_beats[beat];

@@ -32,11 +32,13 @@ module ldpc_sequencer
   input  logic [4:0]                        flip_count,
   input  logic                              syndrome_valid,
   input  logic                              syndrome_any,
+  input  logic [11:0]                       syndrome_weight,
 
   // Status and fields toward the output
   output logic                              status_valid,
   input  logic                              status_ready,
   output frame_status_t                     status,
+  output logic [11:0]                       status_weight,
   input  logic                              field_release,
   input  logic                              field_release_index
 );
@@ -393,11 +395,13 @@ module ldpc_sequencer
     .pass_end,
     .syndrome_any(syndrome_seen),
     .flip_total,
+    .syndrome_weight,
     .minsum(next_minsum),
     .seeded(next_seeded),
     .write_decisions(next_write_decisions),
     .frame_done,
-    .status
+    .status,
+    .status_weight
   );
 
   // Track frames, fields and the status hand-off

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of the block, read as the top level reads them."""
+"""Hand-off views of the block at each speed grade, read as the top level reads them."""
 
 import argparse
 import json
@@ -15,6 +15,8 @@ DESIGN = "ldpc_decoder"
 OUTLINE_FILE = "flow/outline.json"
 EDGE_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 CORNERS = {"slow": ("SS", 0.63), "fast": ("FF", 0.77)}
+# functional constraints of each speed grade, named by its clock in MHz
+GRADES = {"1000": "func.sdc", "1200": "func_1200.sdc"}
 MEMORY_PINS = 34
 MEMORY_TYPES = {"fakeregfile_64x64", "fakeram_256x64", "fakeram7_2048x39"}
 TABLE_ARCS = [("in_data", "setup"), ("in_valid", "hold"), ("out_data", "setup"), ("in_ready", "setup"),
@@ -94,7 +96,7 @@ def parse_liberty(text):
     if tokens[:2] != ["library", "("] or "{" not in tokens[:6]:
         raise ValueError("no library group")
     position = tokens.index("{") + 1
-    return group("library", [])
+    return group("library", [token.strip('"') for token in tokens[2:position - 2]])
 
 
 def groups_below(node, kind):
@@ -117,16 +119,20 @@ def lookup(node, templates, load):
 
 
 def read_liberty(path, load):
-    """Nominal voltage and {pin: (direction, is clock, {arc: worst figure})}; early arcs carry an sdf_cond."""
+    """Library name, nominal voltage, minimum period and {pin: (direction, is clock, {arc: worst figure})};
+    early arcs carry an sdf_cond."""
     library = parse_liberty(Path(path).read_text())
     templates = {node["args"][0]: node["attrs"] for node in library["groups"] if node["kind"] == "lu_table_template"}
     cell = next((node for node in library["groups"] if node["kind"] == "cell" and node["args"] == [DESIGN]), None)
     if cell is None:
         raise ValueError(f"no cell {DESIGN}")
-    pins = {}
+    pins, periods = {}, []
     for pin in groups_below(cell, "pin"):
         arcs = {}
         for arc in groups_below(pin, "timing"):
+            if arc["attrs"].get("timing_type") == "minimum_period":
+                periods += [float(value) for table in arc["groups"] for row in table["attrs"].get("values", [])
+                            for value in row.split(",")]
             kind = {"setup_rising": "setup", "hold_rising": "hold"}.get(arc["attrs"].get("timing_type"))
             if arc["attrs"].get("timing_type") == "rising_edge":
                 kind = "early" if "sdf_cond" in arc["attrs"] else "late"
@@ -135,7 +141,8 @@ def read_liberty(path, load):
             if kind and arc["attrs"].get("related_pin") == "clk" and figures:
                 arcs[kind] = min(figures) if kind == "early" else max(figures)
         pins[pin["args"][0]] = (pin["attrs"].get("direction"), pin["attrs"].get("clock") == "true", arcs)
-    return float(library["attrs"].get("nom_voltage", "nan")), pins
+    name = library["args"][0] if library["args"] else None
+    return name, float(library["attrs"].get("nom_voltage", "nan")), max(periods, default=None), pins
 
 
 def implied_slack(direction, arcs, budget, timing):
@@ -153,8 +160,16 @@ def implied_slack(direction, arcs, budget, timing):
 
 
 # SDC
-def read_budgets(folder):
-    """Port budgets, load and margins of interface.sdc, and the clock period of func.sdc."""
+def read_period(path):
+    period = re.search(r"create_clock .*-period (\S+)", Path(path).read_text())
+    if not period:
+        raise ValueError(f"no clock period in {path}")
+    return float(period.group(1))
+
+
+def read_budgets(folder, period):
+    """Port budgets, load and margins of interface.sdc, with the functional period or, for the ports that
+    change only in shift mode, the period of shift.sdc."""
     text = (folder / "interface.sdc").read_text()
     groups = {name: ports.split() for name, ports in re.findall(r"^set (\w+) \[get_ports \{([^}]*)\}\]", text, re.M)}
     budgets = {}
@@ -164,11 +179,10 @@ def read_budgets(folder):
             budgets[re.sub(r"\[\*\]$", "", port)] = float(delay)
     margins = dict(re.findall(r"^set_clock_uncertainty -(setup|hold) (\S+)", text, re.M))
     load = re.search(r"^set_load (\S+)", text, re.M)
-    period = re.search(r"create_clock .*-period (\S+)", (folder / "func.sdc").read_text())
-    shift_period = re.search(r"create_clock .*-period (\S+)", (folder / "shift.sdc").read_text())
-    if not budgets or not load or not period or not shift_period or len(margins) != 2:
-        raise ValueError("no port budgets, load, uncertainty or clock period")
-    periods = {port: float(shift_period.group(1)) if port in SHIFT_ONLY else float(period.group(1)) for port in budgets}
+    shift_period = read_period(folder / "shift.sdc")
+    if not budgets or not load or len(margins) != 2:
+        raise ValueError("no port budgets, load or uncertainty")
+    periods = {port: shift_period if port in SHIFT_ONLY else period for port in budgets}
     return budgets, float(load.group(1)), periods, float(margins["setup"]), float(margins["hold"])
 
 
@@ -206,7 +220,8 @@ def check_lef(report, views):
     die = [0.0, 0.0, width, height]
 
     # Hold the outline to the frozen one
-    outline = tuple(json.loads(Path(OUTLINE_FILE).read_text())["die"])
+    frozen = json.loads(Path(OUTLINE_FILE).read_text())
+    outline = tuple(frozen["die"])
     report.check("lef size", (width, height) == outline,
                  f"{width} x {height} um (wanted the frozen {outline[0]} x {outline[1]})")
 
@@ -227,6 +242,28 @@ def check_lef(report, views):
     report.check("lef pins", signals and not misplaced, ", ".join(misplaced[:4])
                  or f"{len(signals)} signal pins on their edges, on M4 west and east and M5 south")
 
+    # Hold every signal pin to its frozen layer and rectangle. The frozen pins
+    # are those of release 1.1's LEF, pin for pin, so the top's routes to the
+    # block stay where they are.
+    moved = []
+    for name in sorted(signals):
+        shapes = [(layer, rect) for layer, rects in pins[name]["shapes"].items() for rect in rects]
+        wanted = frozen["pins"].get(name)
+        if wanted is None:
+            moved.append(f"{name} not frozen")
+            continue
+        x, y, (size_x, size_y) = wanted["x"], wanted["y"], wanted["size"]
+        place = [x - size_x / 2, y - size_y / 2, x + size_x / 2, y + size_y / 2]
+        if len(shapes) != 1 or shapes[0][0] != wanted["layer"] or \
+                max(abs(got - want) for got, want in zip(shapes[0][1], place)) >= 0.0005:
+            placed = " ".join(f"{layer} at {rect[0]:g} {rect[1]:g}" for layer, rect in shapes) or "no shape"
+            moved.append(f"{name} {placed} ({wanted['layer']} at {place[0]:g} {place[1]:g} frozen)")
+    missing = sorted(set(frozen["pins"]) - signals)
+    report.check("lef frozen pins", not moved and not missing,
+                 f"{len(moved)} moved, {len(missing)} missing of {len(frozen['pins'])}: "
+                 + ", ".join(moved[:3] + missing[:3]) if moved or missing else
+                 f"{len(signals)} signal pins on the layers and rectangles frozen in {OUTLINE_FILE}")
+
     # Check the supplies and the obstructions
     supplies = {name: sorted(pin["shapes"]) for name, pin in pins.items() if name not in signals}
     report.check("lef supplies", sorted(supplies) == ["VDD", "VSS"] and all(used == ["M9"] for used in supplies.values()),
@@ -239,14 +276,27 @@ def check_lef(report, views):
     return signals
 
 
-def check_constraints(report, views, constraints):
-    for name in ("func.sdc", "shift.sdc", "interface.sdc"):
-        copy, source = views / name, constraints / name
+def check_constraints(report, views, constraints, grade):
+    """The grade's constraint folder against the constraints that sign-off reads, and the grade's period."""
+    folder = views / f"sdc_{grade}"
+    sources = {"func.sdc": GRADES[grade], "shift.sdc": "shift.sdc", "interface.sdc": "interface.sdc"}
+    for name, source_name in sources.items():
+        copy, source = folder / name, constraints / source_name
         same = copy.is_file() and source.is_file() and copy.read_bytes() == source.read_bytes()
         outside = re.findall(r"^source (/\S+)", copy.read_text(), re.M) if same else []
-        report.check(f"sdc {name}", same, f"{'same as' if same else 'missing, or differs from'} {source}"
+        report.check(f"{grade} sdc {name}", same, f"{'same as' if same else 'missing, or differs from'} {source}"
                      + "".join(f", sources {path}" for path in outside))
-    return attempt(report, "sdc budgets", read_budgets, views)
+
+    # Hold the copy's clock to the grade's period, which every check of the grade uses
+    period = attempt(report, f"{grade} sdc period", read_period, constraints / GRADES[grade])
+    if period is None:
+        return None, None
+    if (folder / "func.sdc").is_file():
+        copied = attempt(report, f"{grade} sdc period", read_period, folder / "func.sdc")
+        if copied is not None:
+            report.check(f"{grade} sdc period", copied == period, f"{copied:g} ps in {folder.name}/func.sdc, "
+                         f"{period:g} ps in {constraints / GRADES[grade]}")
+    return attempt(report, f"{grade} sdc budgets", read_budgets, folder, period), period
 
 
 def check_clock_report(report, views):
@@ -265,65 +315,75 @@ def check_clock_report(report, views):
     return {corner: mean for corner, (mean, _) in flops.items()}
 
 
-def check_liberty(report, views, signals, constraints, means, signoff):
+def check_liberty(report, views, grade, signals, constraints, period, means, signoff):
     rows, slow_delays = [], None
     for corner, (signoff_corner, voltage) in CORNERS.items():
-        liberty = attempt(report, f"{corner} lib", read_liberty, views / f"{DESIGN}_{corner}.lib",
-                          constraints[1] if constraints else 0.0)
+        label, name = f"{grade} {corner} lib", f"{DESIGN}_{grade}_{corner}"
+        liberty = attempt(report, label, read_liberty, views / f"{name}.lib", constraints[1] if constraints else 0.0)
         if not liberty:
             continue
-        nominal, pins = liberty
+        library, nominal, minimum_period, pins = liberty
 
-        # Check the corner, the clock pin and the arcs of every port
-        report.check(f"{corner} lib corner", abs(nominal - voltage) < 1e-6, f"nominal {nominal} V, wanted {voltage} V")
-        report.check(f"{corner} lib clock", pins.get("clk", (None, False))[1], "clk is the clock pin")
-        missing = [f"{name} {arc}" for name, (direction, _, arcs) in sorted(pins.items()) if name != "clk"
+        # Check the grade, the corner, the clock pin and the arcs of every port
+        report.check(f"{label} grade", library == name, f"library {library}" + ("" if library == name else
+                                                                            f", wanted {name}"))
+        report.check(f"{label} corner", abs(nominal - voltage) < 1e-6, f"nominal {nominal} V, wanted {voltage} V")
+        report.check(f"{label} clock", pins.get("clk", (None, False))[1], "clk is the clock pin")
+        missing = [f"{pin} {arc}" for pin, (direction, _, arcs) in sorted(pins.items()) if pin != "clk"
                    for arc in (("setup", "hold") if direction == "input" else ("late", "early")) if arc not in arcs]
-        missing += [f"{name} absent" for name in sorted(signals - set(pins))]
-        report.check(f"{corner} lib arcs", pins and not missing, f"{len(missing)} missing: {', '.join(missing[:4])}"
+        missing += [f"{pin} absent" for pin in sorted(signals - set(pins))]
+        report.check(f"{label} arcs", pins and not missing, f"{len(missing)} missing: {', '.join(missing[:4])}"
                      if missing else f"{len(pins) - 1} ports with setup and hold, or clock-to-output late and early")
-        delays = {name: arcs["late"] for name, (_, _, arcs) in pins.items() if "late" in arcs}
+        delays = {pin: arcs["late"] for pin, (_, _, arcs) in pins.items() if "late" in arcs}
         if slow_delays is not None:
-            slower = [name for name, delay in delays.items() if delay >= slow_delays.get(name, math.inf)]
-            report.check(f"{corner} lib delays", delays and not slower, f"{len(slower)} outputs as slow as at the "
+            slower = [pin for pin, delay in delays.items() if delay >= slow_delays.get(pin, math.inf)]
+            report.check(f"{label} delays", delays and not slower, f"{len(slower)} outputs as slow as at the "
                          f"slow corner, first {slower[0]}" if slower else "every clock-to-output below the slow view's")
         slow_delays = delays
 
+        # Hold the block's own minimum period to the grade's
+        if period is not None:
+            report.check(f"{label} period", minimum_period is not None and minimum_period <= period,
+                         "no minimum_period on clk" if minimum_period is None else f"minimum period "
+                         f"{minimum_period:.1f} ps {'within' if minimum_period <= period else 'above'} "
+                         f"the grade's {period:g} ps")
+
         # Hold every arc to its budget from the mean clock arrival
         if not constraints or corner not in means:
-            report.check(f"{corner} lib budgets", False, "no budgets or mean clock arrival to compare with")
+            report.check(f"{label} budgets", False, "no budgets or mean clock arrival to compare with")
             continue
         budgets, _, periods, setup_margin, hold_margin = constraints
         slacks = {}
-        for name, (direction, _, arcs) in pins.items():
-            port = re.sub(r"\[\d+\]$", "", name)
+        for pin, (direction, _, arcs) in pins.items():
+            port = re.sub(r"\[\d+\]$", "", pin)
             budget = budgets.get(port)
-            if name != "clk" and budget is not None:
+            if pin != "clk" and budget is not None:
                 timing = (periods[port], setup_margin, hold_margin, means[corner])
                 for check, figures in implied_slack(direction, arcs, budget, timing).items():
-                    slacks[(name, check)] = figures
-        over = [f"{name} {arc} {slack:.1f}" for (name, _), (arc, figure, _, slack) in sorted(slacks.items())
+                    slacks[(pin, check)] = figures
+        over = [f"{pin} {arc} {slack:.1f}" for (pin, _), (arc, figure, _, slack) in sorted(slacks.items())
                 if not math.isnan(figure) and slack < 0]
-        report.check(f"{corner} lib budgets", slacks and not over, ", ".join(over[:4]) or
+        report.check(f"{label} budgets", slacks and not over, ", ".join(over[:4]) or
                      f"{len(slacks)} port arcs within their budgets from the mean arrival {means[corner]} ps")
 
         # Pick the worst bit of each table arc, and the ports that sign-off names
-        chosen = [min(((name, wanted) for name, check in slacks if check == wanted and
-                       re.fullmatch(rf"{port}(\[\d+\])?", name)), key=lambda key: slacks[key][3], default=None)
+        chosen = [min(((pin, wanted) for pin, check in slacks if check == wanted and
+                       re.fullmatch(rf"{port}(\[\d+\])?", pin)), key=lambda key: slacks[key][3], default=None)
                   for port, wanted in TABLE_ARCS]
-        named = [(name, check) for at, name, check in (signoff or {}) if at == signoff_corner]
+        named = [(pin, check) for at, pin, check in (signoff or {}) if at == signoff_corner]
         for key in dict.fromkeys([key for key in chosen if key] + named):
             arc, figure, budget, slack = slacks.get(key, (key[1], *[math.nan] * 3))
-            rows.append((corner, key[0], arc, figure, budget, means[corner], slack,
+            rows.append((grade, corner, key[0], arc, figure, budget, means[corner], slack,
                          (signoff or {}).get((signoff_corner, *key))))
 
-    # Compare with the routed layout's port slack
+    # Compare with the routed layout's port slack at the grade's period
     if signoff is not None:
         compared = [row for row in rows if row[-1] is not None]
-        apart = [f"{row[0]} {row[1]} {row[2]}" for row in compared if not abs(row[-2] - row[-1]) <= SIGNOFF_GAP]
-        report.check("lib against sign-off", compared and not apart,
+        apart = [f"{row[1]} {row[2]} {row[3]}" for row in compared if not abs(row[-2] - row[-1]) <= SIGNOFF_GAP]
+        report.check(f"{grade} lib against sign-off", compared and not apart,
                      f"{len(apart)} of {len(compared)} apart: {', '.join(apart[:3])}" if apart else
-                     f"sign-off's {len(compared)} worst port slacks within {SIGNOFF_GAP:.0f} ps of the Liberty figures'")
+                     f"sign-off's {len(compared)} worst port slacks within {SIGNOFF_GAP:.0f} ps of the Liberty figures'"
+                     if compared else "no port slack of sign-off's to compare with a Liberty figure")
     return rows
 
 
@@ -356,27 +416,42 @@ def attempt(report, name, reader, *inputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="hand-off folder")
+    parser.add_argument("--grade", action="append", choices=sorted(GRADES),
+                        help="speed grade to read, by its clock in MHz (default: every grade)")
     parser.add_argument("--constraints", default="constraints", help="the constraints that sign-off reads")
-    parser.add_argument("--signoff", help="report.json of sign-off's timing check on the same layout")
+    parser.add_argument("--signoff", action="append", default=[], metavar="GRADE=REPORT",
+                        help="report.json of sign-off's timing check of the grade on the same layout")
     args = parser.parse_args()
     views = Path(args.views)
+    grades = args.grade or sorted(GRADES)
+    reports = dict(item.split("=", 1) for item in args.signoff if "=" in item)
+    if len(reports) != len(args.signoff) or not set(reports) <= set(GRADES):
+        parser.error(f"--signoff takes GRADE=REPORT with a grade of {', '.join(sorted(GRADES))}")
     report = Report()
-    print(f"check_views: reading {views}")
+    print(f"check_views: reading {views}, grades {' '.join(grades)}")
 
     signals = check_lef(report, views)
-    constraints = check_constraints(report, views, Path(args.constraints))
     means = check_clock_report(report, views)
-    signoff = attempt(report, "signoff report", read_signoff, args.signoff) if args.signoff else None
-    rows = check_liberty(report, views, signals, constraints, means, signoff)
     check_netlist(report, views)
+
+    # Read each grade's constraints and Liberty views against its sign-off
+    rows = []
+    for grade in grades:
+        constraints, period = check_constraints(report, views, Path(args.constraints), grade)
+        signoff = None
+        if grade in reports:
+            signoff = attempt(report, f"{grade} signoff report", read_signoff, reports[grade])
+        else:
+            report.check(f"{grade} signoff report", False, "none given, so the port slack is not compared")
+        rows += check_liberty(report, views, grade, signals, constraints, period, means, signoff)
 
     # Print the arc table
     if rows:
-        print(f"{'corner':6s}  {'port':12s}  {'arc':11s}  {'lib':>6s}  {'budget':>6s}  {'mean':>6s}  "
+        print(f"{'grade':5s}  {'corner':6s}  {'port':12s}  {'arc':11s}  {'lib':>6s}  {'budget':>6s}  {'mean':>6s}  "
               f"{'implied':>7s}  {'signoff':>7s}   (ps; implied is the slack that the Liberty figure leaves)")
-        for corner, port, arc, figure, budget, mean, slack, measured in rows:
-            print(f"{corner:6s}  {port:12s}  {arc:11s}  {figure:6.1f}  {budget:6.0f}  {mean:6.1f}  {slack:7.1f}  "
-                  f"{'-' if measured is None else f'{measured:.1f}':>7s}")
+        for grade, corner, port, arc, figure, budget, mean, slack, measured in rows:
+            print(f"{grade:5s}  {corner:6s}  {port:12s}  {arc:11s}  {figure:6.1f}  {budget:6.0f}  {mean:6.1f}  "
+                  f"{slack:7.1f}  {'-' if measured is None else f'{measured:.1f}':>7s}")
     print(f"check_views: {report.failed} failed")
     return 1 if report.failed else 0
 

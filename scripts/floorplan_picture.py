@@ -22,11 +22,8 @@ WEST_MARGIN = 124
 EAST_MARGIN = 80
 LEGEND_WIDTH = 300
 
-# units in data-flow order, first match wins; the first, the ECO's cells and
-# flops, is drawn cell by cell over the others
+# units in data-flow order, first match wins
 UNITS = [
-    ("Syndrome weight ECO", "#000000", r"(eco_cell_\d+$|u_datapath\.(syndrome_weight|weight_count)|"
-     r"u_sequencer\.u_mode_controller\.status_weight|u_output\.queue_weight)"),
     ("Parser and input control", "#16358a", r"u_input\.(u_parser\.|[^.]+$)"),
     ("Configuration registers", "#62b8ec", r"u_input\.u_config\."),
     ("Schedule planner", "#8f63c9", r"u_input\.u_planner\."),
@@ -56,7 +53,7 @@ MEMORIES = [
 
 # pin groups: label, colour, name pattern
 PINS = [
-    ("in_*", UNITS[1][1], r"in_"),
+    ("in_*", UNITS[0][1], r"in_"),
     ("scan_in, scan_en", "#555555", r"scan_(in|en)\b"),
     ("out_*", "#c2358c", r"out_"),
     ("scan_out", "#555555", r"scan_out\b"),
@@ -234,14 +231,6 @@ def main():
             first = max(0, round(x0))
             last = min(canvas_width, round(x1))
             canvas[(row * canvas_width + first) * 3:(row * canvas_width + last) * 3] = colour * (last - first)
-
-    # Draw the ECO's cells one by one, at least two pixels wide
-    overlay = len(FAINT)
-    for group, x, y, cell_width, cell_height in cells:
-        if group == overlay:
-            x0, y0 = point(x, y + cell_height)
-            x1, y1 = point(x + cell_width, y)
-            paint(x0, y0, max(x1, x0 + 2), max(y1, y0 + 2), palette[overlay, "dense"])
 
     # Fill the memories and mark their signal pins
     roles = [(re.compile(pattern), fill, label) for _, fill, pattern, label in MEMORIES]

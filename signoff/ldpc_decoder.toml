@@ -1,9 +1,9 @@
-# ldpc_decoder sign-off configuration
+# ldpc_decoder sign-off configuration, 1.0 GHz grade
 include = "signoff/ldpc_decoder.limits.toml"
 design = "design.json"
 patience = 3
 
-# Routed layout; -D results=DIR judges a copy of it
+# Routed layout, shared with the 1.2 GHz grade; -D results=DIR judges a copy of it
 [vars]
 results = "build/layout/results/asap7/ldpc_decoder/base"
 

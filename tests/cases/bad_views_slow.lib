@@ -1,4 +1,4 @@
-library (ldpc_decoder_slow) {
+library (ldpc_decoder_1000_slow) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   nom_voltage : 0.63;
@@ -12,6 +12,13 @@ library (ldpc_decoder_slow) {
     pin("clk") {
       direction : input;
       clock : true;
+      timing() {
+        related_pin : "clk";
+        timing_type : minimum_period;
+        rise_constraint(scalar) {
+          values("884.6");
+        }
+      }
     }
     pin("in_valid") {
       direction : input;

@@ -55,6 +55,11 @@ sign-off figures. Every row is closed; what stays open is listed under Status. R
 
 ## Status
 
+Release 1.1's patches are folded into `rtl/`, `tb/` and `tests/cases/`, and the block is being laid out anew for a
+1.2 GHz grade on the same footprint, signed off under `signoff/ldpc_decoder.toml` (1.0 GHz) and
+`signoff/ldpc_decoder_1200.toml` (1.2 GHz). The figures below are release 1.1's until that layout is signed off.
+Releases 1.0 and 1.1 are rebuilt from their commits, fad812c and 8c24168, with `make signoff` in a clone of each.
+
 Release 1.0 is commit fad812c, signed off by run `release-fad812c` (runs/release.rst). Release 1.1 is commit
 8c24168: the syndrome weight ECO on release 1.0, **signed off** by run `release-8c24168`. Its RTL, testbench and case
 changes are patches in `eco/`, and `make eco` applies them to a copy and changes the routed release 1.0 database by
@@ -118,7 +123,7 @@ from committed files.
 | `make synth`, `place`, `cts`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
 | `make signoff` | Everything from a clean checkout: release 1.0 to GDS with its sign-off and own checks, then the ECO and its sign-off and own checks (`make eco-signoff`) |
 | `make eco` | The ECO layout: patched sources, their synthesis, the edits and the ECO stage on the routed release 1.0 database, final report and GDS |
-| `make eco-bench`, `make eco-bench-bad` | The ECO's 12 testbench runs on the patched sources; the weight queue run against three wrong designs |
-| `make eco-count-report`, `make eco-check-exceptions` | The worst paths of the weight count; the frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
+| `make bench-bad` | The weight queue run against three wrong designs |
+| `make eco-check-exceptions` | The frozen exceptions of an ECO against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
 | `make handoff`, `make check-views` | The hand-off views of the ECO layout (GDS, LEF, Liberty, netlist, SPEF, SDC, clock report), and their reading against the budgets and sign-off |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
