@@ -1,15 +1,15 @@
 # Tool commands of the ECO
 
-# Synthesis of the patched sources: gatesyn runs tools/eco_synth.tcl
+# Synthesis of the patched sources: gatesyn runs tools/synth.tcl, as for the layout
 ECO_SYNTH_COMMAND = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) SYNTH_THREADS=$(THREADS) \
-  SYNTH_FILELIST=$(ECO_SRC)/files.f SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(ECO_SYNTH_DIR) gatesyn tools/eco_synth.tcl
+  SYNTH_FILELIST=$(ECO_SRC)/files.f SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(ECO_SYNTH_DIR) gatesyn tools/synth.tcl
 
 # Timing repair of the ECO stage, with the router's options that keep it to
 # the failing paths
 ECO_REPAIR_TCL = $(abspath tools/eco_repair.tcl)
 
 # Final report and GDS of the ECO layout: the stock flow on laypnr, in the
-# ECO's own work folder, with the release's floorplan settings
+# ECO's own work folder, with the layout's floorplan settings
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)

@@ -26,9 +26,11 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_2048x39} {
 }
 
 # Bar cells: RVT is loaded only for the port driver of the constraints,
-# DFFHQx4 has no scan twin, and flops and gates stay LVT.
+# DFFHQx4 has no scan twin, and flops and gates stay LVT. The full and half
+# adder cells are barred too, because sums mapped to chains of them (the
+# syndrome weight's accumulator was one) miss the 0.833 ns clock by far.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
-  ICG* *DFF*_ASAP7_75t_SL}
+  ICG* *DFF*_ASAP7_75t_SL FAx1* HAxp5*}
 
 # Keep every register of the source, stored in its own polarity, so that
 # the register record and the equivalence check pair them by name.
