@@ -26,8 +26,10 @@ module ldpc_decoder
   output logic [7:0]  scan_out
 );
 
-  // Reset register and stream enables
+  // Reset registers and stream enables
   logic                              reset_n;
+  logic                              input_reset_n;
+  logic                              output_reset_n;
   logic                              input_ready;
   logic                              output_valid;
 
@@ -94,8 +96,16 @@ module ldpc_decoder
     reset_n <= rst_n;
   end
 
-  assign in_ready = input_ready & reset_n;
-  assign out_valid = output_valid & reset_n;
+  // Gate each handshake with a copy of the reset register of its own, which is
+  // placed beside the stream's pins. The shared register sits at the centre of
+  // its tree and leaves no room for the output budget at 1.2 GHz.
+  always_ff @(posedge clk) begin
+    input_reset_n <= rst_n;
+    output_reset_n <= rst_n;
+  end
+
+  assign in_ready = input_ready & input_reset_n;
+  assign out_valid = output_valid & output_reset_n;
 
   ldpc_input u_input (
     .clk,

@@ -68,8 +68,7 @@ module ldpc_output
   logic skid_last;
   logic [63:0] skid_data;
 
-  // Status queue. The weight has an array of its own beside the release's
-  // fields, so that their registers keep their names and bits.
+  // Status queue, with the weight in an array beside the status fields
   frame_status_t [1:0] queue;
   logic [1:0][11:0] queue_weight;
   frame_status_t head;
@@ -282,7 +281,14 @@ module ldpc_output
       end else if (beat_push) begin
         out_data <= beat_data;
       end
-    end else if (beat_push) begin
+    end
+  end
+
+  // Load the skid registers with every new beat, stalled or not, so that
+  // out_ready enables only the output registers. The skid holds a beat only
+  // while skid_valid is set, and a new beat comes only while it is clear.
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
       skid_data <= beat_data;
       skid_last <= beat_last;
     end
