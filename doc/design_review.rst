@@ -6,10 +6,11 @@ The plan was reviewed before design work against the requirements alone, by work
 pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second reading of the plan later added cases 8 to 11, and a reading of the signed-off layout,
 its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Cases E1 to E5 cover the ECO of
-release 1.1, which adds the syndrome weight to the status word of the signed-off release 1.0 layout. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test names are the
-bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1 to E5 are
-those of the ECO's patched testbench and cases.
+release 1.1, which adds the syndrome weight to the status word of the signed-off release 1.0 layout. Cases S1 to S8
+cover the 1.2 GHz grade, a new layout of release 1.1's function on the same footprint, signed off at both grades. Each
+row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test
+names are the bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1
+to E5 were those of the ECO's patched testbench and cases, which are now the bench and cases of the design.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,59 @@ those of the ECO's patched testbench and cases.
      - The new flops are stitched by place into the chains of the bands where they lie, and the chains stay within 5%
        of one another.
      - Scan shift simulation of the ECO netlist and the floorplan and scan check on the ECO layout (runs/eco.rst).
+   * - S1
+     - The drop claim left out the top's share. The integration notes of release 1.1 leave the top 1.46% (VDD) at
+       173 mW. At 1.2 GHz the block's own drop would be about 1.85% and the top's, at 1.2 times the current, about
+       1.77%: 3.6% from the bump.
+     - high
+     - The block's own drop at 1.2 GHz is held to 1.18%, the lower of the two rails' shares (1.23% VDD, 1.18% VSS)
+       that keep the top's grid as it is. M8 and M9 at half the pitch, M7 over each check-state memory, M5 at
+       3.6 um. The integration notes give the top its share for each grade.
+     - Sign-off's drop check of ``ldpc_decoder_1200`` with the goal ``ir_drop_pct`` at most 1.18 (runs/speed_grade.rst,
+       Power grid); the integration notes' table for each grade.
+   * - S2
+     - The accumulator's figure belonged to another netlist: -36 ps holds for the ECO's synthesis, which barred
+       full-adder cells, while a full-adder chain was -438.7 ps at placement at 1.0 GHz.
+     - high
+     - Synthesis bars the full and half adder cells for the whole design; the accumulator keeps one stage.
+     - First placement at 0.833 ns, the weight count's worst path (+146.5 ps), and sign-off setup slack at SS
+       (runs/speed_grade.rst).
+   * - S3
+     - One design file could not serve both periods: sign-off runs the bench at the design file's first clock period
+       and fails power when the workload runs more than 1% slower than the constraints' period.
+     - high
+     - Each configuration has its own design file, ``design.json`` at 1.0 ns and ``designs/ldpc_decoder_1200.json``
+       at 0.833 ns.
+     - Both configurations' whole sign-off on the same layout, power included (runs/speed_grade.rst).
+   * - S4
+     - Removing the ECO's patches and configuration would break CI: the ECO's source sign-off, its wrong-design bench
+       runs and the exception check's failing cases read them, and the hand-off pointed at the ECO layout.
+     - high
+     - The commit that folds the patches moves each of them: ``make bench-bad`` runs the three wrong designs on the
+       folded RTL, ``make eco-check-exceptions-bad`` reads release 1.1's configuration from ``tests/cases``, and the
+       hand-off reads the routed layout.
+     - CI on the fold commit bd548c2 (14 steps passed); ``make bench-bad`` fails the weight queue run on each design.
+   * - S5
+     - Budgets scaled with the period would break the top's paths: the 550 ps output budget stands for the wire across
+       the die, and at 458 ps the top's cross-die paths would lose 92 ps.
+     - high
+     - The 1.2 GHz limits keep 400 and 550 ps. The port paths become the critical class; the output handshake's reset
+       gate and ``out_ready``'s fan-out were changed in the RTL for them.
+     - Sign-off's port budgets and slack in both configurations; ``make check-views`` of each grade's Liberty views
+       against the budgets.
+   * - S6
+     - Shift constraints built for one grade would carry its budgets into the other.
+     - low
+     - The budgets are equal in both grades, so ``shift.sdc`` and ``interface.sdc`` are shared unchanged.
+     - Both configurations' ``sdc`` and ``constrained`` checks in mode shift.
+   * - S7
+     - With ``tb/pending`` added beside the empty ``signoff/pending``, every sign-off run stops with an error.
+     - low
+     - ``signoff/pending`` is removed in the commit that adds ``tb/pending``.
+     - CI's lock, design and bench steps of both configurations on the fold commit bd548c2.
+   * - S8
+     - A second weight path was missed: the status queue's path from the output unit's state would be about -8 ps at
+       0.833 ns.
+     - low
+     - Listed beside the accumulator; no change was needed.
+     - First placement at 0.833 ns: status queue +164.8 ps, status record +420.5 ps (runs/speed_grade.rst).

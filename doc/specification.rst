@@ -424,6 +424,10 @@ to 31 it sends the status beat. Once it has read the field's last word it releas
 sending do not overlap, so a frame takes the output 1 + 32 x (36 + 2 + 9) + 2 = 1,507 cycles when nothing waits, well
 within a frame period.
 
+The output registers have a one-beat skid buffer behind them. The skid registers load every new beat, and hold it
+only while the output stalls, so ``out_ready`` enables the 64 data registers, ``out_last``, ``out_valid`` and the
+skid's valid bit and nothing else.
+
 Nothing waits when ``out_ready`` stays high and no other frame is decoding, so the loop leaves every sign RAM part
 to the output. The ports see this time from the first data beat on, since column 0 is read before that beat, and the
 status beat then follows the first data beat by 31 x (36 + 2 + 9) + 9 = 1,466 cycles.
@@ -432,10 +436,13 @@ Reset
 =====
 
 ``rst_n`` is a synchronous, active-low reset of the whole block. One register samples it, and its output resets the
-units over a whole cycle, because the pin's 550 ps budget leaves too little to reach 15,800 registers directly. The
-registered copy also gates ``in_ready`` and ``out_valid`` at the ports, so both fall in the cycle after the first edge
-that samples ``rst_n`` low and stay low until the first cycle after it rises (tetouan-ldpc interface, Reset). The units
-themselves enter and leave reset one cycle after the pin. Hold ``rst_n`` low for at least two cycles.
+units over a whole cycle, because the pin's 550 ps budget leaves too little to reach 15,800 registers directly. Two
+more registers sample the pin beside it, one for each stream, and gate ``in_ready`` and ``out_valid`` at the ports, so
+both fall in the cycle after the first edge that samples ``rst_n`` low and stay low until the first cycle after it
+rises (tetouan-ldpc interface, Reset). The copies are placed next to their stream's pins. At 1.2 GHz the output
+budget leaves 253 ps after the clock for the register, the gate and the wire to the east edge, which the shared
+register at the centre of the reset tree could not meet (-65 ps at the first placement). The units themselves enter
+and leave reset one cycle after the pin. Hold ``rst_n`` low for at least two cycles.
 
 Reset returns the configuration to its defaults, empties both LLR slots, drops any frame being loaded, decoded or sent,
 and restarts the planner on the default table. ``in_ready`` rises when the planner is done, at most 1,312 cycles after
@@ -494,6 +501,11 @@ Floorplan and clocking
 The outline, the macro places, the power grid and the clock structure are derived from the first synthesis in
 tetouan-ldpc floorplan, grid and clock. Port budgets count from the mean clock arrival at the registers, so the port
 registers must be clocked within 30 ps of that mean.
+
+The layout is synthesized, placed, clocked and repaired at 0.833 ns and serves both grades. At SS a stage has
+833 - 30 = 803 ps. The port budgets are the same at both grades, because they stand for wires and logic outside the
+block, so at 1.2 GHz a port path keeps 403 ps inside the block on the input stream and 253 ps on the output stream,
+before the clock's arrival. The check-state loop stays exactly 9 cycles at both grades.
 
 References
 ==========

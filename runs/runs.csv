@@ -31,3 +31,16 @@ eco-dev1,ECO routed (frozen slack electrical routing placement),145.1,0.0,9.4,0,
 eco-layout1,ECO routed (layout and timing groups),145.1,0.0,9.4,0,0,30927,eco.rst
 eco-12bfe1c,ECO routed (sign-off),131.0,0.0,10.5,0,0,30927,eco.rst
 release-8c24168,routed release 1.0 and ECO (sign-off with release bars),131.0,0.0,10.5,0,0,30927,eco.rst
+place-3a8029e,placement (1.2 GHz class report),-65.4,-65.4,-4.2,,,,speed_grade.rst
+grt-3a8029e,global route (1.2 GHz flow report),25.5,0.0,13.0,1,,,speed_grade.rst
+place-f06effe,placement (1.2 GHz class report),-65.3,-65.3,-4.0,,,,speed_grade.rst
+grt-f06effe,global route (1.2 GHz flow report),36.7,0.0,13.0,0,,,speed_grade.rst
+se-f06effe,routed (1.2 GHz slack electrical clocks),39.5,0.0,8.6,,,30735.7,speed_grade.rst
+full-f06effe,routed (1.2 GHz sign-off; no GDS; drop goal missed),39.5,0.0,8.6,,,30735.7,speed_grade.rst
+decks-f06effe,routed (1.2 GHz drc and lvs),,,,,0,,speed_grade.rst
+full-f06effe-1000,routed (1.0 GHz sign-off; record missed),206.5,0.0,8.6,,0,30735.7,speed_grade.rst
+pdn-base3,routed copy (1.2 GHz power and drop; release grid),,,,1,,,speed_grade.rst
+pdn-grid1,routed copy (1.2 GHz power and drop; grid without M5),,,,,,,speed_grade.rst
+pdn-grid2,routed copy (1.2 GHz power and drop; final grid),,,,0,,,speed_grade.rst
+signoff-0613489-1200,routed (1.2 GHz sign-off),20.3,0.0,11.4,0,0,30778.8,speed_grade.rst
+signoff-0613489-1000,routed (1.0 GHz sign-off),187.3,0.0,11.4,0,0,30778.8,speed_grade.rst
