@@ -2,11 +2,12 @@
 tetouan-ldpc floorplan, grid and clock
 ======================================
 
-``ldpc_decoder`` is laid out flat in ASAP7: one core with 22 SRAM macros, about 49,000 standard cells before scan and
-repair, one clock (``clk``) at 1.0 GHz, and signals on M2 to M7. The layout follows the data flow of the specification.
-The check-state loop fills a south band with its memories along the south edge, the channel memories stand in the
-north-east, and the input logic takes the north-west. This page gives the outline, the memory places, the pins, the power
-grid and the clock structure, and the figures that the layout reached. ``make place`` builds the floorplan, ``make cts``,
+``ldpc_decoder`` is laid out flat in ASAP7: one core with 22 SRAM macros, about 50,000 standard cells before scan and
+repair, one clock (``clk``) at 1.0 GHz or 1.2 GHz by speed grade, and signals on M2 to M7. One layout, built at
+0.833 ns, serves both grades. It follows the data flow of the specification. The check-state loop fills a south band
+with its memories along the south edge, the channel memories stand in the north-east, and the input logic takes the
+north-west. This page gives the outline, the memory places, the pins, the power grid and the clock structure, and the
+figures that the layout built from commit 0613489 reached. ``make place`` builds the floorplan, ``make cts``,
 ``make route``, ``make final`` and ``make gds`` the later stages, and ``make clock-report`` the clock report.
 
 Outline
@@ -14,8 +15,9 @@ Outline
 
 The outline is a 2:3 rectangle (width to height) whose core holds the synthesized cells, with scan flops, and the
 memories at 53% utilization. The first synthesis sized it: every cell was counted at the area of its scan twin, and
-the die side was rounded to 20 sites (1.08 um) so that both sides stay on the site and row grids
-(runs/first_placement.rst). The frozen RTL (49,685 cells) keeps it, at 53.1%.
+the die side was rounded to 20 sites (1.08 um) so that both sides stay on the site and row grids (First placement
+of the RTL). The frozen RTL (49,685 cells) keeps it, at 53.1%, and so does the synthesis at 0.833 ns (50,010 cells),
+at 53.3%.
 
 The outline and the pins are frozen since the RTL freeze. ``flow/outline.json`` holds the die and the place, layer and
 size of every signal pin, as the layout of run clean-17ed90a had them, and ``scripts/freeze_outline.py`` wrote it from
@@ -23,18 +25,18 @@ that layout. ``flow/floorplan.py`` takes the die and the pins from that file, wh
 reports the utilization that the netlist reaches on it. ``make check-floorplan`` fails when the die or any pin differs
 from the file, and its bad cases include a 2:3 outline of another size.
 
-===============================================  ==================  ==================
-Figure                                           First synthesis     Frozen RTL
-===============================================  ==================  ==================
-Standard cells with scan flops                   9,275 um2           9,301 um2
-Memories (12 + 6 + 4)                            20,570 um2          20,570 um2
-Utilization of the core                          53.0%               53.1%
-Die                                              195.48 x 293.22 um  195.48 x 293.22 um
-Core (1.08 um margin)                            193.32 x 291.06 um  193.32 x 291.06 um
-===============================================  ==================  ==================
+===================================  ==================  ==================  ===================
+Figure                               First synthesis     Frozen RTL          Synthesis, 0.833 ns
+===================================  ==================  ==================  ===================
+Standard cells with scan flops       9,275 um2           9,301 um2           9,442 um2
+Memories (12 + 6 + 4)                20,570 um2          20,570 um2          20,570 um2
+Utilization of the core              53.0%               53.1%               53.3%
+Die                                  195.48 x 293.22 um  195.48 x 293.22 um  195.48 x 293.22 um
+Core (1.08 um margin)                193.32 x 291.06 um  193.32 x 291.06 um  193.32 x 291.06 um
+===================================  ==================  ==================  ===================
 
-Repair, the clock tree and hold buffers bring the cells to 9,995 um2 by sign-off's count, 54.3% of the core with the
-memories (run ``closure-c20f2e2``).
+Repair, the clock tree and hold buffers bring the cells of the 0.833 ns layout to 10,208 um2 by sign-off's count,
+55.2% of the core with the memories (run signoff-0613489).
 
 Memories
 ========
@@ -55,8 +57,8 @@ Channel LLRs, 2048x39          4      north-east, y from 125 um     R180 and MX 
 
 The 167 um channel memories take the whole north-east. Their pin channels (14 um) carry soft placement blockages from
 24 um above their south end to the core's top edge, so that the read and write registers stay at the south end, beside
-the lanes, and the channels stay free for wiring. The floorplan comparison at global placement (runs/) chose this spread
-arrangement of the check-state towers over one with both pairs side by side.
+the lanes, and the channels stay free for wiring. The floorplan comparison at global placement (Floorplan comparison at
+global placement) chose this spread arrangement of the check-state towers over one with both pairs side by side.
 
 Pins
 ====
@@ -81,45 +83,69 @@ Power grid
 ==========
 
 The grid (``flow/pdn.tcl``) has rails on M1 and M2, straps on M5 and M6, and a mesh on M7, M8 and M9. The block's
-supply pins are the M9 straps. Over each memory a grid of M5 straps reaches the memory's M4 supply pins and joins the
-core's M6 straps. M8 and M9 carry nothing else.
+supply pins are the M9 straps, 35 of VDD and 36 of VSS. Each M7 pair lies under every other M9 pair, so that current
+climbs to the pins without running along M8. Over each memory a grid of M5 straps reaches the memory's M4 supply pins
+and joins the core's M6 straps, and each check-state memory also has two M7 pairs of its own, which join its M6 straps
+to M8. M8 and M9 carry nothing else.
 
-=====  =======================  ==========  =========
-Layer  Use                      Width (um)  Pitch (um)
-=====  =======================  ==========  =========
-M1     rails on the cell rows   0.018       0.27
-M2     rails on the cell rows   0.018       0.27
-M5     straps                   0.12        5.4
-M5     over each memory         0.12        1.35
-M6     straps                   0.288       5.4
-M7     mesh                     0.544       10.8
-M8     mesh                     1.6         10.8
-M9     mesh, block pins         1.6         10.8
-=====  =======================  ==========  =========
+=====  ======================================  ==========  ==========
+Layer  Use                                     Width (um)  Pitch (um)
+=====  ======================================  ==========  ==========
+M1     rails on the cell rows                  0.018       0.27
+M2     rails on the cell rows                  0.018       0.27
+M5     straps                                  0.12        3.6
+M5     over each memory                        0.12        1.35
+M6     straps                                  0.288       5.4
+M7     mesh, under every other M9 pair         0.544       10.8
+M7     over each check-state memory, 2 pairs   0.544       5.4
+M8     mesh                                    1.6         5.4
+M9     mesh, block pins                        1.6         5.4
+=====  ======================================  ==========  ==========
 
+The M8 and M9 straps are spaced 1.1 um apart, because straps of 1 um and wider need 1 um of spacing over a parallel
+run longer than 1.8 um. A VDD and a VSS strap therefore lie 2.7 um apart, centre to centre, on M7, M8 and M9 alike.
 The vias between M6 and M7 are spaced at 0.078 um and those between M8 and M9 at 0.114 um, because the default via
 arrays break the deck's cut spacing there. The kit gives M8 and M9 no resistance, so the final report sets the
 extraction rules' values (8.4e-3 and 8.9e-3 in the platform's units) before its drop analysis.
 
-The grid was sized by its static drop. Sign-off feeds each rail over its M9 straps (18 of them, the block's pins) at
-the workload's power (172.9 mW, of which the memory estimates of the specification are 45 mW) and the typical corner.
-The first grid, with the M7 to M9 mesh at 21.6 um and two M5 straps over each check-state memory, dropped 4.7%, most
-of it in the loop band (runs/ir_grid.rst). With the mesh at 10.8 um and memory straps at 1.35 um:
+The grid was sized by its static drop. Sign-off feeds each rail over its M9 straps (the block's pins) at the workload's
+power and the typical corner. The first grid, with the M7 to M9 mesh at 21.6 um and two M5 straps over each
+check-state memory, dropped 4.7%, most of it in the loop band (Static drop on the first grid). Releases 1.0 and 1.1
+had the mesh at 10.8 um, memory straps at 1.35 um and core M5 at 5.4 um, and dropped 1.54% on VDD and 1.48% on VSS at
+173 mW.
 
-=====  ==========  ======  ============================================  ======
-Rail   Drop (mV)   Drop    Worst place                                   Limit
-=====  ==========  ======  ============================================  ======
-VDD    10.7        1.54%   check-state memory of row 2, part 0           3%
-VSS    10.4        1.48%   check-state memory of row 2, part 0           3%
-=====  ==========  ======  ============================================  ======
+At 1.2 GHz the block must keep its own drop within 1.18%, so that the top's grid of release 1.1 can stay as it is
+(Integration notes, Power). The release grid dropped 1.84% on VDD and 1.77% on VSS at the 1.2 GHz power (207.6 mW).
+The worst points were the twelve check-state memories, which draw about 9 mW each. Their current ran sideways along
+M6 to a core M7 strap 4 to 5 um away, and the M9 strap above them had no M7 below it. The grid changed in four ways:
 
-These figures are from run ``closure-c20f2e2`` at 172.9 mW and are estimates, since the memories' power is the
-specification's estimate.
+- The M8 and M9 straps keep their width at half the pitch, 5.4 um, which doubles the block's supply pins.
+- The core's M7 pairs move under every other M9 pair, with no metal added.
+- Each check-state memory gets two M7 pairs of its own, and its grid's halo of 1 um keeps the core's M7 straps in the
+  channels between the memory columns.
+- Core M5 goes from 5.4 to 3.6 um, so that each 10 um channel between the check-state memory columns holds two pairs.
+  With the other three changes in place, the memory clock taps at the channels' row ends, 3 um of thin rail from the
+  only pair, had become the worst points (1.32% on VDD and 1.49% on VSS).
+
+Global routing of the new grid has no overflow, M5 loses 3.6% of its capacity, and M7 use rises from 11.4% to 11.7%.
+The drop of the layout built from commit 0613489, from sign-off at each grade (run signoff-0613489):
+
+=======  =====  =========  =====  ===================================  ========
+Grade    Rail   Drop (mV)  Drop   Worst place                          Power
+=======  =====  =========  =====  ===================================  ========
+1.0 GHz  VDD    4.9        0.70%  check-state memory of row 0, part 0  173.6 mW
+1.0 GHz  VSS    5.2        0.74%  check-state memory of row 3, part 1  173.6 mW
+1.2 GHz  VDD    5.9        0.84%  check-state memory of row 0, part 0  207.6 mW
+1.2 GHz  VSS    6.2        0.88%  check-state memory of row 3, part 1  207.6 mW
+=======  =====  =========  =====  ===================================  ========
+
+The limit is 3% at both grades, and the 1.2 GHz grade holds its drop to 1.18% as a goal. These figures are estimates,
+since the memories' power rests on their typical-only views and on the specification's estimates per memory.
 
 Clock
 =====
 
-The clock enters at the south-west corner, far from most of its loads, and reaches 15,771 flops, 340 clock gates and
+The clock enters at the south-west corner, far from most of its loads, and reaches 15,842 flops, 340 clock gates and
 34 memory clock pins. It is built in four steps by ``flow/cts_trunk.tcl`` before the tree builder and
 ``flow/cts_finish.tcl`` after it.
 
@@ -127,7 +153,7 @@ Trunk
 -----
 
 A trunk of SLVT buffers (``BUFx12f``) runs from the clock pin to a distribution point in the loop band. The point is
-the median position of the flops, kept 15 um below the channel memories, which puts it at (60.7, 110.3) um. The trunk
+the median position of the flops, kept 15 um below the channel memories, which puts it at (60.9, 110.3) um. The trunk
 has one buffer at the pin and one every 90 um or less, so the 167 um from the pin take two segments and three
 buffers. Its nets are routed on M6 and M7 with a non-default rule of double spacing. The layers' width table
 (0.032, 0.16, 0.288 um and up) has no double width, so the rule takes 0.16 um, the next legal width; at double width
@@ -183,21 +209,23 @@ Clock figures
 
 The clock report (``make clock-report``, ``flow/clock_report.tcl``, written to ``build/layout/clock/``) times the final
 layout with extracted parasitics at both corners. Arrivals are midway between the early and late arrival with the
-5% derates. The figures below are from run ``closure-c20f2e2`` (runs/scan_closure.rst).
+5% derates. The clock tree is the same at both grades. The figures below are those of the layout built from commit
+0613489.
 
 =============================================  =============  =============  ===========
 Figure                                         Slow (SS)      Fast (FF)      Target
 =============================================  =============  =============  ===========
-Insertion, clock pin to flops, latest          263.8 ps       166.6 ps       350 ps
-Insertion, earliest of flops and memory pins   120.2 ps
-Memory clock pins, midpoints                   128 to 216 ps  83 to 139 ps
-Mean flop arrival                              231.5 ps       146.2 ps
-Skew across flops                              27.6 ps        21.2 ps        80 ps
-Port registers, worst from the mean            15.1 ps        11.7 ps        30 ps
-Memory pin plus latency, worst from its flops  62.7 ps        54.0 ps        80 ps
+Insertion, clock pin to flops, latest          261.2 ps       165.9 ps       350 ps
+Insertion, earliest of flops and memory pins   120.3 ps
+Memory clock pins, midpoints                   128 to 220 ps  83 to 142 ps
+Mean flop arrival                              231.1 ps       146.2 ps
+Skew across flops                              22.1 ps        16.8 ps        80 ps
+Port registers, worst from the mean            11.1 ps        8.6 ps         30 ps
+Memory pin plus latency, worst from its flops  52.5 ps        39.3 ps        80 ps
 =============================================  =============  =============  ===========
 
-Sign-off reads the same layout with a skew of 28.6 ps and its port registers within 13.1 ps of the mean in mode func.
+Sign-off reads the same layout with a skew of 21.4 ps and its port registers within 11.3 ps of the mean in mode
+func, at both grades.
 
 Scan chains
 ===========
@@ -206,35 +234,48 @@ Every flop is swapped for its scan twin after the floorplan (``flow/scan_swap.tc
 by place after global placement (``flow/scan_stitch.tcl``), each in a band of equal count from south to north, from
 its ``scan_in`` on the west edge to a buffer before its ``scan_out`` on the east edge. That order comes before the
 clock tree, so half the links joined flops under different clock leaves, and the skew between leaves took hold
-buffers. Once the tree is built, ``flow/scan_order.tcl`` restitches every chain: the flops are grouped by the cell
-that drives their clock pin, the groups are cut into eight bands of equal count by the height of their centres and
-visited from west to east, and a group's flops are visited nearest first. Of the 15,771 links, 796 then join
-different leaves. The chains hold 1,953 to 1,982 flops (runs/scan_closure.rst).
+buffers. Once the tree is built, ``flow/scan_order.tcl`` restitches every chain (Scan order, hold margin and scan_en
+timing). The flops are grouped by the cell that drives their clock pin, the groups are cut into eight bands of equal
+count by the height of their centres and visited from west to east, and a group's flops are visited nearest first.
+Of the 15,834 links between flops, 810 then join different leaves. The chains hold 1,961 to 1,990 flops.
 
 The flow repairs hold with a margin of 13 ps, and with 10 ps more on the ``scan_in`` and memory-input paths, which
 sign-off reads up to 10 ps below the flow's estimate. Sign-off then reads at least 10 ps of hold at FF, which leaves
 room for the few ps by which flat timing at the controller's top reads a block's hold worse than the block alone.
 
-Release 1.1 ECO
-===============
+1.2 GHz grade
+=============
 
-Release 1.1 changes the routed release 1.0 layout by the syndrome weight ECO (``make eco``, ``flow/eco.tcl``) and
-keeps its outline, pins, memories, grid, trunk and tree. The ECO's 464 logic cells and 69 flops were placed in the
-free sites left by the fill, with every cell of release 1.0 locked, each starting at the centre of the placed pins that
-it joins: the two stages of the count beside the loop's read registers in the north-west of the loop band, the status
-record by the mode controller, and the queue in the output unit. The 85 cells of the release's status bits 43:32 were
-removed. Each new flop hangs on the leaf of the nearest scan flop of the ungated tree (15 leaves, up to 12 new flops
-on one) and enters that flop's chain just ahead of it, so it joins the chain of its band: chains 3, 4 and 5 took 36,
-13 and 20 flops and now hold 1,989, 1,985 and 1,994. Its figures, from run ``eco-12bfe1c``:
+For the 1.2 GHz grade the block was laid out anew with release 1.1's function at 0.833 ns, and that layout is signed
+off at 1.0 GHz and at 1.2 GHz. It keeps release 1.1's outline, pins and memory places, the clock structure (trunk,
+tree, memory taps and modeled latencies) and the scan flow (swap, stitch, restitch and the hold margin), so those
+sections above changed in their figures only. What changed:
 
-==============================================  ==============  ==============  =======
-Figure                                          Slow (SS)       Fast (FF)       Target
-==============================================  ==============  ==============  =======
-Insertion, clock pin to flops, latest           268.2 ps        166.6 ps        350 ps
-Skew across flops                               31.3 ps         21.2 ps         80 ps
-Memory pin plus latency, worst from its flops   62.6 ps         54.0 ps         80 ps
-Static drop, VDD and VSS                        1.54%, 1.48%                    3%
-==============================================  ==============  ==============  =======
+- Synthesis and layout run at 0.833 ns, and synthesis bars the full and half adder cells for the whole design, since
+  sums mapped to chains of adder cells missed the clock by far. The syndrome weight's accumulator was one of them.
+- In the RTL, two more copies of the registered reset gate ``in_ready`` and ``out_valid``, and the placer puts them
+  beside their stream's pins. At the first placement at 0.833 ns, the shared reset register at the centre of its tree
+  left the output stream 65.4 ps short.
+- The skid registers of the output unit now load every new beat, so ``out_ready`` enables 67 registers instead of 132.
+- The power grid (Power grid).
 
-Sign-off reads the ECO layout with a skew of 31.6 ps. runs/eco.rst gives the worst paths of the count and the changes
-cell by cell.
+Its figures come from run signoff-0613489 for slack, drop and power, and from the clock report and ``make check-cells``
+on the same layout for the rest:
+
+==============================================  ==================  ==================  ========================
+Figure                                          1.0 GHz             1.2 GHz             Target
+==============================================  ==================  ==================  ========================
+Worst setup slack, SS                           +187.3 ps           +20.3 ps            at least 0 ps
+Worst hold slack, FF                            +11.4 ps            +11.4 ps            at least 0 ps
+Skew across flops, SS                           22.1 ps             22.1 ps             80 ps
+Insertion, clock pin to flops, latest, SS       261.2 ps            261.2 ps            350 ps
+Static drop, VDD and VSS                        0.70%, 0.74%        0.84%, 0.88%        3% (1.18% at 1.2 GHz)
+Power on the workload, TT                       173.6 mW            207.6 mW
+Hold buffers, share of standard-cell area       3,595 cells, 2.9%   3,595 cells, 2.9%   under 10%
+SLVT cells, share of standard cells             1,552 cells, 2.7%   1,552 cells, 2.7%   under 32%
+Flops per scan chain                            1,961 to 1,990      1,961 to 1,990
+==============================================  ==================  ==================  ========================
+
+At both grades the worst setup path at SS runs from ``out_ready`` to the register of ``out_last``, and the worst hold
+path is a scan link between two configuration registers at FF. Release 1.1's layout, the syndrome weight ECO on
+release 1.0, is rebuilt from commit 8c24168.

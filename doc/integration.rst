@@ -4,41 +4,71 @@ Integration notes
 
 ``ldpc_decoder`` is delivered as a hard block for the flash controller's top level, which carries eight of them, four
 per NAND channel. This page gives what you need to place, clock, power, connect and test the block there without reading
-its flow. The behaviour at its ports is in tetouan-ldpc interface. The views and figures are those of release 1.1,
-the syndrome weight ECO on the release 1.0 layout. Figures are from run eco-12bfe1c and rest on the memories'
-typical-only views where they involve the memories, so those are estimates.
+its flow. The behaviour at its ports is in tetouan-ldpc interface. The block has release 1.1's function, syndrome weight
+included, in a new layout built at 0.833 ns on release 1.1's outline and pins. That one layout is signed off at two
+speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). The views and
+figures are those of the layout built from commit 0613489 and of its sign-off at both grades, run signoff-0613489.
+Where they involve the memories, they rest on the memories' typical-only views, so those figures are estimates.
 
 Views
 =====
 
-``make handoff`` builds every view of the ECO layout into ``build/handoff/``:
+``make handoff`` builds every view of the layout into ``build/handoff/``. The layout views serve both grades, and each
+grade has its own timing views and constraints:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 14 52
 
    * - View
+     - Grade
      - Contents
    * - ``ldpc_decoder.gds``
+     - both
      - Layout, with the memories as the kit's abstract cells
    * - ``ldpc_decoder.lef``
+     - both
      - Abstract: outline, pins, and obstructions over the whole block on every metal layer
-   * - ``ldpc_decoder_slow.lib``, ``ldpc_decoder_fast.lib``
-     - Timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with one corner loaded, with
-       ``scan_en`` free so that they carry the arcs of both modes
    * - ``ldpc_decoder.v``
+     - both
      - Scan-inserted netlist
    * - ``ldpc_decoder_slow.spef``, ``ldpc_decoder_fast.spef``
-     - Parasitics
-   * - ``func.sdc``, ``shift.sdc``, ``interface.sdc``
-     - Constraints of both modes as sign-off reads them
+     - both
+     - Parasitics at SS and FF
    * - ``clock_report.txt``
+     - both
      - Arrival at every memory clock pin, spread at the flops, memory latencies and their source, at both corners
+   * - ``ldpc_decoder_1000_slow.lib``, ``ldpc_decoder_1000_fast.lib``
+     - 1.0 GHz
+     - Timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``sdc_1000/``
+     - 1.0 GHz
+     - ``func.sdc`` at 1.0 ns, ``shift.sdc``, ``interface.sdc``, and ``views.sdc``
+   * - ``ldpc_decoder_1200_slow.lib``, ``ldpc_decoder_1200_fast.lib``
+     - 1.2 GHz
+     - Timing views at SS and FF
+   * - ``sdc_1200/``
+     - 1.2 GHz
+     - ``func.sdc`` at 0.833 ns, ``shift.sdc``, ``interface.sdc``, and ``views.sdc``
 
-``make check-views`` reads these views as the top will and compares their port arcs with the budgets and with
-sign-off's port slack on the same layout (runs/eco.rst). ``interface.sdc`` counts its budgets from the mean clock
-arrival through the sign-off command's ``at_mean_arrival``, which names a register inside the block. At the top, give
-the same budgets from the mean arrival of the table in Clock.
+For a top at 1.0 GHz, take the shared views with ``ldpc_decoder_1000_*.lib`` and ``sdc_1000/``. For a top at 1.2 GHz,
+take them with ``ldpc_decoder_1200_*.lib`` and ``sdc_1200/``. Keep each grade's Liberty views with its own constraint
+folder, because both are timed at that grade's period.
+
+In each constraint folder, ``func.sdc``, ``shift.sdc`` and ``interface.sdc`` are the grade's constraints as sign-off
+reads them. The two folders differ only in the functional period, since the port budgets and the shift constraints
+are the same at both grades. ``views.sdc`` holds the constraints that the grade's Liberty views were timed with: the
+grade's clock and the port budgets, with ``scan_en`` free so that the views carry the arcs of both modes, and without
+driving cells on the ports, which your top replaces with its own. Each Liberty view was written in a session with one
+corner loaded.
+
+The footprint (195.48 x 293.22 um), the 137 signal pins and their order, layers and places are those of release 1.1,
+so your floorplan and routes to the block stay as they were. ``make check-views`` reads the views as the top will. It
+holds the LEF's size and every signal pin's layer and rectangle to the frozen ones in ``flow/outline.json``, and it
+reads each grade's Liberty views and constraint folder against that grade's period and port budgets, and its port arcs
+against the port slack of that grade's sign-off report on the same layout. ``interface.sdc`` counts its budgets from
+the mean clock arrival through the sign-off command's ``at_mean_arrival``, which names a register inside the block.
+At the top, give the same budgets from the mean arrival of the table in Clock.
 
 Placement
 =========
@@ -84,9 +114,10 @@ Its M1 to M7 carry its own signals and M8 and M9 its power grid, so the LEF obst
 Clock
 =====
 
-The port budgets (400 ps on the input stream and on ``in_ready``, 550 ps on the output stream, on ``out_ready`` and on
-the control and scan ports) count from the mean clock arrival at the block's registers, not from ``clk`` at its pin.
-The block's registers see the edge an insertion delay after the pin:
+The port budgets are the same at both grades: 400 ps on the input stream and on ``in_ready``, and 550 ps on the output
+stream, on ``out_ready`` and on the control and scan ports. They count from the mean clock arrival at the block's
+registers, not from ``clk`` at its pin. The block's registers see the edge an insertion delay after the pin, and this
+delay is the layout's, so it is the same at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -96,43 +127,44 @@ The block's registers see the edge an insertion delay after the pin:
      - SS
      - FF
    * - Mean arrival at the flops
-     - 231.6 ps
-     - 146.3 ps
+     - 231.1 ps
+     - 146.2 ps
    * - Earliest and latest flop
-     - 200.0 to 268.2 ps
-     - 125.0 to 166.6 ps
+     - 202.1 to 261.2 ps
+     - 127.7 to 165.9 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 118.2, 245.8 ps
-     - 78.6, 154.2 ps
+     - 118.3, 239.0 ps
+     - 78.4, 153.6 ps
 
 Your tree must therefore bring ``clk`` to the block's pin earlier than to the neighbouring registers by the mean
 arrival at the same corner, for example by treating the pin as a sink whose insertion is that figure. If ``clk``
 arrives with the neighbours' latency instead, every budget loses the block's insertion: inputs miss their setup by
 it, and the outputs' hold gains it. The Liberty views carry the insertion twice: in each port arc, which counts from
-the pin, and in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, at the pin's transition.
-Sign-off counts each budget from one reference register, whose arrival midway between early and late is the mean
-(231.6 ps at SS, 151.6 ps at FF by its own reading). It launches from that register's late arrival and captures at its
-early one, so its port slack lies up to a few tens of ps below what the views imply (runs/eco.rst).
+the pin, and in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, given above at the smallest
+transition. Sign-off counts each budget from one reference register, the one nearest the mean, at 228.9 ps at SS and
+150.1 ps at FF by its own reading. It launches from that register's late arrival and captures at its early one, so its
+setup slack on the ports lies up to about 20 ps below what the views imply.
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low. One register samples it and then resets the block over a whole cycle; hold it
-low for at least two clock cycles. It has the control ports' budget (550 ps). A reset of the decoder alone abandons
-any packet in flight on both streams (tetouan-ldpc interface, Reset).
+``rst_n`` is synchronous and active low. One register samples it and then resets the block over a whole cycle, and two
+more registers beside the stream pins sample it for the stream handshakes. Hold it low for at least two clock cycles.
+It has the control ports' budget (550 ps). A reset of the decoder alone abandons any packet in flight on both streams
+(tetouan-ldpc interface, Reset).
 
 Modes
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 25 60
 
    * - Mode
      - Clock
      - Conditions
    * - func
-     - 1.0 GHz
+     - 1.0 GHz or 1.2 GHz, by grade
      - ``scan_en`` = 0
    * - shift
      - 100 MHz
@@ -143,7 +175,8 @@ Scan
 
 Every flop is a scan flop, and the block has eight chains from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on
 the east edge. Each scan flop has only an inverting output, so a chain inverts once per flop: a chain of even length
-gives back the pattern shifted in, and one of odd length its complement. A buffer drives each ``scan_out``.
+gives back the pattern shifted in, and one of odd length its complement. A buffer drives each ``scan_out``. The chains
+are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -153,67 +186,90 @@ gives back the pattern shifted in, and one of odd length its complement. A buffe
      - Flops
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 1,982
+     - 1,990
      - the same pattern
    * - 1
-     - 1,981
-     - the complement
-   * - 2
-     - 1,970
+     - 1,990
      - the same pattern
+   * - 2
+     - 1,979
+     - the complement
    * - 3
-     - 1,989
+     - 1,975
      - the complement
    * - 4
-     - 1,985
+     - 1,987
      - the complement
    * - 5
-     - 1,994
-     - the same pattern
+     - 1,961
+     - the complement
    * - 6
-     - 1,977
+     - 1,985
      - the complement
    * - 7
-     - 1,962
-     - the same pattern
+     - 1,975
+     - the complement
 
 Shift at the 10 ns period at most. ``scan_en`` is also the test enable of the block's 340 clock gates, so while it is
 high every gated register is clocked.
 
-``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.60 ns from the pin to
-its last load at SS (sign-off's shift mode, run eco-12bfe1c). The tester must keep this rule:
+``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.47 ns from the pin to
+its last load at SS (sign-off's shift mode, run signoff-0613489). The tester must keep this rule:
 
 - Change ``scan_en`` only while the clock runs at the shift period, from the rising edge at the block's registers
-  to 550 ps after it, and never while the clock runs at 1.0 GHz.
-- It then settles within 0.60 ns, so the next rising edge at the block may follow no sooner than
-  1.25 ns after the edge that it changed after. The 10 ns shift period leaves 8.7 ns.
-- Pulses at 1.0 GHz for an at-speed capture may start one shift period after the edge that ``scan_en`` fell after.
+  to 550 ps after it, and never while the clock runs at the grade's functional clock.
+- It then settles within 0.47 ns, so the next rising edge at the block may follow no sooner than 1.15 ns after the
+  edge that it changed after, which includes the scan flop's setup and the clock margin. The 10 ns shift period
+  leaves 8.85 ns.
+- Pulses at the grade's clock (1.0 GHz or 1.2 GHz) for an at-speed capture may start one shift period after the edge
+  that ``scan_en`` fell after.
 
 The layout times ``scan_en`` with ten functional cycles for setup for the same reason.
 
 Power
 =====
 
-The supply pins are VDD and VSS, 18 straps each on M9 at a pitch of 10.8 um, and the LEF gives them as pins. The
-specification's 3% static drop covers the whole path from the bump, so the block's own drop and your grid's add. The
-block's drop below its straps, with every strap of a rail at the supply's voltage, is:
+The supply pins are the M9 straps, 35 of VDD and 36 of VSS, each 1.6 um wide at a pitch of 5.4 um, so a VDD and a
+VSS strap lie 2.7 um apart. The LEF gives them as pins. The specification's 3% static drop covers the whole path from
+the bump, so the block's own drop and your grid's add. The block's drop below its straps, with every strap of a rail
+at the supply's voltage, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 20 45
+   :widths: 14 10 16 16 44
 
-   * - Rail
+   * - Grade
+     - Rail
      - Drop
      - Share
      - Left for your grid to the straps
-   * - VDD
-     - 10.7 mV
-     - 1.54%
-     - 1.46%, 10.3 mV
-   * - VSS
-     - 10.4 mV
-     - 1.48%
-     - 1.52%, 10.6 mV
+   * - 1.0 GHz
+     - VDD
+     - 4.9 mV
+     - 0.70%
+     - 2.30%, 16.1 mV
+   * - 1.0 GHz
+     - VSS
+     - 5.2 mV
+     - 0.74%
+     - 2.26%, 15.8 mV
+   * - 1.2 GHz
+     - VDD
+     - 5.9 mV
+     - 0.84%
+     - 2.16%, 15.1 mV
+   * - 1.2 GHz
+     - VSS
+     - 6.2 mV
+     - 0.88%
+     - 2.12%, 14.8 mV
 
-These come from the workload's activity at the typical corner, 173.1 mW, of which the specification's memory
-estimates are 45 mW. Connect every strap of both rails.
+These come from the workload's activity at the typical corner, 173.6 mW at 1.0 GHz and 207.6 mW at 1.2 GHz. The
+memories' share rests on their typical-only views and on the specification's power estimates per memory (3.0, 1.5
+and 2.0 mW for the channel, edge-sign and check-state memories at 1.0 GHz, and 3.6, 1.8 and 2.4 mW at 1.2 GHz), so
+these figures are estimates.
+
+Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz the block now leaves it 2.30% and
+2.26%. At 1.2 GHz a grid built to release 1.1's share and left unchanged carries about 1.2 times the current, so it
+drops about 1.75% on VDD and 1.82% on VSS. The block leaves it 2.16% and 2.12% there, so the path from the bump stays
+within about 2.59% on VDD and 2.70% on VSS. Connect every strap of both rails.
