@@ -44,3 +44,4 @@ pdn-grid1,routed copy (1.2 GHz power and drop; grid without M5),,,,,,,speed_grad
 pdn-grid2,routed copy (1.2 GHz power and drop; final grid),,,,0,,,speed_grade.rst
 signoff-0613489-1200,routed (1.2 GHz sign-off),20.3,0.0,11.4,0,0,30778.8,speed_grade.rst
 signoff-0613489-1000,routed (1.0 GHz sign-off),187.3,0.0,11.4,0,0,30778.8,speed_grade.rst
+release-4acd300,routed (sign-off of both grades with release bars),20.3,0.0,11.4,0,0,30778.8,speed_grade.rst

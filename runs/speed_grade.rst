@@ -15,6 +15,32 @@ Run ``signoff-0613489`` is the two whole sign-offs of that layout with ``--recor
 Both gave every check of the whole run, and the project's own checks passed on the same layout (``make check-cells``,
 ``check-final-floorplan``, ``clock-report``, ``scan-sim``, ``xcheck``).
 
+Release run
+-----------
+
+Release 2.0 is commit 657571c. Run ``release-4acd300`` built it from a fresh clone of commit 4acd300, whose files differ
+from 657571c only in the README and two documents: ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` built the
+layout from its RTL to GDS, signed it off under both configurations with the release bars, and ran the project's own
+checks (59.4 min, exit 0). ``make handoff`` (20 s) and ``make check-views`` (0 failed) followed. The DEF of that run
+equals the one that run ``signoff-0613489`` signed off (MD5 c5618451...). CI (``.ci/run``, 14 steps) passed on commit
+657571c in a fresh clone with an empty HOME in 15.7 min at 4 threads, while the release run used the other cores.
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells
+    PASS  check-final-floorplan
+    PASS  clock-report
+    PASS  scan-sim
+    PASS  xcheck
+    figures: bench_frame_cycles=3930 bench_iteration_cycles=1310 synth_cells=50010 die_area_um2=57319
+      core_area_um2=56268 cell_area_um2=10208 wire_length_um=4.4328e+05 power_mw=207.6 period_ns=0.833
+      setup_slack_ns=0.020255 hold_slack_ns=0.011398 timed_endpoints=84970 exceptions=1 excepted_endpoints=0
+
+Each configuration's record check compared the run's figures with those that run ``signoff-0613489`` wrote into
+runs/signoff.csv (16 of 16 items each).
+
 First placement
 ---------------
 
@@ -87,6 +113,16 @@ With the grid rebuilt by script on the routed database and one layer's resistanc
   stay in the channels between the memory columns.
 - Core M5 goes from 5.4 to 3.6 um. With the rest in place (``pdn-grid1``), the worst point had moved to the memory
   clock taps at the row ends of the channels between the memory columns, 3 um of rail from the only M5 pair there.
+
+The south rows of the drop map, the worst VDD drop in each 20 um square from x = 0 to 200 um, in mV, before
+(``pdn-base3``) and after (``pdn-grid2``); the empty square holds no cell::
+
+    before  y 60   11.4  9.1  3.7 11.9  9.6  4.3  2.6  2.6  2.3  0.5
+            y 40   11.9  9.7  3.7 12.4 10.2  6.0   .   1.6  1.8  0.4
+            y  0   12.3 10.1  4.1 12.9 10.6  4.8   .   1.0  1.0  0.6
+    after   y 60    5.7  5.5  3.2  5.6  5.5  3.6  1.3  1.5  1.8  0.1
+            y 40    5.8  5.6  2.0  5.7  5.6  1.7   .   0.6  0.6  0.1
+            y  0    5.9  5.6  1.4  5.7  5.6  1.7   .   0.4  0.4  0.3
 
 Sign-off's power and drop check on routed copies of the layout (``--only power,ir``, 1.2 GHz power):
 

@@ -54,8 +54,12 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 ## Status
 
-The 1.2 GHz grade is closed: both configurations give SIGNOFF PASS on the same layout, with every own check passing,
-and `tb/pending` has no row. Release 1.1's patches are folded into `rtl/`, `tb/` and `tests/cases/` (commit bd548c2,
+**Release 2.0 is commit 657571c**, the 1.2 GHz grade with the 1.0 GHz grade on one layout. Run `release-4acd300`,
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 4acd300 (whose files differ from 657571c only in this
+README and two documents), gave **SIGNOFF PASS** with the release bars under both configurations (29 checks each),
+every own check passed, and `make handoff` and `make check-views` (0 failed) followed; its DEF equals the one that run
+`signoff-0613489` signed off (runs/speed_grade.rst, Release run). The 1.2 GHz grade is closed, and `tb/pending` has no
+row. Release 1.1's patches are folded into `rtl/`, `tb/` and `tests/cases/` (commit bd548c2,
 on which CI passed); the testbench and its vectors are release 1.1's, unchanged. Two RTL changes serve the port paths at
 1.2 GHz: the stream handshakes are gated by reset registers of their own beside their pins, and `out_ready` enables only
 the output registers. The power grid was strengthened on M5, M7, M8 and M9 so that the block's own drop at 1.2 GHz
