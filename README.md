@@ -88,6 +88,9 @@ Open points, none of which fails a limit:
   reasoning, two lines of the weight logic would leave a survivor if drawn: the pass-end enable of the status record,
   and the accumulator's load at frame start, which never meets a valid count and is the one weight line that coverage
   misses (runs/eco.rst).
+- Of the lines that the 1.2 GHz grade changed, sign-off's draw put one mutant on the skid load (its enable stuck at
+  1), which the bench caught, and none on the two reset copies, whose mutants were not examined. The bench is fixed
+  for this grade.
 - The weight is always even, so status bit 32 never rises and a fault on it can't be seen at the ports.
 - The bench holds twelve runs, sign-off's most, so the weight queue run took the place of the second random-stall seed.
 - The specification leaves the latency from input to output free, so the bench checks only a frame's output time. It
