@@ -2,16 +2,37 @@
 
 DESIGN := ldpc_decoder
 FILELIST ?= rtl/files.f
-PLAN ?= spread
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
+PYTHON ?= python3
+
+# Layouts: release 2.0's, built at 0.833 ns for both grades, and the compact
+# derivative's, built at 1.0 ns in the narrower slot. Each has its own
+# synthesis, outline, flow settings and sign-off configurations.
+LAYOUT ?= release
+ifeq ($(LAYOUT),release)
+LAYOUT_SUFFIX :=
 SYNTH_SDC := constraints/func_1200.sdc
 FLOW_SDC := constraints/flow.sdc
-LAYOUT_DIR := $(abspath $(BUILD)/layout)
+LAYOUT_CONFIG := flow/config.mk
+OUTLINE := flow/outline.json
+PLAN ?= spread
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_1200.toml
+else ifeq ($(LAYOUT),compact)
+LAYOUT_SUFFIX := _compact
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow_compact.sdc
+LAYOUT_CONFIG := flow/config_compact.mk
+OUTLINE := flow/outline_compact.json
+PLAN ?= checks-west
+SIGNOFF_CONFIGS := signoff/$(DESIGN)_compact.toml
+else
+$(error LAYOUT is release or compact, not $(LAYOUT))
+endif
+SYNTH_DIR := $(BUILD)/synth$(LAYOUT_SUFFIX)
+STAMPS := $(BUILD)/stamps$(LAYOUT_SUFFIX)
+LAYOUT_DIR := $(abspath $(BUILD)/layout$(LAYOUT_SUFFIX))
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
-STAMPS := $(BUILD)/stamps
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
-PYTHON ?= python3
 
 include tools/tools.mk
 
@@ -51,13 +72,13 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMPS)/synth.sha
 # Floorplan: outline and memories from the generator, then grid and taps
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.py flow/outline.json
+$(LAYOUT_DIR)/floorplan/floorplan.tcl: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.py $(OUTLINE) FORCE
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) --outline flow/outline.json \
+	$(PYTHON) flow/floorplan.py --netlist $< --plan $(PLAN) --lef $(CELL_LEFS) $(MEMORY_LEFS) --outline $(OUTLINE) \
 	  --tcl $@ --make $(dir $@)floorplan.mk --summary $(dir $@)floorplan.json
 
-$(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl flow/config.mk \
-    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_SDC) tools/tools.mk FORCE
+$(LAYOUT_STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(DESIGN).v $(LAYOUT_DIR)/floorplan/floorplan.tcl $(LAYOUT_CONFIG) \
+    flow/post_floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_SDC) constraints/flow_scan.sdc tools/tools.mk FORCE
 	$(call update_stamp,$(LAYOUT_DIR)/floorplan/floorplan.mk)
 
 $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
@@ -71,7 +92,7 @@ $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 # Placement: global placement, scan stitching, repair, detailed placement
 place: $(RESULTS)/3_place.odb
 
-$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/config.mk FORCE
+$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_CONFIG) FORCE
 	$(call update_stamp)
 
 $(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
@@ -87,7 +108,8 @@ $(CLOCK_DIR)/macro_latency.tcl: scripts/macro_latency.py
 	$(PYTHON) scripts/macro_latency.py --platform $(PLATFORM_DIR) --json $(CLOCK_DIR)/macro_latency.json --tcl $@
 
 $(LAYOUT_STAMPS)/cts.sha: $(RESULTS)/3_place.odb $(CLOCK_DIR)/macro_latency.tcl flow/cts_trunk.tcl \
-    flow/cts_finish.tcl flow/scan_order.tcl flow/scan_common.tcl flow/clock_common.tcl flow/config.mk $(FLOW_SDC) constraints/interface.sdc FORCE
+    flow/cts_finish.tcl flow/scan_order.tcl flow/scan_common.tcl flow/clock_common.tcl $(LAYOUT_CONFIG) $(FLOW_SDC) \
+    constraints/interface.sdc FORCE
 	$(call update_stamp)
 
 $(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
@@ -97,7 +119,7 @@ $(RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 # Global route with repair, then detailed route, antenna repair and fill cells
 grt: $(RESULTS)/5_1_grt.odb
 
-$(LAYOUT_STAMPS)/grt.sha: $(RESULTS)/4_cts.odb flow/config.mk FORCE
+$(LAYOUT_STAMPS)/grt.sha: $(RESULTS)/4_cts.odb $(LAYOUT_CONFIG) FORCE
 	$(call update_stamp)
 
 $(RESULTS)/5_1_grt.odb: $(LAYOUT_STAMPS)/grt.sha
@@ -160,7 +182,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flo
 
 # Equivalence of the globally placed netlist to the RTL
 equivalence: $(RESULTS)/3_3_place_gp.v
-	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/equivalence
+	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/equivalence$(LAYOUT_SUFFIX)
 
 $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 	env ODB=$< NETLIST=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl
@@ -168,7 +190,7 @@ $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk --outline flow/outline.json
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
 
 # The check must fail on the bad case, for the reasons that the case holds,
 # and on an outline of the right shape that is not the frozen one
@@ -186,10 +208,9 @@ check-floorplan-bad:
 	@grep "^FAIL outline:" $(BUILD)/check_floorplan_moved.txt || { echo "missed: a 2:3 outline off the frozen one"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on the bad case and on a moved 2:3 outline, as it must"
 
-# Sign-off's early checks on the placed design, for both grades
+# Sign-off's early checks on the placed design, for each configuration of the layout
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $<
-	signoff run signoff/$(DESIGN)_1200.toml --early $<
+	@status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $< || status=1; done; exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
@@ -238,7 +259,7 @@ check-cells: $(RESULTS)/6_final.def
 
 check-final-floorplan: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk --outline flow/outline.json
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
 
 # The check must fail on the bad case, for both of its reasons
 check-cells-bad:
@@ -250,25 +271,44 @@ check-cells-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad.txt || { echo "missed: $$check"; exit 1; }; done
 	@echo "check-cells-bad: the check failed on the bad case, as it must"
 
-# Whole sign-off of the routed layout at both grades, then the project's own
-# checks of the targets that sign-off does not measure. These read the layout
-# alone, whose clock tree and cells serve both grades, so they run once. All
-# of them run before it fails. SIGNOFF_FLAGS=--release adds the release bars.
+# Both layouts, built side by side, to GDS
+.PHONY: layouts layout-release layout-compact signoff-layout
+layouts: layout-release layout-compact
+
+layout-release layout-compact: layout-%:
+	$(MAKE) --no-print-directory LAYOUT=$* final gds
+
+# Whole sign-off of both layouts under their configurations, one at a time,
+# then the project's own checks of the targets that sign-off does not
+# measure, on each layout. All of them run before it fails.
+# SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
-signoff: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+signoff:
+	@$(MAKE) --no-print-directory -j 2 layouts
 	@status=0; \
-	for config in signoff/$(DESIGN).toml signoff/$(DESIGN)_1200.toml; do \
+	for layout in release compact; do \
+	  $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || status=1; \
+	done; \
+	exit $$status
+
+# One layout's sign-off configurations and own checks. Those read the layout
+# alone, whose clock tree and cells serve every grade on it, so they run once.
+signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
-	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; else echo "FAIL  $$check"; status=1; fi; \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check ($(LAYOUT))"; \
+	  else echo "FAIL  $$check ($(LAYOUT))"; status=1; fi; \
 	done; \
 	exit $$status
 
 # Cells of the routed layout coloured by unit, memories labelled by role;
 # PICTURE_RUN names the run that built the layout
 PICTURE_RUN ?= layout-$(shell git rev-parse --short HEAD)
-picture: runs/floorplan.png
+PICTURE := runs/floorplan$(LAYOUT_SUFFIX).png
+picture: $(PICTURE)
 
-runs/floorplan.png: $(RESULTS)/6_final.def scripts/floorplan_picture.py
+$(PICTURE): $(RESULTS)/6_final.def scripts/floorplan_picture.py
 	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@

@@ -40,7 +40,7 @@ $(ECO_LAYOUT_DIR)/edits.tcl: $(ECO_STAMPS)/patch.sha
 
 # The ECO stage on the routed layout: edits, placement, clock, scan, repair, routing, fill
 $(ECO_STAMPS)/stage.sha: $(ECO_LAYOUT_DIR)/edits.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/eco.tcl \
-    flow/libraries.tcl flow/config.mk flow/eco.mk tools/eco_repair.tcl FORCE
+    flow/libraries.tcl $(LAYOUT_CONFIG) flow/eco.mk tools/eco_repair.tcl FORCE
 	$(call update_stamp)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/stage.sha
@@ -83,7 +83,7 @@ eco-check-cells: $(ECO_RESULTS)/6_final.def
 
 eco-check-floorplan: $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config flow/config.mk --outline flow/outline.json
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
 
 eco-clock-report: $(ECO_CLOCK_DIR)/clock_6_final.txt
 

@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 SCAN_STAGE ?= $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
-SCAN_DIR := $(BUILD)/scan_sim
+SCAN_DIR := $(BUILD)/scan_sim$(LAYOUT_SUFFIX)
 SCAN_NETLIST := $(SCAN_DIR)/$(SCAN_STAGE).v
 SCAN_BENCH := tb/scan_shift_tb.sv
 SCAN_MEMORIES := $(wildcard rtl/models/*.v)

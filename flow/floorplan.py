@@ -24,6 +24,20 @@ CHANNEL = {"fakeregfile_64x64": 10.0, "fakeram_256x64": 12.0, "fakeram7_2048x39"
 # strip between the sign memories and the east edge, for the output unit
 OUTPUT_STRIP = 10.0
 
+# The compact slot narrows the channel memories' pin channels, and keeps the
+# south-west corner free of memories for the clock and reset pins and the
+# clock trunk's start.
+COMPACT_CHANNEL = {"fakeregfile_64x64": 10.0, "fakeram_256x64": 12.0, "fakeram7_2048x39": 8.0}
+CORNER_CLEAR = 13.0
+
+# Compact band, west to east: the gap between the two check-state tower
+# pairs, the lanes' gap in front of the sign memories' pin edge, and the
+# strip left at the east edge
+LANE_GAP = 12.0
+SIGN_FRONT_GAP = 11.18
+EAST_STRIP = 2.0
+COMPACT_PLANS = ("checks-west", "signs-west")
+
 
 def snap(value, grid, up=False):
     steps = value / grid
@@ -133,9 +147,9 @@ class Floorplan:
             self.add("fakeram_256x64", (bank, 2), x2, y, "R0")
         return x0, self.core[1] + 2 * height + 2 * HALO
 
-    def place_channel_llrs(self):
+    def place_channel_llrs(self, channels=CHANNEL):
         width, height = self.sizes["fakeram7_2048x39"]
-        channel = CHANNEL["fakeram7_2048x39"]
+        channel = channels["fakeram7_2048x39"]
         y = self.core[3] - height
         right = self.core[2]
         for slot in (1, 0):
@@ -149,7 +163,55 @@ class Floorplan:
             right = x_west - 2 * HALO
         return right, y
 
+    def place_tower_pair(self, rows, west):
+        width, height = self.sizes["fakeregfile_64x64"]
+        channel = COMPACT_CHANNEL["fakeregfile_64x64"]
+        for side, row in enumerate(rows):
+            x = west if side == 0 else west + width + channel
+            # a tower of three, pins into the pair's channel
+            orientation = "MY" if side == 0 else "R0"
+            for part in range(3):
+                y = self.core[1] + part * (height + ROW_HEIGHT * 4)
+                self.add("fakeregfile_64x64", (row, part), x, y, orientation)
+        return west + 2 * width + channel
+
+    def place_sign_columns(self, west, lanes_east):
+        # Columns of the two banks; the part that faces the lanes is part 0,
+        # and parts 1 and 2 face each other across a pin channel
+        width, height = self.sizes["fakeram_256x64"]
+        channel = COMPACT_CHANNEL["fakeram_256x64"]
+        if lanes_east:
+            columns = [(2, west, "MY"), (1, west + width + channel, "R0"),
+                       (0, west + 2 * width + channel + 2 * HALO, "MY")]
+        else:
+            columns = [(0, west, "R0"), (1, west + width + 2 * HALO, "MY"),
+                       (2, west + 2 * width + 2 * HALO + channel, "R0")]
+        for bank in range(2):
+            y = self.core[1] + bank * (height + 2 * HALO)
+            for part, x, orientation in columns:
+                self.add("fakeram_256x64", (bank, part), x, y, orientation)
+        return west + 3 * width + 2 * HALO + channel, self.core[1] + 2 * height + 2 * HALO
+
+    def build_compact(self):
+        west = snap(CORNER_CLEAR + HALO, SITE_WIDTH, up=True)
+        if self.plan == "checks-west":
+            east = self.place_tower_pair((0, 1), west)
+            east = self.place_tower_pair((2, 3), east + LANE_GAP)
+            _, sign_top = self.place_sign_columns(east + SIGN_FRONT_GAP, lanes_east=False)
+        else:
+            east, sign_top = self.place_sign_columns(west, lanes_east=True)
+            east = self.place_tower_pair((0, 1), east + SIGN_FRONT_GAP)
+            east = self.place_tower_pair((2, 3), east + LANE_GAP)
+        if east + EAST_STRIP > self.core[2] + 0.01:
+            sys.exit(f"error: the band reaches x {east:.2f}, past the core's east edge less {EAST_STRIP} um")
+        _, llr_bottom = self.place_channel_llrs(COMPACT_CHANNEL)
+        if llr_bottom < sign_top + 2 * HALO:
+            sys.exit(f"error: channel memories (y {llr_bottom:.1f}) overlap the band (y {sign_top:.1f})")
+        return self
+
     def build(self):
+        if self.plan in COMPACT_PLANS:
+            return self.build_compact()
         sign_west, sign_top = self.place_signs()
         self.place_check_state(self.core[0], sign_west - 4 * HALO)
         _, llr_bottom = self.place_channel_llrs()
@@ -207,7 +269,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--outline", required=True, help="frozen outline and pins")
-    parser.add_argument("--plan", choices=["spread", "cluster"], default="spread")
+    parser.add_argument("--plan", choices=["spread", "cluster", *COMPACT_PLANS], default="spread")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--make", required=True)
     parser.add_argument("--summary", required=True)
