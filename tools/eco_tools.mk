@@ -11,5 +11,5 @@ ECO_REPAIR_TCL = $(abspath tools/eco_repair.tcl)
 # Final report and GDS of the ECO layout: the stock flow on laypnr, in the
 # ECO's own work folder, with the layout's floorplan settings
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(ECO_LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)

@@ -11,7 +11,7 @@ SYNTH_COMMAND = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) SYNTH_THR
 # Layout: the stock flow on laypnr, and laypnr for the project's own scripts
 LAYPNR = /usr/local/bin/laypnr
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) WORK_HOME=$(LAYOUT_DIR) LAYOUT_BUILD=$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)
 LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash
 
