@@ -15,6 +15,8 @@ SYNTH_SDC := constraints/func_1200.sdc
 FLOW_SDC := constraints/flow.sdc
 LAYOUT_CONFIG := flow/config.mk
 OUTLINE := flow/outline.json
+# Starting utilization band of the floorplan check: 0.53 within 0.015
+FLOORPLAN_UTILIZATION := 0.515 0.545
 PLAN ?= spread
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_1200.toml
 else ifeq ($(LAYOUT),compact)
@@ -23,6 +25,9 @@ SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow_compact.sdc
 LAYOUT_CONFIG := flow/config_compact.mk
 OUTLINE := flow/outline_compact.json
+# The slot is planned at 0.65; the outline is fixed, so a netlist a little
+# smaller than planned gives a little less
+FLOORPLAN_UTILIZATION := 0.60 0.665
 PLAN ?= checks-west
 SIGNOFF_CONFIGS := signoff/$(DESIGN)_compact.toml
 else
@@ -190,23 +195,28 @@ $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 # Floorplan and scan targets
 check-floorplan: $(RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE) --utilization $(FLOORPLAN_UTILIZATION)
 
-# The check must fail on the bad case, for the reasons that the case holds,
-# and on an outline of the right shape that is not the frozen one
+# The check must fail on the layout's bad case, for every reason that the
+# case holds, and on an outline of the frozen one's shape but not its size
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
-	$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
-	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --outline flow/outline.json \
-	  > $(BUILD)/check_floorplan_bad.txt; test $$? -eq 1
-	@cat $(BUILD)/check_floorplan_bad.txt
-	@for check in outline utilization halos keep-outs orientation "pin sides" "frozen pins" "routing layers" "scan chains"; do \
-	  grep -q "^FAIL $$check:" $(BUILD)/check_floorplan_bad.txt || { echo "missed: $$check"; exit 1; }; done
-	$(PYTHON) scripts/check_floorplan.py --def tests/cases/moved_outline.def \
-	  --summary tests/cases/bad_floorplan.json --config tests/cases/bad_config.mk --outline flow/outline.json \
-	  > $(BUILD)/check_floorplan_moved.txt; test $$? -eq 1
-	@grep "^FAIL outline:" $(BUILD)/check_floorplan_moved.txt || { echo "missed: a 2:3 outline off the frozen one"; exit 1; }
-	@echo "check-floorplan-bad: the check failed on the bad case and on a moved 2:3 outline, as it must"
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan$(LAYOUT_SUFFIX).def \
+	  --summary tests/cases/bad_floorplan$(LAYOUT_SUFFIX).json --config tests/cases/bad_config$(LAYOUT_SUFFIX).mk \
+	  --outline $(OUTLINE) --utilization $(FLOORPLAN_UTILIZATION) \
+	  > $(BUILD)/check_floorplan_bad$(LAYOUT_SUFFIX).txt; test $$? -eq 1
+	@cat $(BUILD)/check_floorplan_bad$(LAYOUT_SUFFIX).txt
+	@for check in outline utilization memories halos keep-outs orientation "channel memories" "check-state memories" \
+	    "pin sides" "frozen pins" "routing layers" "power-only layers" "scan flops" "scan chains"; do \
+	  grep -q "^FAIL $$check:" $(BUILD)/check_floorplan_bad$(LAYOUT_SUFFIX).txt || \
+	    { echo "missed: $$check"; exit 1; }; done
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/moved_outline$(LAYOUT_SUFFIX).def \
+	  --summary tests/cases/bad_floorplan$(LAYOUT_SUFFIX).json --config tests/cases/bad_config$(LAYOUT_SUFFIX).mk \
+	  --outline $(OUTLINE) --utilization $(FLOORPLAN_UTILIZATION) \
+	  > $(BUILD)/check_floorplan_moved$(LAYOUT_SUFFIX).txt; test $$? -eq 1
+	@grep "^FAIL outline:" $(BUILD)/check_floorplan_moved$(LAYOUT_SUFFIX).txt || \
+	  { echo "missed: an outline of the frozen shape off its size"; exit 1; }
+	@echo "check-floorplan-bad: the check failed on the $(LAYOUT) layout's bad case and moved outline, as it must"
 
 # Sign-off's early checks on the placed design, for each configuration of the layout
 early: $(RESULTS)/3_place.def
@@ -259,17 +269,17 @@ check-cells: $(RESULTS)/6_final.def
 
 check-final-floorplan: $(RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE) --utilization $(FLOORPLAN_UTILIZATION)
 
-# The check must fail on the bad case, for both of its reasons
+# The check must fail on the layout's bad case, for both of its reasons
 check-cells-bad:
 	@mkdir -p $(BUILD)
-	$(PYTHON) scripts/check_cells.py --def tests/cases/bad_cells.def --lef $(STD_LEFS) \
-	  > $(BUILD)/check_cells_bad.txt; test $$? -eq 1
-	@cat $(BUILD)/check_cells_bad.txt
+	$(PYTHON) scripts/check_cells.py --def tests/cases/bad_cells$(LAYOUT_SUFFIX).def --lef $(STD_LEFS) \
+	  > $(BUILD)/check_cells_bad$(LAYOUT_SUFFIX).txt; test $$? -eq 1
+	@cat $(BUILD)/check_cells_bad$(LAYOUT_SUFFIX).txt
 	@for check in "hold buffers" "vt mix"; do \
-	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad.txt || { echo "missed: $$check"; exit 1; }; done
-	@echo "check-cells-bad: the check failed on the bad case, as it must"
+	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad$(LAYOUT_SUFFIX).txt || { echo "missed: $$check"; exit 1; }; done
+	@echo "check-cells-bad: the check failed on the $(LAYOUT) layout's bad case, as it must"
 
 # Both layouts, built side by side, to GDS
 .PHONY: layouts layout-release layout-compact signoff-layout

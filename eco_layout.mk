@@ -83,7 +83,7 @@ eco-check-cells: $(ECO_RESULTS)/6_final.def
 
 eco-check-floorplan: $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --summary $(LAYOUT_DIR)/floorplan/floorplan.json \
-	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE)
+	  --config $(LAYOUT_CONFIG) --outline $(OUTLINE) --utilization $(FLOORPLAN_UTILIZATION)
 
 eco-clock-report: $(ECO_CLOCK_DIR)/clock_6_final.txt
 

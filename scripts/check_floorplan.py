@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets.
+
+The outline, the pins and the starting utilization belong to the layout, so
+they come from its frozen outline file (--outline) and from the band of
+utilization that its slot allows (--utilization), not from fixed figures.
+"""
 
 import argparse
 import json
@@ -7,9 +12,6 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.015
-ASPECT = 1.5
 CHAIN_COUNT = 8
 CHAIN_BALANCE = 0.10
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
@@ -100,12 +102,35 @@ def read_def(path):
             "soft_blockages": len(blockages), "nets": nets, "special": special}
 
 
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip()
+# the including file's own folder, as a settings file names it in make
+OWN_FOLDER = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
+
+def read_settings(path, settings=None, depth=0):
+    """Assignments of a settings file in make's order, through its includes.
+
+    A plain include must be read: a file that can't be found or a name that
+    holds any other make expression fails the input. Optional includes
+    (-include) are skipped: the flow's one names the generator's die and core
+    areas, which the check reads from the DEF instead.
+    """
+    settings = {} if settings is None else settings
+    path = Path(path)
+    if depth > 8:
+        raise ValueError(f"{path}: includes nested too deep")
+    for line in path.read_text().splitlines():
+        included = re.match(r"\s*(-|s)?include\s+(.+?)\s*$", line)
+        if included:
+            if included.group(1):
+                continue
+            for name in included.group(2).replace(OWN_FOLDER, f"{path.parent}/").split():
+                if "$" in name:
+                    raise ValueError(f"{path}: include {included.group(2)} names a make expression")
+                read_settings(name, settings, depth + 1)
+            continue
+        found = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*)", line)
+        if found and not (found.group(2) == "?" and found.group(1) in settings):
+            settings[found.group(1)] = found.group(3).strip()
     return settings
 
 
@@ -199,7 +224,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--summary", required=True, help="floorplan summary from the generator")
     parser.add_argument("--config", required=True, help="layout settings (make include)")
-    parser.add_argument("--outline", required=True, help="frozen outline and pins")
+    parser.add_argument("--outline", required=True, help="the layout's frozen outline and pins")
+    parser.add_argument("--utilization", required=True, nargs=2, type=float, metavar=("MIN", "MAX"),
+                        help="the layout's band of starting utilization, cells with scan and memories over the core")
     args = parser.parse_args()
 
     report = Report()
@@ -207,29 +234,36 @@ def main():
     try:
         design = read_def(args.def_file)
         summary = json.loads(Path(args.summary).read_text())
+        used = float(summary["cell_area_with_scan"]) + float(summary["macro_area"])
         settings = read_settings(args.config)
         frozen = json.loads(Path(args.outline).read_text())
-    except (OSError, ValueError, AttributeError) as error:
+        frozen_width, frozen_height = (float(value) for value in frozen["die"])
+        if min(frozen_width, frozen_height) <= 0 or not isinstance(frozen["pins"], dict) or not frozen["pins"]:
+            raise ValueError(f"{args.outline}: no die or no pins")
+        low, high = args.utilization
+        if not 0 < low <= high <= 1:
+            raise ValueError(f"utilization band {low} to {high} is not MIN <= MAX within 0 to 1")
+    except (OSError, ValueError, AttributeError, KeyError, TypeError) as error:
         print(f"FAIL input: {error}")
         return 1
 
-    # Outline and utilization
+    # Outline and utilization. The die must be the outline file's to 1 nm at
+    # the origin, which holds its height/width to the frozen one as well.
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    frozen_width, frozen_height = frozen["die"]
     report.check("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001
-                 and die[0] == 0 and die[1] == 0 and abs(height / width - ASPECT) <= 0.002 * ASPECT,
+                 and die[0] == 0 and die[1] == 0,
                  f"{width:.3f} x {height:.3f} um (frozen {frozen_width:.3f} x {frozen_height:.3f}), "
-                 f"height/width {height / width:.4f}")
+                 f"height/width {height / width:.4f}"
+                 + (f", lower left at ({die[0]:.3f}, {die[1]:.3f}) not the origin" if die[0] or die[1] else ""))
     core = design["core"]
     if core is None:
         report.check("utilization", False, "no rows in the DEF")
     else:
         core_area = (core[2] - core[0]) * (core[3] - core[1])
-        used = summary["cell_area_with_scan"] + summary["macro_area"]
         utilization = used / core_area
-        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"{utilization:.3f} of the core at the floorplan (target {UTILIZATION})")
+        report.check("utilization", low <= utilization <= high,
+                     f"{utilization:.3f} of the core at the floorplan (target {low:.3f} to {high:.3f})")
 
     # Memories: halos, orientation, facing pairs
     memories = {name: item for name, item in design["components"].items() if item["master"].startswith("fake")}
