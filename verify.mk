@@ -69,6 +69,16 @@ CI_SIGNOFF_CHECKS_1200 ?= lock,design,bench
 signoff-rtl-1200:
 	signoff run $(SIGNOFF_CONFIG_1200) --only $(CI_SIGNOFF_CHECKS_1200) --out $(BUILD)/signoff-rtl-1200
 
+# The compact derivative runs the 1.0 GHz grade's bench on the same sources,
+# so its configuration and lock are what it adds
+SIGNOFF_CONFIG_COMPACT := signoff/$(DESIGN)_compact.toml
+CI_SIGNOFF_CHECKS_COMPACT ?= lock,design
+
+.PHONY: signoff-rtl-compact
+
+signoff-rtl-compact:
+	signoff run $(SIGNOFF_CONFIG_COMPACT) --only $(CI_SIGNOFF_CHECKS_COMPACT) --out $(BUILD)/signoff-rtl-compact
+
 # The weight queue run must fail, on a weight, on each deliberately wrong design
 BAD_WEIGHT_PATCHES := tests/cases/single_weight.patch tests/cases/held_weight.patch tests/cases/uncleared_weight.patch
 BAD_WEIGHT_RUN := +test=weight_queue
