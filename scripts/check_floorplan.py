@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings to the floorplan and scan targets.
-
-The outline, the pins and the starting utilization belong to the layout, so
-they come from its frozen outline file (--outline) and from the band of
-utilization that its slot allows (--utilization), not from fixed figures.
-"""
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
 import json
