@@ -19,6 +19,11 @@ OUTLINE := flow/outline.json
 FLOORPLAN_UTILIZATION := 0.515 0.545
 PLAN ?= spread
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_1200.toml
+# Hand-off: cell name, grades with their functional constraints, and the
+# sign-off report of each grade that the views are read against
+HANDOFF_CELL := $(DESIGN)
+HANDOFF_GRADES := 1000:func.sdc 1200:func_1200.sdc
+SIGNOFF_REPORTS ?= 1000=$(BUILD)/signoff/$(DESIGN)/report.json 1200=$(BUILD)/signoff/$(DESIGN)_1200/report.json
 else ifeq ($(LAYOUT),compact)
 LAYOUT_SUFFIX := _compact
 SYNTH_SDC := constraints/func.sdc
@@ -30,6 +35,11 @@ OUTLINE := flow/outline_compact.json
 FLOORPLAN_UTILIZATION := 0.60 0.665
 PLAN ?= checks-west
 SIGNOFF_CONFIGS := signoff/$(DESIGN)_compact.toml
+# The views carry a cell name of their own, so that a top can hold both
+# layouts; the RTL and the layout keep ldpc_decoder
+HANDOFF_CELL := $(DESIGN)_compact
+HANDOFF_GRADES := 1000:func.sdc
+SIGNOFF_REPORTS ?= 1000=$(BUILD)/signoff/$(DESIGN)_compact/report.json
 else
 $(error LAYOUT is release or compact, not $(LAYOUT))
 endif

@@ -1,22 +1,27 @@
-# Hand-off views of the routed layout at both speed grades
+# Hand-off views of the routed layout at its speed grades
 
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_CLOCK_REPORT ?= $(CLOCK_DIR)/clock_6_final.txt
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(LAYOUT_SUFFIX)
 HANDOFF_CORNERS := slow:SS fast:FF
-HANDOFF_GRADES := 1000:func.sdc 1200:func_1200.sdc
-HANDOFF_SDC := $(addprefix constraints/,func.sdc func_1200.sdc shift.sdc interface.sdc)
+HANDOFF_SDC := $(addprefix constraints/,$(sort $(foreach entry,$(HANDOFF_GRADES),$(lastword $(subst :, ,$(entry))))) \
+  shift.sdc interface.sdc)
+HANDOFF_SPEFS = $(foreach entry,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL)_$(firstword $(subst :, ,$(entry))).spef)
 
 .PHONY: handoff
 
-# One layout, so one GDS, LEF, netlist and SPEF per corner serve both grades,
-# and each grade gets its own Liberty views and constraint folder sdc_GRADE.
+# One layout, so one GDS, LEF, netlist and SPEF per corner serve every grade
+# on it, and each grade gets its own Liberty views and constraint folder
+# sdc_GRADE.
 # Each Liberty view is written in a session of its own, since with both
 # corners loaded the fast view would get the slow clock-to-output delays.
 # They are timed with scan_en free, so that they carry its arcs for the
 # top's shift mode beside the functional ones, and without the ports'
 # driving cells, which the top replaces with its own. The first grade's
 # sessions extract the SPEF of each corner and the second grade's read it.
+# Every view carries the cell name HANDOFF_CELL: the Liberty views get it
+# from the timing model's writer, and the GDS, LEF, netlist and SPEF, which
+# name the layout's own cell, are renamed once the sessions are done.
 handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_CLOCK_REPORT) flow/handoff.tcl \
     flow/libraries.tcl $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -32,21 +37,22 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF
 	    view=$${corner_entry%%:*}; corner=$${corner_entry##*:}; \
 	    echo "hand-off views of the $$grade MHz grade at the $$view corner"; \
 	    env ODB=$(abspath $<) SDC=$(abspath $(HANDOFF_DIR))/sdc_$$grade/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	      CORNER=$$corner VIEW_NAME=$(DESIGN)_$${grade}_$$view OUT=$(abspath $(HANDOFF_DIR)) \
-	      SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$$view.spef EXTRACT=$$extract LAYOUT_VIEWS=$$layout \
+	      CORNER=$$corner VIEW_NAME=$(HANDOFF_CELL)_$${grade}_$$view CELL=$(HANDOFF_CELL) OUT=$(abspath $(HANDOFF_DIR)) \
+	      SPEF=$(abspath $(HANDOFF_DIR))/$(HANDOFF_CELL)_$$view.spef EXTRACT=$$extract LAYOUT_VIEWS=$$layout \
 	      $(LAYOUT_SCRIPT) -threads $(THREADS) flow/handoff.tcl > $(HANDOFF_DIR)/$${grade}_$$view.log 2>&1 \
 	      || { tail -20 $(HANDOFF_DIR)/$${grade}_$$view.log; exit 1; }; \
 	    layout=0; \
 	  done; \
 	  extract=0; \
 	done
-	@cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@$(PYTHON) scripts/rename_cell.py --old $(DESIGN) --new $(HANDOFF_CELL) \
+	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_CELL).gds \
+	  $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v) $(HANDOFF_SPEFS)
 	@cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
 	@ls -lR $(HANDOFF_DIR)
 
 # Views read as the top level reads them, each grade against sign-off's port
 # slack of its own configuration on the same layout
-SIGNOFF_REPORTS ?= 1000=$(BUILD)/signoff/$(DESIGN)/report.json 1200=$(BUILD)/signoff/$(DESIGN)_1200/report.json
 CHECK_VIEWS_BAD := $(BUILD)/check_views_bad
 
 .PHONY: check-views check-views-bad

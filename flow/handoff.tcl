@@ -1,6 +1,7 @@
 # Hand-off views of the final layout at one corner and speed grade
 set corner $::env(CORNER)
 set name $::env(VIEW_NAME)
+set cell $::env(CELL)
 set out $::env(OUT)
 set spef $::env(SPEF)
 
@@ -22,12 +23,14 @@ if {$::env(EXTRACT)} {
 
 # Write the grade's timing view with the corner's parasitics
 read_spef $spef
-write_timing_model -library_name $name -cell_name ldpc_decoder $out/${name}.lib
+write_timing_model -library_name $name -cell_name $cell $out/${name}.lib
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Write the layout views once
+# Write the layout views once, under the hand-off's file names. Neither
+# writer takes a cell name, so they name the layout's own cell and the
+# hand-off renames it after the last session.
 if {$::env(LAYOUT_VIEWS)} {
-  write_abstract_lef -bloat_occupied_layers $out/ldpc_decoder.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/ldpc_decoder.v
+  write_abstract_lef -bloat_occupied_layers $out/${cell}.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/${cell}.v
 }
