@@ -51,15 +51,18 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF
 	@cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
 	@ls -lR $(HANDOFF_DIR)
 
-# Views read as the top level reads them, each grade against sign-off's port
-# slack of its own configuration on the same layout
-CHECK_VIEWS_BAD := $(BUILD)/check_views_bad
+# Views read as the top level reads them, in the layout's own slot and under
+# its cell name, each grade against sign-off's port slack of its own
+# configuration on the same layout
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --cell $(HANDOFF_CELL) --outline $(OUTLINE) --grades $(HANDOFF_GRADES)
+CHECK_VIEWS_BAD := $(BUILD)/check_views_bad$(LAYOUT_SUFFIX)
 
 .PHONY: check-views check-views-bad
 
 check-views:
-	$(PYTHON) scripts/check_views.py --views $(HANDOFF_DIR) $(patsubst %,--signoff %,$(SIGNOFF_REPORTS))
+	$(CHECK_VIEWS) --views $(HANDOFF_DIR) $(patsubst %,--signoff %,$(SIGNOFF_REPORTS))
 
+ifeq ($(LAYOUT),release)
 # The check must fail on the bad case, for each reason that the case holds:
 # the 1.0 GHz grade is missing, and the 1.2 GHz grade has the 1.0 GHz
 # constraints and a slow view of the 1.0 GHz grade
@@ -68,7 +71,7 @@ check-views-bad:
 	@cp tests/cases/bad_views.lef $(CHECK_VIEWS_BAD)/views/$(DESIGN).lef
 	@cp tests/cases/bad_views_slow.lib $(CHECK_VIEWS_BAD)/views/$(DESIGN)_1200_slow.lib
 	@cp constraints/func.sdc constraints/shift.sdc constraints/interface.sdc $(CHECK_VIEWS_BAD)/views/sdc_1200/
-	$(PYTHON) scripts/check_views.py --views $(CHECK_VIEWS_BAD)/views > $(CHECK_VIEWS_BAD)/report.txt; test $$? -eq 1
+	$(CHECK_VIEWS) --views $(CHECK_VIEWS_BAD)/views > $(CHECK_VIEWS_BAD)/report.txt; test $$? -eq 1
 	@cat $(CHECK_VIEWS_BAD)/report.txt
 	@for reason in "lef pins: in_valid on east" "lef frozen pins: .*out_valid M4" "lef obstructions: .*M3 0.0%" \
 	  "1200 slow lib arcs: .*in_valid hold" "1200 slow lib grade: library ldpc_decoder_1000_slow" \
@@ -76,3 +79,5 @@ check-views-bad:
 	  "1000 sdc func.sdc: missing" "1000 slow lib: unreadable" "netlist: unreadable" "clock report: unreadable"; do \
 	  grep -q "^FAIL $$reason" $(CHECK_VIEWS_BAD)/report.txt || { echo "missed: $$reason"; exit 1; }; done
 	@echo "check-views-bad: the check failed on the bad case, as it must"
+
+endif

@@ -11,12 +11,8 @@ from pathlib import Path
 from check_floorplan import PIN_SIDES, POWER_ONLY_LAYERS, SIGNAL_LAYERS, Report, pin_ok, pin_side
 from scan_chains import CHAIN_COUNT, read_netlist, trace
 
-DESIGN = "ldpc_decoder"
-OUTLINE_FILE = "flow/outline.json"
 EDGE_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 CORNERS = {"slow": ("SS", 0.63), "fast": ("FF", 0.77)}
-# functional constraints of each speed grade, named by its clock in MHz
-GRADES = {"1000": "func.sdc", "1200": "func_1200.sdc"}
 MEMORY_PINS = 34
 MEMORY_TYPES = {"fakeregfile_64x64", "fakeram_256x64", "fakeram7_2048x39"}
 TABLE_ARCS = [("in_data", "setup"), ("in_valid", "hold"), ("out_data", "setup"), ("in_ready", "setup"),
@@ -41,18 +37,21 @@ def layer_shapes(text):
     return shapes
 
 
-def read_lef(path):
+def read_lef(path, cell):
     text = Path(path).read_text()
-    macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.S | re.M)
+    macro = re.search(rf"^MACRO {re.escape(cell)}\s*$(.*?)^END {re.escape(cell)}\s*$", text, re.S | re.M)
     size = macro and re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1))
     if not size:
-        raise ValueError(f"no MACRO {DESIGN} with a SIZE")
+        macros = re.findall(r"^MACRO (\S+)", text, re.M)
+        raise ValueError(f"no MACRO {cell} with a SIZE (macros: {' '.join(macros) or 'none'})")
+    foreign = re.findall(r"^\s*FOREIGN (\S+)", macro.group(1), re.M)
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro.group(1), re.S | re.M):
         use = re.search(r"\bUSE (\w+)", body)
         pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": layer_shapes(body)}
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.S | re.M)
-    return float(size.group(1)), float(size.group(2)), pins, layer_shapes(obstruction.group(1)) if obstruction else {}
+    obstructions = layer_shapes(obstruction.group(1)) if obstruction else {}
+    return float(size.group(1)), float(size.group(2)), pins, obstructions, foreign
 
 
 def covered(rects, width, height):
@@ -118,14 +117,16 @@ def lookup(node, templates, load):
     return row[index] + (load - axis[index]) / (axis[index + 1] - axis[index]) * (row[index + 1] - row[index])
 
 
-def read_liberty(path, load):
+def read_liberty(path, load, cell_name):
     """Library name, nominal voltage, minimum period and {pin: (direction, is clock, {arc: worst figure})};
     early arcs carry an sdf_cond."""
     library = parse_liberty(Path(path).read_text())
     templates = {node["args"][0]: node["attrs"] for node in library["groups"] if node["kind"] == "lu_table_template"}
-    cell = next((node for node in library["groups"] if node["kind"] == "cell" and node["args"] == [DESIGN]), None)
+    cells = [node for node in library["groups"] if node["kind"] == "cell"]
+    cell = next((node for node in cells if node["args"] == [cell_name]), None)
     if cell is None:
-        raise ValueError(f"no cell {DESIGN}")
+        found = " ".join(" ".join(node["args"]) for node in cells) or "none"
+        raise ValueError(f"no cell {cell_name} (cells: {found})")
     pins, periods = {}, []
     for pin in groups_below(cell, "pin"):
         arcs = {}
@@ -196,6 +197,33 @@ def read_clock_report(path):
     return flops, memory_pins, latencies, re.search(r"^Source: \S+", text, re.M) is not None
 
 
+# GDS and SPEF
+def read_gds_cells(path):
+    """Top cells and number of cells of a GDS, read without its shapes."""
+    Path(path).open("rb").close()
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        raise ValueError(f"KLayout's Python module is needed: {error}") from error
+    layout, options = kdb.Layout(), kdb.LoadLayoutOptions()
+    options.layer_map = kdb.LayerMap()
+    options.create_other_layers = False
+    try:
+        layout.read(str(path), options)
+    except RuntimeError as error:
+        raise ValueError(str(error)) from error
+    return [cell.name for cell in layout.top_cells()], layout.cells()
+
+
+def read_spef_design(path):
+    with open(path) as spef:
+        for _, line in zip(range(40), spef):
+            design = re.match(r'\*DESIGN\s+"([^"]*)"', line)
+            if design:
+                return design.group(1)
+    raise ValueError(f"no *DESIGN line in the header of {path}")
+
+
 # Sign-off's worst port slacks
 def read_signoff(path):
     found = {}
@@ -212,15 +240,28 @@ def read_signoff(path):
     return found
 
 
-def check_lef(report, views):
-    lef = attempt(report, "lef", read_lef, views / f"{DESIGN}.lef")
-    if not lef:
+def read_outline(path):
+    frozen = json.loads(Path(path).read_text())
+    if len(frozen.get("die", [])) != 2 or not frozen.get("pins"):
+        raise ValueError(f"no die and pins in {path}")
+    return frozen
+
+
+def check_lef(report, views, cell, outline_file):
+    lef = attempt(report, "lef", read_lef, views / f"{cell}.lef", cell)
+    frozen = attempt(report, "lef outline", read_outline, outline_file)
+    if not lef or not frozen:
         return set()
-    width, height, pins, obstructions = lef
+    width, height, pins, obstructions, foreign = lef
     die = [0.0, 0.0, width, height]
 
+    # Name the hand-off's cell in FOREIGN too, since the top's GDS merge
+    # looks the macro up by it
+    report.check("lef cell", len(foreign) <= 1 and all(name == cell for name in foreign),
+                 f"MACRO {cell}, " + (f"FOREIGN {' '.join(foreign)}" if foreign else "no FOREIGN")
+                 + ("" if all(name == cell for name in foreign) else f" (wanted {cell})"))
+
     # Hold the outline to the frozen one
-    frozen = json.loads(Path(OUTLINE_FILE).read_text())
     outline = tuple(frozen["die"])
     report.check("lef size", (width, height) == outline,
                  f"{width} x {height} um (wanted the frozen {outline[0]} x {outline[1]})")
@@ -243,8 +284,8 @@ def check_lef(report, views):
                  or f"{len(signals)} signal pins on their edges, on M4 west and east and M5 south")
 
     # Hold every signal pin to its frozen layer and rectangle. The frozen pins
-    # are those of release 1.1's LEF, pin for pin, so the top's routes to the
-    # block stay where they are.
+    # are those of the layout's slot (release 1.1's LEF, pin for pin, for the
+    # release), so the top's routes to the block stay where they are.
     moved = []
     for name in sorted(signals):
         shapes = [(layer, rect) for layer, rects in pins[name]["shapes"].items() for rect in rects]
@@ -262,7 +303,7 @@ def check_lef(report, views):
     report.check("lef frozen pins", not moved and not missing,
                  f"{len(moved)} moved, {len(missing)} missing of {len(frozen['pins'])}: "
                  + ", ".join(moved[:3] + missing[:3]) if moved or missing else
-                 f"{len(signals)} signal pins on the layers and rectangles frozen in {OUTLINE_FILE}")
+                 f"{len(signals)} signal pins on the layers and rectangles frozen in {outline_file}")
 
     # Check the supplies and the obstructions
     supplies = {name: sorted(pin["shapes"]) for name, pin in pins.items() if name not in signals}
@@ -276,10 +317,10 @@ def check_lef(report, views):
     return signals
 
 
-def check_constraints(report, views, constraints, grade):
+def check_constraints(report, views, constraints, grade, func):
     """The grade's constraint folder against the constraints that sign-off reads, and the grade's period."""
     folder = views / f"sdc_{grade}"
-    sources = {"func.sdc": GRADES[grade], "shift.sdc": "shift.sdc", "interface.sdc": "interface.sdc"}
+    sources = {"func.sdc": func, "shift.sdc": "shift.sdc", "interface.sdc": "interface.sdc"}
     for name, source_name in sources.items():
         copy, source = folder / name, constraints / source_name
         same = copy.is_file() and source.is_file() and copy.read_bytes() == source.read_bytes()
@@ -288,14 +329,14 @@ def check_constraints(report, views, constraints, grade):
                      + "".join(f", sources {path}" for path in outside))
 
     # Hold the copy's clock to the grade's period, which every check of the grade uses
-    period = attempt(report, f"{grade} sdc period", read_period, constraints / GRADES[grade])
+    period = attempt(report, f"{grade} sdc period", read_period, constraints / func)
     if period is None:
         return None, None
     if (folder / "func.sdc").is_file():
         copied = attempt(report, f"{grade} sdc period", read_period, folder / "func.sdc")
         if copied is not None:
             report.check(f"{grade} sdc period", copied == period, f"{copied:g} ps in {folder.name}/func.sdc, "
-                         f"{period:g} ps in {constraints / GRADES[grade]}")
+                         f"{period:g} ps in {constraints / func}")
     return attempt(report, f"{grade} sdc budgets", read_budgets, folder, period), period
 
 
@@ -315,11 +356,12 @@ def check_clock_report(report, views):
     return {corner: mean for corner, (mean, _) in flops.items()}
 
 
-def check_liberty(report, views, grade, signals, constraints, period, means, signoff):
+def check_liberty(report, views, cell, grade, signals, constraints, period, means, signoff):
     rows, slow_delays = [], None
     for corner, (signoff_corner, voltage) in CORNERS.items():
-        label, name = f"{grade} {corner} lib", f"{DESIGN}_{grade}_{corner}"
-        liberty = attempt(report, label, read_liberty, views / f"{name}.lib", constraints[1] if constraints else 0.0)
+        label, name = f"{grade} {corner} lib", f"{cell}_{grade}_{corner}"
+        liberty = attempt(report, label, read_liberty, views / f"{name}.lib", constraints[1] if constraints else 0.0,
+                          cell)
         if not liberty:
             continue
         library, nominal, minimum_period, pins = liberty
@@ -387,12 +429,17 @@ def check_liberty(report, views, grade, signals, constraints, period, means, sig
     return rows
 
 
-def check_netlist(report, views):
-    netlist = attempt(report, "netlist", read_netlist, views / f"{DESIGN}.v")
+def check_netlist(report, views, cell):
+    netlist = attempt(report, "netlist", read_netlist, views / f"{cell}.v")
     if not netlist:
         return
     cells, find = netlist
-    declared = re.findall(r"^\s*(?:input|output)\s+(?:\[(\d+):0\]\s+)?(\w+)\s*;", (views / f"{DESIGN}.v").read_text(), re.M)
+    text = (views / f"{cell}.v").read_text()
+    module = re.search(r"^\s*module\s+(\S+?)\s*[(;]", text, re.M)
+    report.check("netlist module", module and module.group(1) == cell,
+                 f"{module.group(1) if module else 'no module line'}" + ("" if module and module.group(1) == cell
+                                                                         else f", wanted {cell}"))
+    declared = re.findall(r"^\s*(?:input|output)\s+(?:\[(\d+):0\]\s+)?(\w+)\s*;", text, re.M)
     widths = {name: high for high, name in declared}
     wanted = {"scan_in": "7", "scan_out": "7", "scan_en": ""}
     report.check("netlist ports", all(widths.get(name) == high for name, high in wanted.items()), ", ".join(
@@ -403,6 +450,35 @@ def check_netlist(report, views):
     lengths = [chain["length"] for chain in chains]
     report.check("netlist chains", len(chains) == CHAIN_COUNT and min(lengths) > 0 and not problems,
                  f"lengths {lengths}" + (f", {problems[0]}" if problems else ""))
+
+
+def check_gds(report, views, cell):
+    gds = attempt(report, "gds", read_gds_cells, views / f"{cell}.gds")
+    if gds:
+        tops, count = gds
+        report.check("gds cell", tops == [cell], f"top cell {' '.join(tops) or 'none'}"
+                     + ("" if tops == [cell] else f", wanted {cell} alone") + f", {count} cells")
+
+
+def check_spef(report, views, cell):
+    for corner in CORNERS:
+        design = attempt(report, f"{corner} spef", read_spef_design, views / f"{cell}_{corner}.spef")
+        if design is not None:
+            report.check(f"{corner} spef design", design == cell,
+                         f"*DESIGN {design}" + ("" if design == cell else f", wanted {cell}"))
+
+
+def check_names(report, views, cell, grades):
+    """No view in the folder under another cell name or grade, which the top could pick up instead."""
+    wanted = {f"{cell}.{kind}" for kind in ("gds", "lef", "v")} | {f"{cell}_{corner}.spef" for corner in CORNERS} \
+        | {f"{cell}_{grade}_{corner}.lib" for grade in grades for corner in CORNERS}
+    folders = {f"sdc_{grade}" for grade in grades}
+    found = sorted(views.iterdir()) if views.is_dir() else []
+    stray = [path.name for path in found if (path.is_dir() and path.name not in folders) or
+             (path.suffix in (".gds", ".lef", ".v", ".spef", ".lib") and path.name not in wanted)]
+    report.check("views named", found and not stray, f"not of {cell} at grades {' '.join(grades)}: {', '.join(stray)}"
+                 if stray else f"{len(found)} files and folders, every view of {cell} at grades {' '.join(grades)}"
+                 if found else f"no folder {views}")
 
 
 def attempt(report, name, reader, *inputs):
@@ -416,34 +492,45 @@ def attempt(report, name, reader, *inputs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="hand-off folder")
-    parser.add_argument("--grade", action="append", choices=sorted(GRADES),
-                        help="speed grade to read, by its clock in MHz (default: every grade)")
+    parser.add_argument("--cell", required=True, help="cell name that every view carries")
+    parser.add_argument("--outline", required=True, help="outline and pins of the layout's slot")
+    parser.add_argument("--grades", nargs="+", required=True, metavar="GRADE:SDC",
+                        help="the hand-off's speed grades by their clock in MHz, each with its functional constraints")
+    parser.add_argument("--grade", action="append", help="speed grade to read (default: every grade)")
     parser.add_argument("--constraints", default="constraints", help="the constraints that sign-off reads")
     parser.add_argument("--signoff", action="append", default=[], metavar="GRADE=REPORT",
                         help="report.json of sign-off's timing check of the grade on the same layout")
     args = parser.parse_args()
     views = Path(args.views)
-    grades = args.grade or sorted(GRADES)
+    functional = dict(item.split(":", 1) for item in args.grades if re.fullmatch(r"\d+:\S+\.sdc", item))
+    if len(functional) != len(args.grades):
+        parser.error("--grades takes GRADE:SDC, such as 1000:func.sdc")
+    grades = args.grade or sorted(functional)
+    if not set(grades) <= set(functional):
+        parser.error(f"--grade takes a grade of {', '.join(sorted(functional))}")
     reports = dict(item.split("=", 1) for item in args.signoff if "=" in item)
-    if len(reports) != len(args.signoff) or not set(reports) <= set(GRADES):
-        parser.error(f"--signoff takes GRADE=REPORT with a grade of {', '.join(sorted(GRADES))}")
+    if len(reports) != len(args.signoff) or not set(reports) <= set(functional):
+        parser.error(f"--signoff takes GRADE=REPORT with a grade of {', '.join(sorted(functional))}")
     report = Report()
-    print(f"check_views: reading {views}, grades {' '.join(grades)}")
+    print(f"check_views: reading {views} as {args.cell}, grades {' '.join(grades)}")
 
-    signals = check_lef(report, views)
+    signals = check_lef(report, views, args.cell, args.outline)
     means = check_clock_report(report, views)
-    check_netlist(report, views)
+    check_netlist(report, views, args.cell)
+    check_gds(report, views, args.cell)
+    check_spef(report, views, args.cell)
+    check_names(report, views, args.cell, sorted(functional))
 
     # Read each grade's constraints and Liberty views against its sign-off
     rows = []
     for grade in grades:
-        constraints, period = check_constraints(report, views, Path(args.constraints), grade)
+        constraints, period = check_constraints(report, views, Path(args.constraints), grade, functional[grade])
         signoff = None
         if grade in reports:
             signoff = attempt(report, f"{grade} signoff report", read_signoff, reports[grade])
         else:
             report.check(f"{grade} signoff report", False, "none given, so the port slack is not compared")
-        rows += check_liberty(report, views, grade, signals, constraints, period, means, signoff)
+        rows += check_liberty(report, views, args.cell, grade, signals, constraints, period, means, signoff)
 
     # Print the arc table
     if rows:
