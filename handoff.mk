@@ -80,4 +80,29 @@ check-views-bad:
 	  grep -q "^FAIL $$reason" $(CHECK_VIEWS_BAD)/report.txt || { echo "missed: $$reason"; exit 1; }; done
 	@echo "check-views-bad: the check failed on the bad case, as it must"
 
+else ifeq ($(LAYOUT),compact)
+# The check must fail on the derivative's bad case, for each reason that the
+# case holds: a LEF of the release's size with its east pins at the
+# release's x and the layout's own cell in FOREIGN, a slow view whose cell
+# and a fast view whose library keep the release's names, a netlist, SPEF
+# and GDS of the layout's own cell name, and a view of the release's name
+check-views-bad:
+	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)/views
+	@cp tests/cases/bad_views_compact.lef $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL).lef
+	@cp tests/cases/bad_views_compact_slow.lib $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL)_1000_slow.lib
+	@cp tests/cases/bad_views_compact_fast.lib $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL)_1000_fast.lib
+	@cp tests/cases/bad_views_compact.v $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL).v
+	@cp tests/cases/bad_views_compact_slow.spef $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL)_slow.spef
+	@cp tests/cases/bad_views.lef $(CHECK_VIEWS_BAD)/views/$(DESIGN).lef
+	$(PYTHON) tests/cases/bad_views_compact_gds.py $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL).gds
+	$(CHECK_VIEWS) --views $(CHECK_VIEWS_BAD)/views > $(CHECK_VIEWS_BAD)/report.txt; test $$? -eq 1
+	@cat $(CHECK_VIEWS_BAD)/report.txt
+	@for reason in "lef cell: MACRO ldpc_decoder_compact, FOREIGN ldpc_decoder " \
+	  "lef size: 195.48 x 293.22 um (wanted the frozen 160.92 x 293.22)" "lef frozen pins: .*out_valid M4 at 195.396" \
+	  "netlist module: ldpc_decoder, wanted" "gds cell: top cell ldpc_decoder, wanted" \
+	  "slow spef design: \*DESIGN ldpc_decoder, wanted" "fast spef: unreadable" "views named: .* ldpc_decoder.lef" \
+	  "1000 slow lib: unreadable: no cell ldpc_decoder_compact (cells: ldpc_decoder)" \
+	  "1000 fast lib grade: library ldpc_decoder_1000_fast, wanted ldpc_decoder_compact_1000_fast"; do \
+	  grep -q "^FAIL $$reason" $(CHECK_VIEWS_BAD)/report.txt || { echo "missed: $$reason"; exit 1; }; done
+	@echo "check-views-bad: the check failed on the compact layout's bad case, as it must"
 endif
