@@ -89,14 +89,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend heads [$input getNet]
   lappend tails $buffer
 }
+# A slew buffer of placement's repair may drive a scan input beside the
+# flop's functional loads; take it off with the link, and remove it if the
+# link was all that it drove.
+set repair_buffers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set scan_input [$inst findITerm SI]
   set driver [[$scan_input getNet] getFirstOutput]
   if {$driver ne "NULL" && ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
-    error "scan: [$inst getName] takes its scan input from [[$driver getInst] getName], not from a flop or port"
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: [$inst getName] takes its scan input from [[$driver getInst] getName], not from a flop, buffer or port"
+    }
+    lappend repair_buffers [$driver getInst]
   }
   $scan_input disconnect
+}
+foreach buffer [lsort -unique $repair_buffers] {
+  set net [[$buffer findITerm Y] getNet]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+  puts "scan: removed [$buffer getName], which drove only a scan link"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 
 # Restitch each band from its scan input to its output buffer
