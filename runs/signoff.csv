@@ -27,6 +27,20 @@ ldpc_decoder_1200,setup_slack_ns,0.020255
 ldpc_decoder_1200,synth_cells,50010
 ldpc_decoder_1200,timed_endpoints,84970
 ldpc_decoder_1200,wire_length_um,443281
+ldpc_decoder_compact,bench_frame_cycles,3930
+ldpc_decoder_compact,bench_iteration_cycles,1310
+ldpc_decoder_compact,cell_area_um2,10160.8
+ldpc_decoder_compact,core_area_um2,46208.7
+ldpc_decoder_compact,die_area_um2,47185
+ldpc_decoder_compact,excepted_endpoints,0
+ldpc_decoder_compact,exceptions,1
+ldpc_decoder_compact,hold_slack_ns,0.011474
+ldpc_decoder_compact,period_ns,1
+ldpc_decoder_compact,power_mw,173.768
+ldpc_decoder_compact,setup_slack_ns,0.141429
+ldpc_decoder_compact,synth_cells,49979
+ldpc_decoder_compact,timed_endpoints,84970
+ldpc_decoder_compact,wire_length_um,468558
 ldpc_decoder_eco,bench_frame_cycles,3930
 ldpc_decoder_eco,bench_iteration_cycles,1310
 ldpc_decoder_eco,cell_area_um2,10065.3
