@@ -45,3 +45,10 @@ pdn-grid2,routed copy (1.2 GHz power and drop; final grid),,,,0,,,speed_grade.rs
 signoff-0613489-1200,routed (1.2 GHz sign-off),20.3,0.0,11.4,0,0,30778.8,speed_grade.rst
 signoff-0613489-1000,routed (1.0 GHz sign-off),187.3,0.0,11.4,0,0,30778.8,speed_grade.rst
 release-4acd300,routed (sign-off of both grades with release bars),20.3,0.0,11.4,0,0,30778.8,speed_grade.rst
+floorplan-checks-west,global placement (compact),-22.7,-22.7,,1,,30533,compact.rst
+floorplan-signs-west,global placement (compact),147.3,0.0,,4,,,compact.rst
+layout-compact-6fa39f3,detailed placement (compact class report),78.5,0.0,-2.4,,,30537,compact.rst
+layout-compact-6fa39f3,global route (compact),,,,6,,,compact.rst
+exp-corner,global route (compact; corner strip kept out),,,,12,,,compact.rst
+full-compact-6fa39f3,routed (compact sign-off; record missed),141.4,0.0,11.5,6,0,30731.1,compact.rst
+signoff-compact-6fa39f3,routed (compact sign-off),141.4,0.0,11.5,6,0,30731.1,compact.rst
