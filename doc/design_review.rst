@@ -7,7 +7,8 @@ pin counts against the floorplan, timing budgets across boundaries and corners, 
 design's own hazards. A second reading of the plan later added cases 8 to 11, and a reading of the signed-off layout,
 its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Cases E1 to E5 cover the ECO of
 release 1.1, which adds the syndrome weight to the status word of the signed-off release 1.0 layout. Cases S1 to S8
-cover the 1.2 GHz grade, a new layout of release 1.1's function on the same footprint, signed off at both grades. Each
+cover the 1.2 GHz grade, a new layout of release 1.1's function on the same footprint, signed off at both grades.
+Cases C1 to C5 cover the compact derivative, a new layout of release 2.0's sources in a slot 160.92 um wide. Each
 row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test
 names are the bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1
 to E5 were those of the ECO's patched testbench and cases, which are now the bench and cases of the design.
@@ -227,3 +228,46 @@ to E5 were those of the ECO's patched testbench and cases, which are now the ben
      - low
      - Listed beside the accumulator; no change was needed.
      - First placement at 0.833 ns: status queue +164.8 ps, status record +420.5 ps (runs/speed_grade.rst).
+   * - C1
+     - The floorplan's candidates did not fit. The channel memories stand at the core's top, so the band below them is
+       at most 122.2 um high, and a sign stack of three is 136 um with its halos. Release 2.0's row of towers and sign
+       columns spans 184 um, and a variant with narrower channels left the tower pairs 4.65 um apart, with a tower
+       over ``rst_n`` (9.95 um) and its halo over ``clk``.
+     - high
+     - The band is held to 122.2 um and the south-west corner to x = 13 um is kept free of memories and halos. The two
+       candidates are sign columns of two east or west of the tower pairs, which fit at the new width; stacks of
+       three are ruled out.
+     - Floorplan comparison of ``checks-west`` and ``signs-west`` at global placement on the same netlist, with their
+       pictures, densities and worst paths (runs/compact.rst); ``make check-final-floorplan`` on the chosen layout.
+   * - C2
+     - The density was understated. With halos and the pin-channel keep-outs counted, a 149.04 um slot (70%) left
+       13,860 um2 for 10,208 um2 of cells (74%), 77% in the north-west strip and about 80% in the loop band.
+     - high
+     - The slot is 160.92 um (65%), with 8 um pin channels on the channel memories, and the derivative has its own
+       placement density (0.64).
+     - Global placement with the density of each region (north-west strip 0.49, loop band 0.59, output corner 0.49)
+       and global routing with one overflowed edge; the routed layout with 0 router violations (runs/compact.rst).
+   * - C3
+     - The project's own checks held release 2.0's outline: the floorplan check fixed 53% utilization and a 1.5
+       aspect, and the view check read release 2.0's outline file, so the derivative failed them.
+     - medium
+     - Each check takes the layout's outline and pin file, utilization band, cell name and grades from the make file
+       (``LAYOUT=release`` or ``LAYOUT=compact``).
+     - ``check-floorplan-bad``, ``check-cells-bad`` and ``check-views-bad`` on each layout in CI; the checks passing
+       on both final layouts.
+   * - C4
+     - The drop share ignored the current density. Release 1.1's notes left the top 1.46% and 1.52% at 173 mW over
+       57,319 um2, and the same current in the smaller slot raises the top's drop by the area ratio, so a block at
+       1.48% would give 3.3% or more from the bump.
+     - medium
+     - The derivative's drop limit is 1.14%, what the top's scaled share (1.78% VDD, 1.85% VSS) leaves.
+     - Sign-off's drop check of ``ldpc_decoder_compact``: 0.71% (VDD) and 0.74% (VSS) at 173.8 mW; the drop share in
+       the integration notes (Compact derivative).
+   * - C5
+     - The hand-off names clashed: both layouts would write ``ldpc_decoder.lef``, ``ldpc_decoder.gds`` and
+       ``ldpc_decoder_1000_slow.lib`` with one cell name and different sizes and arcs.
+     - low
+     - The derivative's views carry the cell name ``ldpc_decoder_compact`` and go to ``build/handoff_compact``; the RTL
+       keeps ``ldpc_decoder``.
+     - ``make LAYOUT=compact check-views``, which reads the cell name of every view, the outline and the pins, and
+       its failing case ``check-views-bad``.

@@ -7,7 +7,8 @@ repair, one clock (``clk``) at 1.0 GHz or 1.2 GHz by speed grade, and signals on
 0.833 ns, serves both grades. It follows the data flow of the specification. The check-state loop fills a south band
 with its memories along the south edge, the channel memories stand in the north-east, and the input logic takes the
 north-west. This page gives the outline, the memory places, the pins, the power grid and the clock structure, and the
-figures that the layout built from commit 0613489 reached. ``make place`` builds the floorplan, ``make cts``,
+figures that the layout built from commit 0613489 reached. The compact derivative, a second layout of the same sources
+in a narrower slot, is described at the end (Compact derivative). ``make place`` builds the floorplan, ``make cts``,
 ``make route``, ``make final`` and ``make gds`` the later stages, and ``make clock-report`` the clock report.
 
 Outline
@@ -279,3 +280,80 @@ Flops per scan chain                            1,961 to 1,990      1,961 to 1,9
 At both grades the worst setup path at SS runs from ``out_ready`` to the register of ``out_last``, and the worst hold
 path is a scan link between two configuration registers at FF. Release 1.1's layout, the syndrome weight ECO on
 release 1.0, is rebuilt from commit 8c24168.
+
+Compact derivative
+==================
+
+The compact derivative is a second layout of the same RTL, for a controller that places its eight decoders in one row
+of slots as high as release 2.0's. It is built at 1.0 ns and signed off at 1.0 GHz under the configuration
+``ldpc_decoder_compact``. Build it with ``LAYOUT=compact`` on any layout target (``make LAYOUT=compact place``,
+``final``, ``gds``, ``clock-report``, ``handoff``); its files go to ``build/synth_compact`` and
+``build/layout_compact``. The scripts are those of release 2.0's layout: only the outline and pin file, the floorplan
+plan, the flow constraints and the placement density differ (``flow/config_compact.mk``).
+
+Outline and pins
+----------------
+
+The slot is 160.92 x 293.22 um (2,980 sites, 149 steps of 20 sites), with the same 1.08 um core margin. Synthesis at
+1.0 ns gives 9,436 um2 of cells with their scan twins, so the core starts at 64.9% with the memories. Every pin keeps
+its layer and its height, and the east pins move to the new east edge (x = 160.878 um). ``flow/outline_compact.json``
+holds them, written by ``scripts/slot_outline.py`` from ``flow/outline.json``.
+
+Memories
+--------
+
+The channel memories keep their places at the core's top and their orientations, with their pin channels narrowed to
+8 um, so they span x = 58.4 to 159.8 um and leave a strip 55.4 um wide in the north-west for the input units. The band
+below them is at most 122.2 um high with the halos. It holds the four towers of check-state memories in two facing
+pairs from x = 15 um, 12 um apart, and the sign memories in three columns of two east of them, which leaves the
+south-west corner up to x = 13 um free for the clock and reset pins and the start of the clock trunk. The output unit
+sits above the sign memories, beside the east pins.
+
+=============================  ============================  ===========  =========================================
+Memory                         Place                         Orientation  Pin channels
+=============================  ============================  ===========  =========================================
+Check state, 64x64 two-port    x 15.0 to 80.5 um, y 1 to 87  MY and R0    10 um within each pair, 12 um between
+Edge signs, 256x64             x 91.6 to 157.8 um, y 1 to 89  R0, MY, R0   11.2 um in front of part 0, 12 um between
+                                                                          parts 1 and 2
+Channel LLRs, 2048x39          x 58.4 to 159.8 um, y 125.3   R180 and MX  8 um within each slot, 4 um between slots
+=============================  ============================  ===========  =========================================
+
+The other arrangement that the plan allows, the sign memories west and the towers east, was compared with this one at
+global placement (runs/compact.rst). It pulled the output unit across the band to the sign memories, 100 um from its
+pins, and gave more routing overflow. The placement density is 0.64, a little above what the cells fill of the loop
+band's free area at global placement (0.59).
+
+Power grid
+----------
+
+The grid script is the same, and its straps are set by pitch from the core's edge, so the narrower core takes 29 M9
+straps of each rail in place of 35 and 36. The drop at the workload's power (173.8 mW, run ``signoff-compact-6fa39f3``)
+is 4.9 mV (0.71%) on VDD and 5.2 mV (0.74%) on VSS, against the derivative's limit of 1.14%. The worst points are
+again the check-state memories, at 4.5 to 5.2 mV in their 20 um squares, and every other square stays at 4.0 mV or
+less, so no strap was added.
+
+Clock and scan
+--------------
+
+The trunk runs from the clock pin to the flops' median in the loop band at (40.7, 110.3) um, 147.5 um in two
+segments, and the tree, the memory taps and the scan chains are built as for release 2.0. The figures of the layout
+built from commit 6fa39f3, from its clock report, ``make check-cells`` and run ``signoff-compact-6fa39f3``:
+
+==============================================  ==================  ========================
+Figure                                          Compact, 1.0 GHz    Target
+==============================================  ==================  ========================
+Worst setup slack, SS                           +141.4 ps           at least 0 ps
+Worst hold slack, FF                            +11.5 ps            at least 0 ps
+Insertion, clock pin to flops, latest, SS       276.1 ps            350 ps
+Insertion, earliest of flops and memory pins    115.3 ps
+Skew across flops, SS and FF                    24.7 ps, 16.9 ps    80 ps
+Memory pin plus latency, worst from its flops   47.9 ps             80 ps
+Port registers, worst from the mean, SS and FF  12.6 ps, 9.5 ps     30 ps
+Static drop, VDD and VSS                        0.71%, 0.74%        1.14%
+Hold buffers, share of standard-cell area       2,926 cells, 2.4%   under 10%
+SLVT cells, share of standard cells             1,157 cells, 2.0%   under 32%
+Flops per scan chain                            1,961 to 2,001      within 10%
+==============================================  ==================  ========================
+
+The worst setup path at SS runs from ``out_ready`` to the register of ``out_last``, as in release 2.0, and the worst
+hold path lies between two loop stages (``word_r7`` to ``word_r8``) at FF.

@@ -8,7 +8,9 @@ its flow. The behaviour at its ports is in tetouan-ldpc interface. The block has
 included, in a new layout built at 0.833 ns on release 1.1's outline and pins. That one layout is signed off at two
 speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). The views and
 figures are those of the layout built from commit 0613489 and of its sign-off at both grades, run signoff-0613489.
-Where they involve the memories, they rest on the memories' typical-only views, so those figures are estimates.
+Where they involve the memories, they rest on the memories' typical-only views, so those figures are estimates. A
+second layout of the same sources, the compact derivative, fits a slot 160.92 um wide at 1.0 GHz. What differs for
+it is given at the end (Compact derivative).
 
 Views
 =====
@@ -273,3 +275,143 @@ Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz t
 2.26%. At 1.2 GHz a grid built to release 1.1's share and left unchanged carries about 1.2 times the current, so it
 drops about 1.75% on VDD and 1.82% on VSS. The block leaves it 2.16% and 2.12% there, so the path from the bump stays
 within about 2.59% on VDD and 2.70% on VSS. Connect every strap of both rails.
+
+Compact derivative
+==================
+
+The compact derivative is the same function in a slot of 160.92 x 293.22 um, signed off at 1.0 GHz under the
+configuration ``ldpc_decoder_compact`` (run ``signoff-compact-6fa39f3``, on the layout built from commit 6fa39f3). Use
+it where eight decoders stand in one row of slots as high as the block. Everything above holds for it, but for what
+this section gives.
+
+Views
+-----
+
+``make LAYOUT=compact handoff`` builds its views into ``build/handoff_compact/``. Every view carries the cell name
+``ldpc_decoder_compact``, so that a library or a top can hold both layouts. The RTL and the ports keep their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - View
+     - Contents
+   * - ``ldpc_decoder_compact.gds``
+     - Layout, top cell ``ldpc_decoder_compact``
+   * - ``ldpc_decoder_compact.lef``
+     - Abstract: 160.92 x 293.22 um, pins, and obstructions over the whole block on every metal layer
+   * - ``ldpc_decoder_compact.v``
+     - Scan-inserted netlist, module ``ldpc_decoder_compact``
+   * - ``ldpc_decoder_compact_slow.spef``, ``ldpc_decoder_compact_fast.spef``
+     - Parasitics at SS and FF
+   * - ``ldpc_decoder_compact_1000_slow.lib``, ``ldpc_decoder_compact_1000_fast.lib``
+     - Timing views at SS and FF, 1.0 GHz
+   * - ``sdc_1000/``
+     - ``func.sdc`` at 1.0 ns, ``shift.sdc``, ``interface.sdc``, and ``views.sdc``, as for release 2.0's 1.0 GHz grade
+   * - ``clock_report.txt``
+     - Arrival at every memory clock pin, spread at the flops, memory latencies and their source
+
+``make LAYOUT=compact check-views`` holds the LEF's size and pins to ``flow/outline_compact.json``, the cell name of
+every view, and the Liberty views to the derivative's sign-off report.
+
+Placement and pins
+------------------
+
+Place every instance upright (orientation N). Every pin has release 2.0's layer and height, in the same order, so the
+routes from the channel interface and the buffer manager keep their heights. ``clk`` and ``rst_n`` stay on the south
+edge at 2.46 and 9.95 um, and the west pins stay at x = 0.042 um. The east pins (``out_*`` and ``scan_out``) lie on
+the new east edge, at x = 160.878 um.
+
+Clock
+-----
+
+The port budgets are those of the 1.0 GHz grade, counted from the mean arrival at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, after the edge at ``clk``
+     - SS
+     - FF
+   * - Mean arrival at the flops
+     - 243.7 ps
+     - 154.3 ps
+   * - Earliest and latest flop
+     - 214.4 to 276.1 ps
+     - 134.7 to 173.0 ps
+   * - Clock tree path in the Liberty view (min, max)
+     - 113.0, 253.2 ps
+     - 75.3, 160.3 ps
+
+Sign-off's reference register for the budgets arrives at 241.0 ps at SS and 157.3 ps at FF.
+
+Scan
+----
+
+The eight chains are stitched anew on this layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 1,985
+     - the complement
+   * - 1
+     - 2,001
+     - the complement
+   * - 2
+     - 1,961
+     - the complement
+   * - 3
+     - 1,988
+     - the same pattern
+   * - 4
+     - 1,976
+     - the same pattern
+   * - 5
+     - 1,971
+     - the complement
+   * - 6
+     - 1,988
+     - the same pattern
+   * - 7
+     - 1,972
+     - the same pattern
+
+``scan_en`` reaches its last load 0.59 ns after the pin at SS (sign-off's shift mode, 8.74 ns of setup slack). The
+rule of Scan holds with that figure, so the next rising edge may follow no sooner than 1.27 ns after the edge that
+``scan_en`` changed after.
+
+Power
+-----
+
+The supply pins are the M9 straps, 29 of VDD and 29 of VSS, 1.6 um wide at a pitch of 5.4 um. The slot draws the same
+current as release 2.0's footprint at 1.0 GHz through 82% of its area, so a top grid of release 1.1's kind carries 1.22
+times the current density and drops about 1.78% on VDD and 1.85% on VSS. The block's own drop is limited to 1.14% for
+that reason, and it reaches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Rail
+     - Drop
+     - Share
+     - Left for your grid to the straps
+   * - VDD
+     - 4.9 mV
+     - 0.71%
+     - 2.29%, 16.1 mV
+   * - VSS
+     - 5.2 mV
+     - 0.74%
+     - 2.26%, 15.8 mV
+
+These come from the workload's activity at the typical corner, 173.8 mW, with the memories at the specification's
+estimates, so they are estimates. With a top grid that drops 1.78% and 1.85%, the path from the bump stays within
+about 2.49% on VDD and 2.59% on VSS. Connect every strap of both rails.
