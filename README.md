@@ -6,48 +6,57 @@ circulants of 576 (rate 8/9, 20,736-bit frames carrying 2,304 bytes), decoded by
 schedule, and every frame's status word carries its syndrome weight. The block, `ldpc_decoder`, is one flat ASAP7
 layout with 22 SRAM macros and about 50,000 cells before scan and repair. The controller carries eight of them.
 
-One layout serves two speed grades on release 1.1's footprint and pins: 1.0 GHz, for a 2,000 MT/s NAND channel, and
-1.2 GHz, for 2,400 MT/s. It is built once at 0.833 ns and signed off under two configurations, `ldpc_decoder`
-(`signoff/ldpc_decoder.toml`, 1.0 GHz) and `ldpc_decoder_1200` (`signoff/ldpc_decoder_1200.toml`, 1.2 GHz).
+The same sources give two layouts. Release 2.0's layout serves two speed grades on release 1.1's footprint and pins:
+1.0 GHz, for a 2,000 MT/s NAND channel, and 1.2 GHz, for 2,400 MT/s. It is built once at 0.833 ns and signed off under
+two configurations, `ldpc_decoder` (`signoff/ldpc_decoder.toml`, 1.0 GHz) and `ldpc_decoder_1200`
+(`signoff/ldpc_decoder_1200.toml`, 1.2 GHz). The compact derivative fits the cost-down controller's slot of
+160.92 x 293.22 um, 10,134 um2 smaller, with the same pins at their heights. It is built at 1.0 ns and signed off at
+1.0 GHz under `ldpc_decoder_compact` (`signoff/ldpc_decoder_compact.toml`). `LAYOUT=release` (the default) or
+`LAYOUT=compact` on a make target picks the layout.
 
 <img src="runs/floorplan.png" width="560" alt="Routed layout of ldpc_decoder: cells coloured by unit, memories labelled by role">
 
-The picture (`make picture`, run `signoff-0613489`) shows the routed layout with its wiring and grid hidden: the input
-units and the input pins on the west side, the loop lanes, rotators and check updates between the check-state memories
-in the south-west, the edge-sign memories in the south-east, the channel-LLR memories in the north-east, and the output
-unit beside the east pins.
+The picture (`make picture`, run `signoff-0613489`) shows release 2.0's routed layout with its wiring and grid hidden:
+the input units and the input pins on the west side, the loop lanes, rotators and check updates between the
+check-state memories in the south-west, the edge-sign memories in the south-east, the channel-LLR memories in the
+north-east, and the output unit beside the east pins. The compact derivative keeps that data flow in its narrower slot
+([runs/floorplan_compact.png](runs/floorplan_compact.png), `make LAYOUT=compact picture`, run
+`signoff-compact-6fa39f3`).
 
 ## Targets and results
 
-Every figure below is from run `signoff-0613489`: `signoff run` of both configurations with `--record` on the layout
-built from commit 0613489, which gave **SIGNOFF PASS** for both, and the project's own checks on the same layout
+The release 2.0 columns are from run `signoff-0613489`: `signoff run` of both configurations with `--record` on the
+layout built from commit 0613489, which gave **SIGNOFF PASS** for both, and the project's own checks on the same layout
 (`make check-cells`, `check-final-floorplan`, `clock-report`, `scan-sim`, `xcheck`), which passed. The record is
-[runs/speed_grade.rst](runs/speed_grade.rst). Every row is closed at both grades.
+[runs/speed_grade.rst](runs/speed_grade.rst). The compact column is from run `signoff-compact-6fa39f3`: `signoff run`
+of `ldpc_decoder_compact` with `--record` on the compact layout built from commit 6fa39f3, and the same own checks with
+`LAYOUT=compact` on that layout, which passed. Its record is [runs/compact.rst](runs/compact.rst). Every row is closed
+in all three columns.
 
-| Target (specification) | Limit | 1.0 GHz grade | 1.2 GHz grade | Source | State |
-|---|---|---|---|---|---|
-| Clock, mode func / mode shift | 1.0 or 1.2 GHz / 100 MHz | setup slack +187.3 ps (SS, `out_ready` to `out_last`) / +8,853.8 ps (SS) | setup slack +20.3 ps (SS, `out_ready` to `out_last`) / +8,853.8 ps (SS) | sign-off slack, both modes, SS/TT/FF, 5% OCV | closed |
-| Hold, both modes | >= 0 with 8 ps uncertainty | +11.4 ps (FF) | +11.4 ps (FF) | sign-off slack | closed |
-| Clock insertion, pin to every flop and memory clock pin | <= 350 ps | 120.3 to 261.2 ps (SS) | the same | clock report | closed |
-| Skew across flops | <= 80 ps | 22.1 ps (SS), 16.8 ps (FF) | the same; sign-off 21.4 ps | clock report; sign-off | closed |
-| Memory clock pin plus modeled latency against its flops | within 80 ps | within 52.5 ps (SS), 39.3 ps (FF), all 34 pins | the same | clock report (latencies are a model, estimate) | closed |
-| Port registers against the mean arrival | <= 30 ps | 11.1 ps (SS), 8.6 ps (FF); sign-off port skew 11.3 ps | the same | clock report; sign-off clocks | closed |
-| Input stream budgets: 400 ps in, 400 ps on `in_ready` | as stated, both grades | met | met | sign-off sdc and slack; `make check-views` | closed |
-| Output stream budgets: 550 ps out, 550 ps on `out_ready` | as stated, both grades | met | met, +20.3 ps on `out_ready` | sign-off sdc and slack; `make check-views` | closed |
-| Static drop per rail (memories at the specification's estimates) | <= 3%; the 1.2 GHz configuration holds 1.18% | 0.701% (VDD), 0.736% (VSS) at 173.6 mW | 0.838% (VDD), 0.880% (VSS) at 207.6 mW | sign-off ir and goals (estimate: memory power) | closed |
-| Hold buffers | < 10% of standard-cell area | 2.9% (3,595 buffers) | the same | `make check-cells` | closed |
-| SLVT share | <= 32% of cells | 2.7% | the same | `make check-cells` | closed |
-| Scan chains | 8, balanced within 10% | 8 of 1,961 to 1,990 flops | the same | `make check-final-floorplan`, `make scan-sim` | closed |
-| Outline and pins | release 1.1's: 195.48 x 293.22 um, 137 pins in their order | as frozen | the same | `make check-final-floorplan`; sign-off goal on die area; `make check-views` | closed |
-| Signal layers | M1 to M7; M8, M9 power only | met | the same | sign-off routing; `make check-final-floorplan` | closed |
-| Frame period, 3-iteration workload | <= 4,200 cycles | 3,930 cycles, 4.69 Gb/s of user data | 3,930 cycles, 5.63 Gb/s | bench figure `frame_cycles` | closed |
-| Longest iteration in the workload | <= 1,400 cycles | 1,310 cycles (the model gives 1,380 for the worst table) | the same | bench figure `iteration_cycles` | closed |
-| Size | 49,000 cells planned; synthesis may reach 1.5 times it | 50,010 synthesized, 57,263 placed with scan and repair | the same | sign-off size | closed |
-| Netlist equal to the RTL | proof | proved | proved | sign-off equiv and rtl | closed |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | sign-off drc (sampled windows), lvs | closed |
-| Coverage | 90% lines and branches | 99.3% lines, 98.7% branches | the same | sign-off coverage | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | the same | sign-off mutants | closed |
-| No control output unknown after reset | none | none in the four-state reset run | the same | `make xcheck` | closed |
+| Target (specification) | Limit | Release 2.0, 1.0 GHz | Release 2.0, 1.2 GHz | Compact, 1.0 GHz | Source | State |
+|---|---|---|---|---|---|---|
+| Clock, mode func / mode shift | 1.0 or 1.2 GHz / 100 MHz | setup slack +187.3 ps (SS, `out_ready` to `out_last`) / +8,853.8 ps (SS) | setup slack +20.3 ps (SS, `out_ready` to `out_last`) / +8,853.8 ps (SS) | setup slack +141.4 ps (SS, `out_ready` to `out_last`) / +8,739.5 ps (SS) | sign-off slack, both modes, SS/TT/FF, 5% OCV | closed |
+| Hold, both modes | >= 0 with 8 ps uncertainty | +11.4 ps (FF) | +11.4 ps (FF) | +11.5 ps (FF) | sign-off slack | closed |
+| Clock insertion, pin to every flop and memory clock pin | <= 350 ps | 120.3 to 261.2 ps (SS) | the same | 115.3 to 276.1 ps (SS) | clock report | closed |
+| Skew across flops | <= 80 ps | 22.1 ps (SS), 16.8 ps (FF) | the same; sign-off 21.4 ps | 24.7 ps (SS), 16.9 ps (FF); sign-off 24.5 ps | clock report; sign-off | closed |
+| Memory clock pin plus modeled latency against its flops | within 80 ps | within 52.5 ps (SS), 39.3 ps (FF), all 34 pins | the same | within 47.9 ps (SS), 47.7 ps (FF), all 34 pins | clock report (latencies are a model, estimate) | closed |
+| Port registers against the mean arrival | <= 30 ps | 11.1 ps (SS), 8.6 ps (FF); sign-off port skew 11.3 ps | the same | 12.6 ps (SS), 9.5 ps (FF); sign-off 12.3 ps | clock report; sign-off clocks | closed |
+| Input stream budgets: 400 ps in, 400 ps on `in_ready` | as stated | met | met | met | sign-off sdc and slack; `make check-views` | closed |
+| Output stream budgets: 550 ps out, 550 ps on `out_ready` | as stated | met | met, +20.3 ps on `out_ready` | met | sign-off sdc and slack; `make check-views` | closed |
+| Static drop per rail (memories at the specification's estimates) | <= 3%; the 1.2 GHz configuration holds 1.18%, the compact limit is 1.14% | 0.701% (VDD), 0.736% (VSS) at 173.6 mW | 0.838% (VDD), 0.880% (VSS) at 207.6 mW | 0.706% (VDD), 0.744% (VSS) at 173.8 mW | sign-off ir and goals (estimate: memory power) | closed |
+| Hold buffers | < 10% of standard-cell area | 2.9% (3,595 buffers) | the same | 2.4% (2,926 buffers) | `make check-cells` | closed |
+| SLVT share | <= 32% of cells | 2.7% | the same | 2.0% | `make check-cells` | closed |
+| Scan chains | 8, balanced within 10% | 8 of 1,961 to 1,990 flops | the same | 8 of 1,961 to 2,001 flops | `make check-final-floorplan`, `make scan-sim` | closed |
+| Outline and pins | release 1.1's: 195.48 x 293.22 um, 137 pins in their order; compact: 160.92 x 293.22 um, the same pins at their heights | as frozen | the same | as planned | `make check-final-floorplan`; sign-off goal on die area; `make check-views` | closed |
+| Signal layers | M1 to M7; M8, M9 power only | met | the same | met | sign-off routing; `make check-final-floorplan` | closed |
+| Frame period, 3-iteration workload | <= 4,200 cycles | 3,930 cycles, 4.69 Gb/s of user data | 3,930 cycles, 5.63 Gb/s | 3,930 cycles, 4.69 Gb/s | bench figure `frame_cycles` | closed |
+| Longest iteration in the workload | <= 1,400 cycles | 1,310 cycles (the model gives 1,380 for the worst table) | the same | 1,310 cycles | bench figure `iteration_cycles` | closed |
+| Size | 49,000 cells planned; synthesis may reach 1.5 times it | 50,010 synthesized, 57,263 placed with scan and repair | the same | 49,979 synthesized at 1.0 ns, 56,682 placed | sign-off size | closed |
+| Netlist equal to the RTL | proof | proved | proved | proved | sign-off equiv and rtl | closed |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | the same | 0 violations, LVS clean | sign-off drc (sampled windows), lvs | closed |
+| Coverage | 90% lines and branches | 99.3% lines, 98.7% branches | the same | the same | sign-off coverage | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 85% | the same | the same | sign-off mutants | closed |
+| No control output unknown after reset | none | none in the four-state reset run | the same | the same (RTL run) | `make xcheck` | closed |
 
 At 4,200 cycles a frame, the rate that the specification asks for, the block carries 4.4 Gb/s of user data at 1.0 GHz
 and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 Gb/s.
@@ -116,17 +125,20 @@ Open points, none of which fails a limit:
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with numpy and pytest, and the tools listed in
-[tools/README.rst](tools/README.rst). Make `build/` a link to a folder with room (about 20 GB); every result is rebuilt
-from committed files.
+[tools/README.rst](tools/README.rst). Make `build/` a link to a folder with room (about 30 GB); every result is rebuilt
+from committed files. Layout targets take `LAYOUT=compact` for the compact derivative; its files go to
+`build/synth_compact`, `build/layout_compact` and `build/handoff_compact`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage and mutants at 1.0 GHz; lock, design and bench at 1.2 GHz), the weight queue run's and the exception check's failing cases, a four-state reset run and its failing case, the flow through placement at 0.833 ns with its checks, equivalence, the early sign-off of both grades and the floorplan, cell and view checks' failing cases |
+| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage and mutants at 1.0 GHz; lock, design and bench at 1.2 GHz; lock and design of the compact derivative), the weight queue run's and the exception check's failing cases, a four-state reset run and its failing case, and for each layout the flow through placement with its checks, equivalence, the early sign-off of its configurations and the floorplan, cell and view checks' failing cases |
 | `make bench` | The 12 testbench runs on the RTL |
 | `make model-test`, `make cases` | The reference model's tests; the testbench's vectors from the model |
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
-| `make signoff` | Everything from a clean checkout: the layout to GDS, sign-off of both grades, and the project's own checks (`SIGNOFF_FLAGS=--release` adds the release bars) |
-| `make handoff`, `make check-views` | The hand-off views (GDS, LEF, netlist, SPEF, clock report, and Liberty views and constraints for each grade), and their reading against each grade's budgets and sign-off |
+| `make signoff` | Everything from a clean checkout: both layouts to GDS side by side, then the three sign-offs one at a time and the project's own checks on each layout (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make handoff`, `make check-views` | The hand-off views (GDS, LEF, netlist, SPEF, clock report, and Liberty views and constraints for each grade), and their reading against each grade's budgets and sign-off; with `LAYOUT=compact`, the derivative's views under the cell name `ldpc_decoder_compact` |
+| `make LAYOUT=compact compare-floorplan PLAN=checks-west` | The floorplan figures at global placement of one arrangement (`signs-west` is the other) |
 | `make bench-bad` | The weight queue run against three wrong designs |
 | `make eco`, `make eco-check-exceptions` | A functional ECO on the routed layout from patches in `eco/` with its own configuration, and its frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
+| `scripts/drop_map.py` | The worst drop in each 20 um square, from sign-off's static drop analysis of a rail |
