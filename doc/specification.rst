@@ -12,8 +12,9 @@ The function is that of release 1.1. The block is laid out once, on the frozen o
 and that layout is signed off at two clock grades: 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz
 (``ldpc_decoder_1200``). Every cycle count on this page holds at both grades. The floorplan generator takes the outline
 and the pins from the frozen outline file, whatever netlist it is given, and ``make check-floorplan`` fails when the
-outline or a pin moves, besides holding the 2:3 shape and the 53% starting utilization. Earlier releases are rebuilt
-from their commits (release 1.0 from fad812c, release 1.1 from 8c24168).
+outline or a pin moves, besides holding the starting utilization (53%). The same sources are also laid out in a
+narrower slot of 160.92 x 293.22 um, the compact derivative, signed off at 1.0 GHz (``ldpc_decoder_compact``). Earlier
+releases are rebuilt from their commits (release 1.0 from fad812c, release 1.1 from 8c24168).
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
@@ -506,6 +507,12 @@ The layout is synthesized, placed, clocked and repaired at 0.833 ns and serves b
 833 - 30 = 803 ps. The port budgets are the same at both grades, because they stand for wires and logic outside the
 block, so at 1.2 GHz a port path keeps 403 ps inside the block on the input stream and 253 ps on the output stream,
 before the clock's arrival. The check-state loop stays exactly 9 cycles at both grades.
+
+The compact derivative is synthesized, placed, clocked and repaired at 1.0 ns from the same RTL, on an outline fixed by
+its slot (65% starting utilization) with the same pins at their heights. It keeps the data flow, the memory roles, the
+clock structure and the scan flow of the release layout, and its own drop is limited to 1.14% per rail, so that a top
+grid of release 1.1's kind, carrying 1.22 times the current density in the smaller slot, keeps the path from the bump
+within 3%.
 
 References
 ==========
