@@ -291,20 +291,29 @@ check-cells-bad:
 	  grep -q "^FAIL $$check:" $(BUILD)/check_cells_bad$(LAYOUT_SUFFIX).txt || { echo "missed: $$check"; exit 1; }; done
 	@echo "check-cells-bad: the check failed on the $(LAYOUT) layout's bad case, as it must"
 
-# Both layouts, built side by side, to GDS
+# Both layouts, built side by side, to GDS, each with its log in build/.
+# They run as two background jobs rather than under make -j, because the
+# flow's own make file does not build its floorplan in parallel.
 .PHONY: layouts layout-release layout-compact signoff-layout
-layouts: layout-release layout-compact
+layouts:
+	@mkdir -p $(BUILD)
+	@echo "layouts: release and compact side by side, logs in $(BUILD)/layout_release.log and layout_compact.log"
+	@$(MAKE) --no-print-directory -j1 LAYOUT=release final gds > $(BUILD)/layout_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory -j1 LAYOUT=compact final gds > $(BUILD)/layout_compact.log 2>&1 & compact=$$!; \
+	status=0; \
+	wait $$release || { tail -20 $(BUILD)/layout_release.log; echo "layouts: release failed"; status=1; }; \
+	wait $$compact || { tail -20 $(BUILD)/layout_compact.log; echo "layouts: compact failed"; status=1; }; \
+	exit $$status
 
 layout-release layout-compact: layout-%:
-	$(MAKE) --no-print-directory LAYOUT=$* final gds
+	$(MAKE) --no-print-directory -j1 LAYOUT=$* final gds
 
 # Whole sign-off of both layouts under their configurations, one at a time,
 # then the project's own checks of the targets that sign-off does not
 # measure, on each layout. All of them run before it fails.
 # SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
-signoff:
-	@$(MAKE) --no-print-directory -j 2 layouts
+signoff: layouts
 	@status=0; \
 	for layout in release compact; do \
 	  $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || status=1; \
