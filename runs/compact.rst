@@ -8,6 +8,42 @@ about 10 s, so CI holds both), and placed in the slot with release 2.0's pins at
 new east edge (``flow/outline_compact.json``, written by ``scripts/slot_outline.py``). Its starting utilization is
 0.649.
 
+Release run
+-----------
+
+Release 2.1 holds release 2.0's layout with both its grades and the compact derivative. Run ``release-e6fe682`` built
+it from a fresh clone of commit e6fe682 with an empty HOME, outside the working tree:
+``make signoff THREADS=7 SIGNOFF_FLAGS=--release`` built both layouts from the RTL to GDS side by side (5 min), signed
+them off one configuration at a time with the release bars, and ran the project's own checks on each layout (exit 0).
+``make handoff`` and ``make check-views`` followed for each layout (0 failed on both). The run took 195 min in all,
+because the DRC samples below ran beside it; each sign-off took 51 to 62 min instead of about 26. The clone has no
+lock folder beside it, so sign-off's ``lock`` check was not applicable there; CI runs ``signoff lock`` instead.
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells (release)
+    PASS  check-final-floorplan (release)
+    PASS  clock-report (release)
+    PASS  scan-sim (release)
+    PASS  xcheck (release)
+    SIGNOFF PASS ldpc_decoder_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells (compact)
+    PASS  check-final-floorplan (compact)
+    PASS  clock-report (compact)
+    PASS  scan-sim (compact)
+    PASS  xcheck (compact)
+    figures (ldpc_decoder_compact): synth_cells=49979 die_area_um2=47185 cell_area_um2=10161
+      wire_length_um=4.6856e+05 power_mw=173.77 period_ns=1 setup_slack_ns=0.14143 hold_slack_ns=0.011474
+
+Both DEFs of the run equal the ones signed off before: release 2.0's layout has the MD5
+c56184511d870dc91ef2f97e993dca92, that of release 2.0 and run ``signoff-0613489``, and the compact layout
+90e39455a18fc5442beb33dd22687538, that of run ``signoff-compact-6fa39f3``. Each configuration's ``record`` check
+compared the run's figures with its rows in runs/signoff.csv (16 of 16 items each). The RTL-to-netlist check rested 2
+compare points on random cycles on release 2.0's layout (``u_datapath.flip_count[1]``, ``[2]``) and 3 on the compact
+one (``flip_count[1]`` to ``[3]``); its equivalence check proved each final netlist against the synthesized one.
+
 Floorplan study
 ---------------
 
@@ -173,8 +209,31 @@ The derivative saves 10,134 um2 a decoder. Its setup margin at 1.0 GHz is smalle
 ``out_last``. Its wire is 6% longer and its tracks are busier in the narrower band, and it meets every limit of the
 1.0 GHz grade with the tighter drop limit.
 
+DRC on more windows
+-------------------
+
+Sign-off's DRC runs the flow's KLayout deck on a sample of 102 of the compact die's 510 windows of 10 um. Run
+``drc-compact`` drew four more samples of the compact layout (DEF MD5 90e39455..., built again from commit e6fe682
+in the working tree), each with ``signoff run signoff/ldpc_decoder_compact.toml --only drc --seed N -j 4`` (seeds 3
+and 4) or ``-j 3`` (seeds 2 and 5) and an ``--out`` folder of its own, side by side with the release run; they took
+36 to 45 minutes each.
+
+====  =======  =======  ==========================================================
+Seed  Windows  Verdict  Markers in rules that stock blocks break too (not judged)
+====  =======  =======  ==========================================================
+1     102      pass     109,827 in 12 rules (the release run)
+2     102      pass     114,288 in 13 rules
+3     102      pass     112,792 in 12 rules
+4     102      pass     112,215 in 13 rules
+5     102      pass     112,816 in 13 rules
+====  =======  =======  ==========================================================
+
+The five samples together draw 510 windows with repeats. If the draws are independent and uniform they cover about
+two thirds of the die (1 - 0.8^5); how many distinct windows they hold was not measured. The windows that no sample
+drew have not been through the deck.
+
 What was not run
 ----------------
 
-The DRC deck ran on sign-off's sample of windows, as for release 2.0. The derivative was not timed flat with a top,
-and only orientation N was signed off.
+The DRC deck ran on five samples of windows, not on the whole die (above). The derivative was not timed flat with a
+top, and only orientation N was signed off.

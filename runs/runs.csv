@@ -25,7 +25,7 @@ restitch-m12,routed (slack and electrical),157.7,0.0,9.8,,,,scan_closure.rst
 restitch-m13,routed (slack and electrical),171.1,0.0,10.5,,,,scan_closure.rst
 closure-c20f2e2,routed (sign-off),171.1,0.0,10.5,0,0,30565,scan_closure.rst
 release-fad812c,routed (sign-off with release bars),171.1,0.0,10.5,0,0,30565,release.rst
-drc-release,routed (DRC samples, seeds 2 to 5),,,,,0,,drc_draws.rst
+drc-release,routed (DRC samples; seeds 2 to 5),,,,,0,,drc_draws.rst
 eco-placement,ECO stage (placement estimate),-438.7,-2886.2,,,,,eco.rst
 eco-dev1,ECO routed (frozen slack electrical routing placement),145.1,0.0,9.4,0,,30927,eco.rst
 eco-layout1,ECO routed (layout and timing groups),145.1,0.0,9.4,0,0,30927,eco.rst
@@ -52,3 +52,6 @@ layout-compact-6fa39f3,global route (compact),,,,6,,,compact.rst
 exp-corner,global route (compact; corner strip kept out),,,,12,,,compact.rst
 full-compact-6fa39f3,routed (compact sign-off; record missed),141.4,0.0,11.5,6,0,30731.1,compact.rst
 signoff-compact-6fa39f3,routed (compact sign-off),141.4,0.0,11.5,6,0,30731.1,compact.rst
+drc-compact,routed (compact DRC samples; seeds 2 to 5),,,,,0,,compact.rst
+release-e6fe682,routed release 2.0 layout (both grades with release bars),20.3,0.0,11.4,0,0,30778.8,compact.rst
+release-e6fe682,routed compact layout (sign-off with release bars),141.4,0.0,11.5,6,0,30731.1,compact.rst
