@@ -51,11 +51,32 @@ coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
 hints: ['in/stages']
-budget_wall_s: 1800
+budget_wall_s: ${EQUIV_BUDGET_S:-300}
 threads: ${THREADS:-8}
 report_json: report.json
 log_file: eqcheck.log
 JOB
 cd "$work"
 echo "eqcheck: proving in $work"
-eqcheck --config job.yaml
+
+# The search differs from run to run. On the same netlist it has proved
+# this block in one to two and a half minutes, and has also ended with no
+# answer (exit 2) after 523 s and 958 s, having found no relation between
+# the registers. An undecided search is run again, up to three searches of
+# EQUIV_BUDGET_S each. Only a certificate that the checker accepts (exit 0)
+# passes: a difference (exit 1), a crash or a third undecided search fails
+# the step.
+status=2
+search=0
+while [ "$status" -eq 2 ] && [ "$search" -lt 3 ]; do
+  search=$((search + 1))
+  if [ "$search" -gt 1 ]; then
+    echo "eqcheck: no answer (exit 2); its report is report_$((search - 1)).json, search $search of 3"
+  fi
+  status=0
+  eqcheck --config job.yaml || status=$?
+  if [ -e report.json ]; then cp report.json "report_$search.json"; fi
+  if [ -e eqcheck.log ]; then mv eqcheck.log "eqcheck_$search.log"; fi
+done
+echo "eqcheck: exit $status after $search search(es)"
+exit "$status"
