@@ -63,32 +63,57 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 ## Status
 
-**Release 2.0 is commit 657571c**, the 1.2 GHz grade with the 1.0 GHz grade on one layout. Run `release-4acd300`,
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 4acd300 (whose files differ from 657571c only in this
-README and two documents), gave **SIGNOFF PASS** with the release bars under both configurations (29 checks each),
-every own check passed, and `make handoff` and `make check-views` (0 failed) followed; its DEF equals the one that run
-`signoff-0613489` signed off (runs/speed_grade.rst, Release run). The 1.2 GHz grade is closed, and `tb/pending` has no
-row. Release 1.1's patches are folded into `rtl/`, `tb/` and `tests/cases/` (commit bd548c2,
-on which CI passed); the testbench and its vectors are release 1.1's, unchanged. Two RTL changes serve the port paths at
-1.2 GHz: the stream handshakes are gated by reset registers of their own beside their pins, and `out_ready` enables only
-the output registers. The power grid was strengthened on M5, M7, M8 and M9 so that the block's own drop at 1.2 GHz
-leaves the top's grid as it was. The design review's cases S1 to S8 each have their test or run
-(doc/design_review.rst).
+**Release 2.1 is the commit whose message begins "Release 2.1:"**: release 2.0's layout with both its grades, and the
+compact derivative. Run `release-e6fe682`, `make signoff THREADS=7 SIGNOFF_FLAGS=--release` in a fresh clone of commit
+e6fe682, built both layouts from the RTL to GDS and gave **SIGNOFF PASS** with the release bars for `ldpc_decoder`,
+`ldpc_decoder_1200` and `ldpc_decoder_compact` (28 checks each; `lock` is not applicable in a clone without the lock
+folder, and CI runs `signoff lock`), and every own check passed on both layouts; `make handoff` and `make check-views`
+(0 failed) followed for each layout. Release 2.0's DEF rebuilt from that commit equals release 2.0's byte for byte
+(MD5 c5618451...), and the compact DEF equals the one that run `signoff-compact-6fa39f3` signed off (MD5 90e39455...)
+(runs/compact.rst, Release run). The files of e6fe682 differ from release 2.1 only in this README, the run records,
+`tb/pending` (whose one row names no sign-off check), and the equivalence step's script and notes in `tools/`, none of
+which changes a layout or a sign-off result. CI (`.ci/run`, 22 steps, fresh clone, empty HOME) passed every step on
+commits 98021a0 and e6fe682 on the machine that built the derivative. On the machine of the release run it failed at
+the equivalence of a placed netlist to the RTL. On commit fbbe618 that was release 2.0's netlist, and 21 steps passed.
+On commit 402a525 it was both netlists, each after three searches, and the other 20 steps passed (62 min, 29 of them
+in the two equivalence steps, beside other runs). The search ends with no answer, which counts as a failure (open
+points). `tb/pending` has one row, this miss, and nothing else.
 
-Releases 1.0 and 1.1 are rebuilt from their commits: release 1.0 is commit fad812c (run `release-fad812c`,
-runs/release.rst) and release 1.1 is commit 8c24168 (run `release-8c24168`, runs/eco.rst), each with
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone.
+The compact derivative is closed at every target of its configuration on its first routed layout: the floorplan study
+chose the check-state towers west and the sign memories east (design review cases C1 and C2), the grid kept its kind
+with 29 M9 straps a rail and drops 0.74% against the derivative's 1.14% (C4), the project's own checks take each
+layout's outline, utilization, pins, cell name and grades (C3), and the derivative's views carry the cell name
+`ldpc_decoder_compact` (C5). No ECO stage was needed on either layout.
 
-Open points, none of which fails a limit:
+Release 2.0 is commit 657571c (run `release-4acd300`, runs/speed_grade.rst); releases 1.0 and 1.1 are commits fad812c
+(run `release-fad812c`, runs/release.rst) and 8c24168 (run `release-8c24168`, runs/eco.rst), each rebuilt with
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of its commit.
 
+Open points. None of them fails a limit of the specification; the first is a CI miss, listed in `tb/pending`:
+
+- **Miss: CI's equivalence steps.** The equivalence check of a placed netlist (`make equivalence`, a CI step on each
+  layout) does not search the same way from run to run. On the machine that built the derivative, every CI run proved
+  both netlists in one to two minutes. On the machine of the release run it proved release 2.0's placed netlist in 2 of 11
+  searches (85 s each) and the compact one in 1 of 4 (82 s). The other searches ended with no answer, and so did
+  one search of the synthesized netlist itself. An undecided search counts as a failure. The step now runs up to
+  three searches of 300 s each, and CI on commit 402a525 failed both equivalence steps that way. No difference was
+  ever found, and sign-off's own equivalence and RTL checks passed in every whole run. The jobs tried and their
+  results are in tools/README.rst.
 - The worst setup path at 1.2 GHz, `out_ready` to `out_last`, has 20.3 ps. The 550 ps budget on `out_ready` is the
   specification's, so the top must keep to it; a flat timing of the top can read this path a few ps worse.
 - Memory timing, power, latency and drop figures rest on the memories' typical-only views, the specification's memory
   power estimates and a modeled internal latency, and are estimates. The drop is fed over the block's M9 straps (35 of
-  VDD, 36 of VSS), not from a bump map.
-- The DRC deck ran on sign-off's sample of 120 of the die's 600 windows.
-- Sign-off's RTL-to-netlist check rests 3 of its 49,983 compare points (`u_datapath.flip_count[3:1]`) on 20,000 random
-  cycles rather than a proof; its equivalence check proves the final netlist against the synthesized one.
+  VDD and 36 of VSS on release 2.0's layout, 29 of each on the compact one), not from a bump map.
+- The DRC deck ran on sign-off's samples of the die's windows, not on the whole die: five samples of 120 of 600
+  windows on release 2.0's layout (runs/drc_draws.rst) and five of 102 of 510 on the compact one (run `drc-compact`,
+  runs/compact.rst), all clean.
+- The compact layout's global route left 6 gcell edges one track over on M6, over the first check-state tower, where
+  wires from lane logic west of the tower cross it. Detailed routing cleared them (0 violations, sign-off's routing
+  check passed). A soft blockage over that corner strip made it worse (12 edges) and was not kept (runs/compact.rst).
+- The compact derivative was timed alone; no flat timing with a top that holds it was run.
+- Sign-off's RTL-to-netlist check rests 2 or 3 of its 49,983 compare points (bits of `u_datapath.flip_count[3:1]`;
+  2 on release 2.0's layout and 3 on the compact one in run `release-e6fe682`) on 20,000 random cycles rather than a
+  proof; its equivalence check proves each final netlist against the synthesized one.
 - The reference model measures the hybrid decoder's frame error rate with the specification's in-place min-sum rule:
   on a soft channel the min-sum fallback adds nothing over flipping, because the offset silences checks whose minimum
   is 1 or less (tests/cases/README.rst). The rule is the specification's and was not changed.
@@ -105,7 +130,7 @@ Open points, none of which fails a limit:
 - The specification leaves the latency from input to output free, so the bench checks only a frame's output time. It
   does not reset late in a long planner run. Shift mode is simulated only by the scan shift run on the netlist, which
   has no delays.
-- The block has been checked in orientation N only; the integration notes ask the top to place all eight instances so.
+- Both layouts have been checked in orientation N only; the integration notes ask the top to place every instance so.
 - The 1.2 GHz configuration holds the drop to 1.18% as a goal on `ir_drop_pct`, because sign-off does not let an
   including file set a limit that the locked file sets.
 
@@ -118,7 +143,7 @@ Open points, none of which fails a limit:
 | [doc/floorplan.rst](doc/floorplan.rst) | Outline, memory places, pins, power grid, clock structure and macro latencies |
 | [doc/integration.rst](doc/integration.rst) | What the chip top needs at each grade: views, placement, clock, reset, modes, scan and power |
 | [doc/design_review.rst](doc/design_review.rst) | Review cases of the plan, their fixes and the tests that cover them |
-| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade |
+| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade and [runs/compact.rst](runs/compact.rst) the compact derivative |
 | [tools/README.rst](tools/README.rst) | The tools behind each step and their versions |
 
 ## Building and testing
