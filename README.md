@@ -92,13 +92,13 @@ Release 2.0 is commit 657571c (run `release-4acd300`, runs/speed_grade.rst); rel
 Open points. None of them fails a limit of the specification; the first is a CI miss, listed in `tb/pending`:
 
 - **Miss: CI's equivalence steps.** The equivalence check of a placed netlist (`make equivalence`, a CI step on each
-  layout) does not search the same way from run to run. On the machine that built the derivative, every CI run proved
-  both netlists in one to two minutes. On the machine of the release run it proved release 2.0's placed netlist in 2 of 11
-  searches (85 s each) and the compact one in 1 of 4 (82 s). The other searches ended with no answer, and so did
-  one search of the synthesized netlist itself. An undecided search counts as a failure. The step now runs up to
-  three searches of 300 s each, and CI on commit 402a525 failed both equivalence steps that way. No difference was
-  ever found, and sign-off's own equivalence and RTL checks passed in every whole run. The jobs tried and their
-  results are in tools/README.rst.
+  layout) does not search the same way from run to run. On the machine that built the derivative, every CI run passed
+  both equivalence steps. On the machine of the release run it proved release 2.0's placed netlist in 2 of 11 searches
+  (85 s each) and the compact one in 1 of 4 (82 s). The other searches ended with no answer, and so did one search of
+  the synthesized netlist itself. An undecided search counts as a failure. The step now runs up to three searches of
+  300 s each, and CI on commit 402a525 failed both equivalence steps that way. No difference was ever found, and
+  sign-off's own equivalence and RTL checks passed in every whole run. The jobs tried and their results are in
+  tools/README.rst.
 - The worst setup path at 1.2 GHz, `out_ready` to `out_last`, has 20.3 ps. The 550 ps budget on `out_ready` is the
   specification's, so the top must keep to it; a flat timing of the top can read this path a few ps worse.
 - Memory timing, power, latency and drop figures rest on the memories' typical-only views, the specification's memory
