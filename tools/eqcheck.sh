@@ -1,10 +1,15 @@
 #!/bin/sh
 # Equivalence of a layout netlist to the RTL, by eqcheck against gatesyn's reference.
 # Usage: tools/eqcheck.sh NETLIST STAGES WORK
+# Environment: DESIGN, FILELIST, THREADS, PLATFORM_DIR; KEPT_CERT, the
+# layout's kept certificate (tools/equivalence/LAYOUT.tar.xz); EQUIV_SEARCH=0
+# checks the kept certificate alone, with no search after it.
 set -eu
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
 work=$(realpath -m "$3")
+kept=${KEPT_CERT:-}
+search_allowed=${EQUIV_SEARCH:-1}
 root=$(pwd)
 lib_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
 
@@ -38,8 +43,11 @@ cp -r "$stages" "$work/in/stages"
 # Values that the RTL leaves open may take any value in the netlist
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then golden_x=dont_care; fi
-cat > "$work/job.yaml" <<JOB
-input_paths:
+
+# One claim for both jobs: the search job guides its search by the stages of
+# synthesis, and the check job, which eqcheck takes only without hints,
+# replays a kept certificate against the same designs and libraries.
+claim="input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$DESIGN'
@@ -49,23 +57,66 @@ mode: replace
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {scan_en: 0}"
+cat > "$work/job.yaml" <<JOB
+$claim
 hints: ['in/stages']
 budget_wall_s: ${EQUIV_BUDGET_S:-300}
 threads: ${THREADS:-8}
 report_json: report.json
 log_file: eqcheck.log
 JOB
+cat > "$work/check.yaml" <<JOB
+$claim
+threads: ${THREADS:-8}
+report_json: report_kept.json
+log_file: eqcheck_kept.log
+JOB
 cd "$work"
-echo "eqcheck: proving in $work"
+(cd in && md5sum ref.v ref.v.boxes net.v) > inputs.md5
 
+# A certificate kept from an earlier search of the same netlist is replayed
+# first. The checker accepts it only for the designs it was made for, so a
+# changed netlist or reference fails here and goes on to a search.
+status=2
+if [ -n "$kept" ] && [ -f "$kept" ]; then
+  echo "eqcheck: checking the kept certificate $kept"
+  mkdir -p in/kept
+  xz -dc "$kept" | tar xf - -C in/kept
+  if [ -f "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5" ]; then
+    if cmp -s inputs.md5 "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5"; then
+      echo "eqcheck: the inputs are those the certificate was kept for"
+    else
+      echo "eqcheck: the inputs differ from those the certificate was kept for:"
+      diff "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5" inputs.md5 || true
+    fi
+  fi
+  status=0
+  eqcheck --config check.yaml --check in/kept || status=$?
+  if [ -e eqcheck_kept.log ]; then tail -1 eqcheck_kept.log; fi
+  if [ "$status" -eq 0 ]; then
+    echo "eqcheck: exit 0, the kept certificate was accepted"
+    exit 0
+  fi
+  echo "eqcheck: the kept certificate was not accepted (exit $status)"
+elif [ -n "$kept" ]; then
+  echo "eqcheck: no kept certificate at $kept"
+fi
+if [ "$search_allowed" = 0 ]; then
+  echo "eqcheck: exit $status, no search asked for"
+  exit "$status"
+fi
+
+echo "eqcheck: proving in $work"
 # The search differs from run to run. On the same netlist it has proved
-# this block in one to two and a half minutes, and has also ended with no
-# answer (exit 2) after 523 s and 958 s, having found no relation between
-# the registers. An undecided search is run again, up to three searches of
-# EQUIV_BUDGET_S each. Only a certificate that the checker accepts (exit 0)
-# passes: a difference (exit 1), a crash or a third undecided search fails
-# the step.
+# this block in one to three and a half minutes, and has also ended with
+# no answer (exit 2), having found no relation between the registers, in
+# most searches on the machine of release 2.1 at one to twelve threads. An
+# undecided search is run again, up to three searches of EQUIV_BUDGET_S
+# each. Only a certificate that the checker accepts (exit 0) passes: a
+# difference (exit 1), a crash or a third undecided search fails the step.
+# A passing search keeps its certificate, packed as certificate.tar.xz with
+# the inputs' checksums beside it, for the layout's kept certificate.
 status=2
 search=0
 while [ "$status" -eq 2 ] && [ "$search" -lt 3 ]; do
@@ -74,9 +125,15 @@ while [ "$status" -eq 2 ] && [ "$search" -lt 3 ]; do
     echo "eqcheck: no answer (exit 2); its report is report_$((search - 1)).json, search $search of 3"
   fi
   status=0
-  eqcheck --config job.yaml || status=$?
+  rm -rf "$work/kept"
+  eqcheck --config job.yaml --keep "$work/kept" || status=$?
   if [ -e report.json ]; then cp report.json "report_$search.json"; fi
   if [ -e eqcheck.log ]; then mv eqcheck.log "eqcheck_$search.log"; fi
 done
 echo "eqcheck: exit $status after $search search(es)"
+if [ "$status" -eq 0 ] && [ -d "$work/kept" ]; then
+  tar cf - --sort=name --owner=0 --group=0 --numeric-owner --mtime=@0 -C "$work/kept" . | xz -9e -T1 > certificate.tar.xz
+  cp inputs.md5 certificate.md5
+  echo "eqcheck: certificate kept in $work/certificate.tar.xz"
+fi
 exit "$status"

@@ -15,9 +15,11 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN).v) NUM_CORES=$(THREADS)
 LAYOUT_SCRIPT = $(LAYPNR) -exit -no_splash
 
-# Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it
+# Equivalence: gatesyn writes the reference, eqcheck proves the netlist against it,
+# first by replaying the layout's kept certificate, else by a search
+EQUIV_KEPT = tools/equivalence/$(LAYOUT).tar.xz
 EQUIV_CHECK = env DESIGN=$(DESIGN) FILELIST=$(FILELIST) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  sh tools/eqcheck.sh
+  KEPT_CERT=$(abspath $(EQUIV_KEPT)) sh tools/eqcheck.sh
 
 # Four-state simulation: poppy compiles and runs the bench at once
 FOUR_STATE_SIM = poppy sim --threads 4
