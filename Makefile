@@ -57,7 +57,7 @@ MEMORY_LEFS := $(foreach memory,fakeregfile_64x64 fakeram_256x64 fakeram7_2048x3
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: all synth floorplan place cts grt route final gds clock-report stage-report check-cells \
-  check-cells-bad check-final-floorplan clock-report-bad signoff place-timing compare-floorplan ci-flow equivalence early check-floorplan \
+  check-cells-bad check-final-floorplan clock-report-bad signoff place-timing compare-floorplan ci-flow equivalence equivalence-keep equivalence-bad early check-floorplan \
   check-floorplan-bad picture clean-layout scan-hold-report FORCE
 all: place
 
@@ -195,9 +195,34 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flo
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
 
-# Equivalence of the globally placed netlist to the RTL
+# Equivalence of the globally placed netlist to the RTL. The layout's kept
+# certificate is replayed first; a search runs only where the checker does
+# not accept it, and a passing search leaves a new certificate beside its
+# report, which equivalence-keep takes into the repository.
+EQUIV_DIR := $(BUILD)/equivalence$(LAYOUT_SUFFIX)
+EQUIV_BAD_DIR := $(BUILD)/equivalence_bad$(LAYOUT_SUFFIX)
+
 equivalence: $(RESULTS)/3_3_place_gp.v
-	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(BUILD)/equivalence$(LAYOUT_SUFFIX)
+	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(EQUIV_DIR)
+
+equivalence-keep:
+	test -f $(EQUIV_DIR)/certificate.tar.xz
+	cp $(EQUIV_DIR)/certificate.tar.xz $(EQUIV_KEPT)
+	cp $(EQUIV_DIR)/certificate.md5 $(basename $(basename $(EQUIV_KEPT))).md5
+
+# The kept certificate must not pass a changed netlist: the first two-input
+# AND gate of the placed netlist becomes an OR gate, and the replay, with no
+# search after it, must end without a pass and say that the checker did not
+# accept the certificate
+equivalence-bad: $(RESULTS)/3_3_place_gp.v
+	test -f $(EQUIV_KEPT)
+	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $< > $(EQUIV_BAD_DIR)/net.v
+	! cmp -s $< $(EQUIV_BAD_DIR)/net.v
+	env EQUIV_SEARCH=0 $(EQUIV_CHECK) $(EQUIV_BAD_DIR)/net.v $(SYNTH_DIR)/stages $(EQUIV_BAD_DIR)/work \
+	  > $(EQUIV_BAD_DIR)/report.txt 2>&1; test $$? -ne 0
+	grep -q "the kept certificate was not accepted" $(EQUIV_BAD_DIR)/report.txt
+	@echo "equivalence-bad: the kept certificate did not pass the changed netlist, as it must"
 
 $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
 	env ODB=$< NETLIST=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl
