@@ -232,6 +232,34 @@ The five samples together draw 510 windows with repeats. If the draws are indepe
 two thirds of the die (1 - 0.8^5); how many distinct windows they hold was not measured. The windows that no sample
 drew have not been through the deck.
 
+Equivalence in CI
+-----------------
+
+On the machine kind of the release run, the equivalence checker's search of a placed netlist against the RTL ended
+with no answer in most searches, and CI failed there on commits fbbe618 and 402a525 (README, Status). Of 28 searches
+of the two placed netlists on the evening of 2026-12-21, 4 passed: release 2.0's netlist once (204 s, one thread) and
+the compact one three times (86 to 108 s); tools/README.rst lists the settings tried. The certificates of the first
+passing search of each netlist are kept in ``tools/equivalence/`` with the checksums of the reference and netlist
+they prove, and the equivalence step replays them before any search.
+
+Run ``ci-2b7df1b``: ``bash .ci/run`` with ``THREADS=8`` and an empty HOME in a fresh clone of commit 2b7df1b, 19:53
+to 20:21 UTC. All 24 steps passed; the equivalence steps' lines of its log are kept with the certificates
+(``tools/equivalence/ci-2b7df1b.log``). The CI's own lines::
+
+    -- flow-to-global-placement passed in 70 s
+    -- equivalence passed in 10 s
+    -- equivalence-bad passed in 6 s
+    -- signoff-early passed in 524 s
+    -- flow-to-global-placement-compact passed in 60 s
+    -- equivalence-compact passed in 10 s
+    -- equivalence-bad-compact passed in 6 s
+    -- signoff-early-compact passed in 281 s
+    24 passed, 0 failed
+
+Each failing case turns the placed netlist's first two-input AND gate into an OR gate and replays the kept
+certificate with no search: the checker refused the certificate on both layouts, and the step failed as it must. The
+step's proof of a changed netlist rests on the search again until a new certificate is kept (README, open points).
+
 What was not run
 ----------------
 

@@ -71,13 +71,16 @@ folder, and CI runs `signoff lock`), and every own check passed on both layouts;
 (0 failed) followed for each layout. Release 2.0's DEF rebuilt from that commit equals release 2.0's byte for byte
 (MD5 c5618451...), and the compact DEF equals the one that run `signoff-compact-6fa39f3` signed off (MD5 90e39455...)
 (runs/compact.rst, Release run). The files of e6fe682 differ from release 2.1 only in this README, the run records,
-`tb/pending` (whose one row names no sign-off check), and the equivalence step's script and notes in `tools/`, none of
-which changes a layout or a sign-off result. CI (`.ci/run`, 22 steps, fresh clone, empty HOME) passed every step on
-commits 98021a0 and e6fe682 on the machine that built the derivative. On the machine of the release run it failed at
-the equivalence of a placed netlist to the RTL. On commit fbbe618 that was release 2.0's netlist, and 21 steps passed.
-On commit 402a525 it was both netlists, each after three searches, and the other 20 steps passed (62 min, 29 of them
-in the two equivalence steps, beside other runs). The search ends with no answer, which counts as a failure (open
-points). `tb/pending` has one row, this miss, and nothing else.
+`tb/pending` (whose one row named no sign-off check), and the equivalence step's script and notes in `tools/`, none of
+which changes a layout or a sign-off result. The commits after release 2.1 change only the equivalence step (its
+script, its kept certificates in `tools/equivalence/`, two make targets and CI) and the records.
+
+CI (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit 2b7df1b, in 29 min on the
+machine kind of the release run (run `ci-2b7df1b`, runs/compact.rst, Equivalence in CI). The equivalence steps replay
+each layout's kept certificate of its placed netlist's equivalence to the RTL (10 s each), and their failing cases
+show that a netlist with one gate changed fails the replay. Before that, CI on this machine kind failed at the
+equivalence search: on commit fbbe618 release 2.0's netlist (21 of 22 steps passed), and on commit 402a525 both
+netlists (20 of 22). `tb/pending` is empty.
 
 The compact derivative is closed at every target of its configuration on its first routed layout: the floorplan study
 chose the check-state towers west and the sign memories east (design review cases C1 and C2), the grid kept its kind
@@ -89,16 +92,18 @@ Release 2.0 is commit 657571c (run `release-4acd300`, runs/speed_grade.rst); rel
 (run `release-fad812c`, runs/release.rst) and 8c24168 (run `release-8c24168`, runs/eco.rst), each rebuilt with
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of its commit.
 
-Open points. None of them fails a limit of the specification; the first is a CI miss, listed in `tb/pending`:
+Open points. None of them fails a limit of the specification:
 
-- **Miss: CI's equivalence steps.** The equivalence check of a placed netlist (`make equivalence`, a CI step on each
-  layout) does not search the same way from run to run. On the machine that built the derivative, every CI run passed
-  both equivalence steps. On the machine of the release run it proved release 2.0's placed netlist in 2 of 11 searches
-  (85 s each) and the compact one in 1 of 4 (82 s). The other searches ended with no answer, and so did one search of
-  the synthesized netlist itself. An undecided search counts as a failure. The step now runs up to three searches of
-  300 s each, and CI on commit 402a525 failed both equivalence steps that way. No difference was ever found, and
-  sign-off's own equivalence and RTL checks passed in every whole run. The jobs tried and their results are in
-  tools/README.rst.
+- **The equivalence step rests on kept certificates.** The equivalence checker's search of a placed netlist against
+  the RTL ends with no answer in most searches on this machine kind: 24 of 28 on the evening of 2026-12-21, some of
+  them with other settings, and 9 of 11 and 3 of 4 on the afternoon of the release run; on the machine that built the
+  derivative every CI search passed. `make equivalence`
+  therefore replays the certificate that a passing search kept for each layout (`tools/equivalence/`); the checker
+  accepts it only for the same reference and netlist. Any change of the RTL, the synthesis or the placement gives a
+  new netlist, whose proof again rests on the search (up to three searches of 300 s, where an undecided one fails the
+  step) until a passing search's certificate is kept with `make equivalence-keep`. The jobs tried to make the search
+  reliable and their results are in tools/README.rst. Sign-off's own equivalence and RTL checks passed in every whole
+  run.
 - The worst setup path at 1.2 GHz, `out_ready` to `out_last`, has 20.3 ps. The 550 ps budget on `out_ready` is the
   specification's, so the top must keep to it; a flat timing of the top can read this path a few ps worse.
 - Memory timing, power, latency and drop figures rest on the memories' typical-only views, the specification's memory
@@ -156,7 +161,7 @@ from committed files. Layout targets take `LAYOUT=compact` for the compact deriv
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage and mutants at 1.0 GHz; lock, design and bench at 1.2 GHz; lock and design of the compact derivative), the weight queue run's and the exception check's failing cases, a four-state reset run and its failing case, and for each layout the flow through placement with its checks, equivalence, the early sign-off of its configurations and the floorplan, cell and view checks' failing cases |
+| `bash .ci/run` | The CI test: model tests, sign-off's checks on the sources (lock, design, bench, coverage and mutants at 1.0 GHz; lock, design and bench at 1.2 GHz; lock and design of the compact derivative), the weight queue run's and the exception check's failing cases, a four-state reset run and its failing case, and for each layout the flow through placement with its checks, equivalence by the kept certificate and its failing case, the early sign-off of its configurations and the floorplan, cell and view checks' failing cases |
 | `make bench` | The 12 testbench runs on the RTL |
 | `make model-test`, `make cases` | The reference model's tests; the testbench's vectors from the model |
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
