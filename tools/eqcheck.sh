@@ -83,12 +83,14 @@ if [ -n "$kept" ] && [ -f "$kept" ]; then
   echo "eqcheck: checking the kept certificate $kept"
   mkdir -p in/kept
   xz -dc "$kept" | tar xf - -C in/kept
-  if [ -f "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5" ]; then
-    if cmp -s inputs.md5 "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5"; then
+  # The checksums only tell the reader; the checker decides
+  kept_md5=${kept%.tar.xz}.md5
+  if [ -f "$kept_md5" ]; then
+    if cmp -s inputs.md5 "$kept_md5"; then
       echo "eqcheck: the inputs are those the certificate was kept for"
     else
       echo "eqcheck: the inputs differ from those the certificate was kept for:"
-      diff "$(dirname "$kept")/$(basename "$kept" .tar.xz).md5" inputs.md5 || true
+      diff "$kept_md5" inputs.md5 || true
     fi
   fi
   status=0
