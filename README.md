@@ -169,6 +169,7 @@ from committed files. Layout targets take `LAYOUT=compact` for the compact deriv
 | `make handoff`, `make check-views` | The hand-off views (GDS, LEF, netlist, SPEF, clock report, and Liberty views and constraints for each grade), and their reading against each grade's budgets and sign-off; with `LAYOUT=compact`, the derivative's views under the cell name `ldpc_decoder_compact` |
 | `make LAYOUT=compact compare-floorplan PLAN=checks-west` | The floorplan figures at global placement of one arrangement (`signs-west` is the other) |
 | `make bench-bad` | The weight queue run against three wrong designs |
+| `make equivalence`, `make equivalence-bad`, `make equivalence-keep` | The placed netlist's equivalence to the RTL, by the layout's kept certificate or else a search (`LAYOUT=compact` for the derivative); the replay's failing case on a netlist with one gate changed; keeping a passing search's certificate (tools/README.rst) |
 | `make eco`, `make eco-check-exceptions` | A functional ECO on the routed layout from patches in `eco/` with its own configuration, and its frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
 | `scripts/drop_map.py` | The worst drop in each 20 um square, from sign-off's static drop analysis of a rail |
