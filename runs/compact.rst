@@ -256,6 +256,11 @@ to 20:21 UTC. All 24 steps passed; the equivalence steps' lines of its log are k
     -- signoff-early-compact passed in 281 s
     24 passed, 0 failed
 
+Run ``ci-adf7b99``: the same on commit adf7b99, the head after the equivalence step's last change, 20:27 to 20:50
+UTC with nothing else running. All 24 steps passed, in 1,390 s of steps (23 min); the equivalence steps took 10 and
+7 s, their failing cases 6 and 4 s, the early sign-offs 424 s (both grades) and 181 s (compact), and sign-off's
+checks on the sources 395, 77 and 10 s.
+
 Each failing case turns the placed netlist's first two-input AND gate into an OR gate and replays the kept
 certificate with no search: the checker refused the certificate on both layouts, and the step failed as it must. The
 step's proof of a changed netlist rests on the search again until a new certificate is kept (README, open points).

@@ -75,8 +75,10 @@ folder, and CI runs `signoff lock`), and every own check passed on both layouts;
 which changes a layout or a sign-off result. The commits after release 2.1 change only the equivalence step (its
 script, its kept certificates in `tools/equivalence/`, two make targets and CI) and the records.
 
-CI (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit 2b7df1b, in 29 min on the
-machine kind of the release run (run `ci-2b7df1b`, runs/compact.rst, Equivalence in CI). The equivalence steps replay
+CI (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit adf7b99 in 23 min (run
+`ci-adf7b99`), and on commit 2b7df1b in 29 min beside another job (run `ci-2b7df1b`), both on the machine kind of the
+release run (runs/compact.rst, Equivalence in CI). That is over the 20 minutes or so that the derivative's issue asked
+for; no step was moved to `make signoff`, and the early sign-offs of the three configurations take 10 of the 23 min. The equivalence steps replay
 each layout's kept certificate of its placed netlist's equivalence to the RTL (10 s each), and their failing cases
 show that a netlist with one gate changed fails the replay. Before that, CI on this machine kind failed at the
 equivalence search: on commit fbbe618 release 2.0's netlist (21 of 22 steps passed), and on commit 402a525 both
