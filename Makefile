@@ -254,8 +254,17 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the check failed on the $(LAYOUT) layout's bad case and moved outline, as it must"
 
 # Sign-off's early checks on the placed design, for each configuration of the layout
+# The early runs of a layout's configurations read the same DEF and write
+# their own folders, so they run side by side; each log is printed whole
+# once all have ended, and any failure fails the target
 early: $(RESULTS)/3_place.def
-	@status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config --early $< || status=1; done; exit $$status
+	@mkdir -p $(BUILD)
+	@status=0; pids=""; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --early $< > $(BUILD)/early_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(BUILD)/early_$$(basename $$config .toml).log; done; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
