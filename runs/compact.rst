@@ -261,6 +261,11 @@ UTC with nothing else running. All 24 steps passed, in 1,390 s of steps (23 min)
 7 s, their failing cases 6 and 4 s, the early sign-offs 424 s (both grades) and 181 s (compact), and sign-off's
 checks on the sources 395, 77 and 10 s.
 
+Run ``ci-a6eb299``: the same on commit a6eb299, where the early sign-offs of a layout's configurations run side by
+side, 21:02 to 21:18 UTC with nothing else running. All 24 steps passed, in 985 s of steps (16 min): the early
+sign-offs 202 s (both grades) and 187 s (compact), the equivalence steps 6 and 7 s, their failing cases 4 s each, and
+sign-off's checks on the sources 301, 48 and 11 s.
+
 Each failing case turns the placed netlist's first two-input AND gate into an OR gate and replays the kept
 certificate with no search: the checker refused the certificate on both layouts, and the step failed as it must. The
 step's proof of a changed netlist rests on the search again until a new certificate is kept (README, open points).
