@@ -103,7 +103,8 @@ Open points. None of them fails a limit of the specification:
   therefore replays the certificate that a passing search kept for each layout (`tools/equivalence/`); the checker
   accepts it only for the same reference and netlist. Any change of the RTL, the synthesis or the placement gives a
   new netlist, whose proof again rests on the search (up to three searches of 300 s, where an undecided one fails the
-  step) until a passing search's certificate is kept with `make equivalence-keep`. The jobs tried to make the search
+  step) until a passing search's certificate is kept with `make equivalence-keep`. The two certificates take 11 MB,
+  packed, in the repository. The jobs tried to make the search
   reliable and their results are in tools/README.rst. Sign-off's own equivalence and RTL checks passed in every whole
   run.
 - The worst setup path at 1.2 GHz, `out_ready` to `out_last`, has 20.3 ps. The 550 ps budget on `out_ready` is the
