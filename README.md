@@ -96,15 +96,14 @@ Release 2.0 is commit 657571c (run `release-4acd300`, runs/speed_grade.rst); rel
 
 Open points. None of them fails a limit of the specification:
 
-- **The equivalence step rests on kept certificates.** The equivalence checker's search of a placed netlist against
-  the RTL ends with no answer in most searches on this machine kind: 24 of 28 on the evening of 2026-12-21, some of
-  them with other settings, and 9 of 11 and 3 of 4 on the afternoon of the release run; on the machine that built the
-  derivative every CI search passed. `make equivalence`
-  therefore replays the certificate that a passing search kept for each layout (`tools/equivalence/`); the checker
-  accepts it only for the same reference and netlist. Any change of the RTL, the synthesis or the placement gives a
-  new netlist, whose proof again rests on the search (up to three searches of 300 s, where an undecided one fails the
-  step) until a passing search's certificate is kept with `make equivalence-keep`. The two certificates take 11 MB,
-  packed, in the repository. The jobs tried to make the search
+- **The equivalence step rests on kept certificates.** The equivalence checker's search of a placed netlist against the
+  RTL ends with no answer in most searches on this machine kind: 24 of 28 on the evening of 2026-12-21, some of them
+  with other settings, and 9 of 11 and 3 of 4 on the afternoon of the release run; on the machine that built the
+  derivative every CI search passed. `make equivalence` therefore replays the certificate that a passing search kept for
+  each layout (`tools/equivalence/`); the checker accepts it only for the same reference and netlist. Any change of the
+  RTL, the synthesis or the placement gives a new netlist, whose proof again rests on the search (up to three searches
+  of 300 s, where an undecided one fails the step) until a passing search's certificate is kept with `make
+  equivalence-keep`. The two certificates take 11 MB, packed, in the repository. The jobs tried to make the search
   reliable and their results are in tools/README.rst. Sign-off's own equivalence and RTL checks passed in every whole
   run.
 - The worst setup path at 1.2 GHz, `out_ready` to `out_last`, has 20.3 ps. The 550 ps budget on `out_ready` is the
