@@ -213,7 +213,8 @@ equivalence-keep:
 # The kept certificate must not pass a changed netlist: the first two-input
 # AND gate of the placed netlist becomes an OR gate, and the replay, with no
 # search after it, must end without a pass and say that the checker did not
-# accept the certificate
+# accept the certificate, with the checker's refusal (exit 2) and not a
+# crash, a refused job or a missing file
 equivalence-bad: $(RESULTS)/3_3_place_gp.v
 	test -f $(EQUIV_KEPT)
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
@@ -221,7 +222,7 @@ equivalence-bad: $(RESULTS)/3_3_place_gp.v
 	! cmp -s $< $(EQUIV_BAD_DIR)/net.v
 	env EQUIV_SEARCH=0 $(EQUIV_CHECK) $(EQUIV_BAD_DIR)/net.v $(SYNTH_DIR)/stages $(EQUIV_BAD_DIR)/work \
 	  > $(EQUIV_BAD_DIR)/report.txt 2>&1; test $$? -ne 0
-	grep -q "the kept certificate was not accepted" $(EQUIV_BAD_DIR)/report.txt
+	grep -q "the kept certificate was not accepted (exit 2)" $(EQUIV_BAD_DIR)/report.txt
 	@echo "equivalence-bad: the kept certificate did not pass the changed netlist, as it must"
 
 $(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
@@ -253,10 +254,10 @@ check-floorplan-bad:
 	  { echo "missed: an outline of the frozen shape off its size"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on the $(LAYOUT) layout's bad case and moved outline, as it must"
 
-# Sign-off's early checks on the placed design, for each configuration of the layout
-# The early runs of a layout's configurations read the same DEF and write
-# their own folders, so they run side by side; each log is printed whole
-# once all have ended, and any failure fails the target
+# Sign-off's early checks on the placed design, for each configuration of the
+# layout. The runs read the same DEF and write their own folders, so they run
+# side by side; each log is printed whole once all have ended, and any
+# failure fails the target
 early: $(RESULTS)/3_place.def
 	@mkdir -p $(BUILD)
 	@status=0; pids=""; for config in $(SIGNOFF_CONFIGS); do \
