@@ -266,6 +266,9 @@ side, 21:02 to 21:18 UTC with nothing else running. All 24 steps passed, in 985 
 sign-offs 202 s (both grades) and 187 s (compact), the equivalence steps 6 and 7 s, their failing cases 4 s each, and
 sign-off's checks on the sources 301, 48 and 11 s.
 
+Run ``ci-70b148f``: the same on commit 70b148f, whose failing cases count only the checker's refusal of the
+certificate, 21:21 to 21:38 UTC. All 24 steps passed, in 1,022 s of steps (17 min).
+
 Each failing case turns the placed netlist's first two-input AND gate into an OR gate and replays the kept
 certificate with no search: the checker refused the certificate on both layouts, and the step failed as it must. The
 step's proof of a changed netlist rests on the search again until a new certificate is kept (README, open points).

@@ -76,13 +76,14 @@ which changes a layout or a sign-off result. The commits after release 2.1 chang
 script, its kept certificates in `tools/equivalence/`, two make targets and CI), the early sign-off target, which now
 runs a layout's configurations side by side, and the records.
 
-CI (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit a6eb299 in 16 min (run
-`ci-a6eb299`), on the machine kind of the release run; earlier runs on commits adf7b99 (23 min, the early sign-offs of
-the two grades one after the other) and 2b7df1b (29 min, beside another job) passed every step too (runs/compact.rst,
-Equivalence in CI). The equivalence steps replay each layout's kept certificate of its placed netlist's equivalence to
-the RTL (under 10 s each), and their failing cases show that a netlist with one gate changed fails the replay. Before
-that, CI on this machine kind failed at the equivalence search: on commit fbbe618 release 2.0's netlist (21 of 22 steps
-passed), and on commit 402a525 both netlists (20 of 22). `tb/pending` is empty.
+CI (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit 70b148f in 17 min (run
+`ci-70b148f`) and on commit a6eb299 in 16 min (run `ci-a6eb299`), on the machine kind of the release run; earlier runs
+on commits adf7b99 (23 min, the early sign-offs of the two grades one after the other) and 2b7df1b (29 min, beside
+another job) passed every step too (runs/compact.rst, Equivalence in CI). The equivalence steps replay each layout's
+kept certificate of its placed netlist's equivalence to the RTL (under 10 s each), and their failing cases show that a
+netlist with one gate changed fails the replay. Before that, CI on this machine kind failed at the equivalence search:
+on commit fbbe618 release 2.0's netlist (21 of 22 steps passed), and on commit 402a525 both netlists (20 of 22).
+`tb/pending` is empty.
 
 The compact derivative is closed at every target of its configuration on its first routed layout: the floorplan study
 chose the check-state towers west and the sign memories east (design review cases C1 and C2), the grid kept its kind
