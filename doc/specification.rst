@@ -150,6 +150,38 @@ project writes one from the LEF and Liberty pins. A read of a row in the cycle t
 (X in a four-state simulator). The kit's single-port models OR a write into the old word, so the project's models
 replace the word. A read with ``ce_in`` low leaves ``rd_out`` unchanged.
 
+Memory clock gating
+-------------------
+
+Each wrapper gates each memory clock pin through ``ldpc_clock_gate``, enabled by the same net as that port's enable, so
+a port can never be enabled while its clock is stopped. The test enable is ``scan_en``, as for the block's other gates,
+so in mode ``shift`` every memory clock runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Memory
+     - Gated pin
+     - Enable
+   * - Check state
+     - ``rclk``
+     - ``read_enable``: the loop's read at stage 0 (``ctrl_r0.valid``)
+   * - Check state
+     - ``wclk``
+     - ``write_enable``: the loop's write-back at stage 9 (``ctrl_r8.valid``)
+   * - Edge signs and decisions
+     - ``clk``
+     - ``enable``: the loop's read, the loop's write, or the output's granted read of that bank and part
+   * - Channel LLRs
+     - ``clk``
+     - ``enable``: the decoded slot's read at stage 0, or the loading slot's write from the transposer
+
+A stopped memory keeps its last read word in the project's models, but the kit's model of a clocked memory with its
+enable low gives unknown data, so no unit may use read data except in the cycle after its read. The loop registers
+the check-state, sign and LLR words at stage 1 and uses them only behind a valid stage 1, and the output unit
+registers its sign word in the cycle after its grant and uses it only behind ``read_pending``.
+
 Check-state loop
 ================
 
@@ -513,6 +545,58 @@ its slot (65% starting utilization) with the same pins at their heights. It keep
 clock structure and the scan flow of the release layout, and its own drop is limited to 1.14% per rail, so that a top
 grid of release 1.1's kind, carrying 1.22 times the current density in the smaller slot, keeps the path from the bump
 within 3%.
+
+Power
+=====
+
+The memories' Liberty views charge every edge of a memory clock pin whether or not the port is enabled, about
+2.69 mW a pin at 1.0 GHz, so the gating above saves power in every cycle in which a port is idle. In the workload,
+with frames of 3,930 cycles, the 34 memory clock pins are idle about 5.3 pin-cycles a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 20 18
+
+   * - Memories
+     - Clock pins
+     - Active share
+     - Idle pins a cycle
+     - Saving at 1.0 GHz
+   * - Check state, read and write
+     - 24
+     - about 0.99 each
+     - about 0.3
+     - about 0.7 mW
+   * - Edge signs and decisions
+     - 6
+     - 2.27 of 6 a cycle
+     - 3.7
+     - about 10.0 mW
+   * - Channel LLRs, decoded slot
+     - 2
+     - about 0.99
+     - 0.02
+     - small
+   * - Channel LLRs, loading slot
+     - 2
+     - 1,296 of 3,930
+     - 1.3
+     - about 3.6 mW
+   * - All
+     - 34
+     -
+     - about 5.3
+     - about 14 mW
+
+The sign memories' active share counts the loop's read and write and the output's 1,152 reads a frame. The expected
+workload power is therefore at most 163 mW at 1.0 GHz in either slot and 195 mW at 1.2 GHz, with about 3 mW left for
+the gates, their enable wiring and the changed tree. These figures are estimates, because the memory power rests on
+the memories' Liberty views and the specification's per-memory estimates.
+
+With no frame in flight all 34 memory clocks stop. A configured decoder that waits for data, with the clock running,
+then draws its flops, clock tree and leakage, estimated at 25 mW at 1.0 GHz and the typical corner. The idle power is
+measured from reset through a configuration packet and the schedule planner's run that follows it, over the next
+2,000 idle cycles, and must stay at or below 30 mW.
 
 References
 ==========

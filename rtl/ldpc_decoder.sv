@@ -218,6 +218,7 @@ module ldpc_decoder
     for (genvar n = 0; n < RF_PARTS; n++) begin : g_check_part
       ldpc_check_ram u_check_ram (
         .clk,
+        .test_enable(scan_en),
         .read_enable(ctrl_r0.valid),
         .read_row(ctrl_r0.rf_row[i]),
         .read_data(rf_rdata[i][64*n +: 64]),
@@ -260,6 +261,7 @@ module ldpc_decoder
 
       ldpc_sign_ram u_sign_ram (
         .clk,
+        .test_enable(scan_en),
         .enable(loop_read || loop_write || output_read),
         .write_enable(loop_write),
         .row,
@@ -320,6 +322,7 @@ module ldpc_decoder
     for (genvar h = 0; h < 2; h++) begin : g_llr_half
       ldpc_llr_ram u_llr_ram (
         .clk,
+        .test_enable(scan_en),
         .enable(llr_read[s] || llr_write[s]),
         .write_enable(llr_write[s]),
         .row(llr_write[s] ? llr_row : llr_row_r0),

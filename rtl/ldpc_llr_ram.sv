@@ -2,6 +2,7 @@
 
 module ldpc_llr_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [10:0] row,
@@ -14,8 +15,18 @@ module ldpc_llr_ram (
   logic [38:0] word;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fakeram7_2048x39 u_macro (
+  logic memory_clk;
+
+  // Gate the clock with the port's enable
+  ldpc_clock_gate u_gate (
     .clk,
+    .enable,
+    .test_enable,
+    .gated_clk(memory_clk)
+  );
+
+  fakeram7_2048x39 u_macro (
+    .clk(memory_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(row),
