@@ -170,17 +170,34 @@ delay and taps each gate early enough to balance its registers against the other
 call from the distribution point, the gated branches came out up to 100 ps late, and the flops spread over 95 ps at
 the slow corner.
 
-Memory taps
------------
+Memory clock gates and taps
+---------------------------
 
-The memory clock pins are taken off the clock before the tree is built, so the tree builder neither balances them as
-flops nor puts them on a macro tree of their own. After the tree is built, each pin is hung on it again. For each pin
-the flow finds the flops that it exchanges data with (the fan-in registers of its inputs and the fan-out registers of
-its outputs), takes their mean arrival at the slow corner, and subtracts the memory's modeled internal latency. That
-is the pin's target arrival. It then picks a net of the tree within 80 um whose arrival, plus a ``BUFx12f`` tap buffer
-and the wire to the pin, is nearest the target, and puts the tap buffer beside that net's driver, so that the tree sees
-one short stub. Nets that feed clock gates are never taken, because they carry the early taps of the gated trees. A
-second pass moves each tap once, with the arrivals and buffer delays measured after the first.
+Each memory clock pin is driven by its own clock gate in the memory wrapper (tetouan-ldpc specification, Memory clock
+gating). A gate of the wrapper's size (``ICGx2``) driving the 25 fF of a memory clock pin directly would give about
+96 ps of slew, over the 60 ps limit, and about 81 ps of delay at SS, so each gate drives a ``BUFx12f`` tap buffer
+beside it, which drives the wire to the memory pin.
+
+The 34 memory clock gates are taken off the clock before the tree is built, so the tree builder neither balances the
+memory pins behind them as flops nor builds gated trees for them. Left to the tree builder, a memory pin would be
+balanced as a register with no internal latency, and a channel memory's array clock would land about 92 ps after its
+flops. After the tree is built, each gate is hung on it again. For each memory pin the flow finds the flops that it
+exchanges data with (the fan-in registers of its inputs and the fan-out registers of its outputs), takes their mean
+arrival at the slow corner, and subtracts the memory's modeled internal latency. That is the pin's target arrival. The
+points where a gate can be hung are the driver of each tree net and each tree buffer that the net feeds, so that a
+memory far from a net's driver can still take that net near one of its buffers. The flow picks the point within
+80 um whose arrival, plus the gate, the tap buffer and the wire to the pin, is nearest the target, and places the gate
+there and the tap buffer beside it, so that the tree sees one short stub. Nets that feed the registers' clock gates are
+never taken, because they carry the early taps of the gated trees. Two more passes move each gate with the flops'
+arrivals, the gate and buffer delays and the wire resistance as measured after the pass before. The gates load the
+upper tree nets, so the flops' arrivals move by up to 15 ps between passes, and the wire from a tap buffer to its pin
+times at about 0.036 kohm/um with the placement estimate, nearly twice the M5 value, so both are measured rather than
+assumed. The stage writes each memory's gate, tap buffer and arrival, at SS and FF, to ``macro_taps.txt``, and the
+clock report gives them for the final layout.
+
+Because the gate is clocked earlier than its memory pin by its own delay, the tap buffer's and the wire's, the paths
+that bring a port's enable to its gate are a timing class of their own. The stage reports of placement and of the tree
+list their worst paths.
 
 Memory latency
 --------------

@@ -102,6 +102,43 @@ foreach inst [get_cells -filter "ref_name =~ fake*"] {
 line "worst is the largest gap from pin plus latency to one of the flops; the limit is [dict get $limits macro]."
 line ""
 
+# Gate and tap buffer in front of each memory clock pin
+line "Memory clock gates: the gate and tap buffer that drive each memory clock pin, arrival at the gate and at the pin"
+line [format "%-56s %-4s %-70s %-14s %7s %7s %7s %7s  %s" memory pin gate "tap buffer" "gate ss" "pin ss" "gate ff" "pin ff" verdict]
+foreach inst [get_cells -filter "ref_name =~ fake*"] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  foreach {pin_name pattern_in pattern_out} $::clock_groups {
+    set iterm [$db_inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    set gate ""
+    set buffer ""
+    set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      set first [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+      if {$first ne "NULL" && [string match ICG* [[[$first getInst] getMaster] getName]]} { set gate [$first getInst] }
+    }
+    set pin [get_pins [get_full_name $inst]/$pin_name]
+    if {$gate eq ""} {
+      line [format "%-56s %-4s %-70s %-14s %7s %7s %7s %7s  %s" [get_full_name $inst] $pin_name - - - - - - [verdict 0]]
+      continue
+    }
+    set gate_pin [get_pins [$gate getName]/CLK]
+    set times {}
+    foreach corner $corners {
+      set gate_window [clock_window $gate_pin $corner]
+      if {$gate_window eq ""} { error "no clock arrival at [get_full_name $gate_pin]" }
+      lassign [dict get $arrival $corner [get_full_name $pin]] early late
+      lappend times [expr {[tcl::mathop::+ {*}$gate_window] / 2.0}] [expr {($early + $late) / 2.0}]
+    }
+    line [format "%-56s %-4s %-70s %-14s %7.1f %7.1f %7.1f %7.1f  %s" [get_full_name $inst] $pin_name \
+      [$gate getName] [$buffer getName] {*}$times [verdict 1]]
+  }
+}
+line "Each memory clock pin must be driven by a tap buffer behind a clock gate."
+line ""
+
 # Registers on port paths against the mean arrival
 set port_flops {}
 foreach pin [get_fanout -from [all_inputs] -endpoints_only] {

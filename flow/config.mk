@@ -45,8 +45,9 @@ export TNS_END_PERCENT = 100
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R \
   *DFF*_ASAP7_75t_SL
 
-# Clock tree: own trunk to the loop band, tree below it, memories hung on
-# it afterwards, then timing repair against the port budgets of the tree
+# Clock tree: own trunk to the loop band, tree below it, each memory's clock
+# gate hung on it afterwards with a tap buffer behind it, then timing repair
+# against the port budgets of the tree
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts_trunk.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -58,7 +59,10 @@ export CLOCK_TREE_SKEW = 40
 export MACRO_TAP_CELL = BUFx12f_ASAP7_75t_SL
 export MACRO_TAP_REACH = 80
 export MACRO_TAP_DELAY = 25
-export MACRO_TAP_WIRE_RES = 0.0193
+export MACRO_GATE_DELAY = 25
+export MACRO_TAP_BUSY_COST = 2
+export MACRO_TAP_PASSES = 3
+export MACRO_TAP_WIRE_RES = 0.036
 export MACRO_TAP_WIRE_CAP = 0.172
 export MACRO_TAP_PIN_CAP = 25
 export MACRO_LATENCY_TCL = $(LAYOUT_BUILD)/clock/macro_latency.tcl

@@ -6,18 +6,25 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
-# Take the memory clock pins off the clock; they are hung on the tree later
-set macro_pins 0
+# Take the memory clock gates off the clock; each is hung on the tree later
+# at a net that lands its memory's array clock on the memory's flops
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-    if {[$iterm getNet] eq "NULL"} continue
-    $iterm disconnect
-    incr macro_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "clock: [$inst getName]/[[$iterm getMTerm] getName] is unconnected" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "clock: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    [$gate findITerm CLK] disconnect
+    lappend memory_gates [$gate getName]
   }
 }
-puts "clock: took $macro_pins memory clock pins off the clock"
+puts "clock: took [llength $memory_gates] memory clock gates off the clock"
 
 # Find the flops' median position
 set xs {}
@@ -113,6 +120,7 @@ set_dont_touch [get_nets $trunk_names]
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] in $memory_gates} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }

@@ -61,5 +61,14 @@ report_class "out_ready" -from [get_ports out_ready]
 report_class "output stream" -to [get_ports {out_valid out_last out_data[*]}]
 report_class "scan_out" -to [get_ports {scan_out[*]}]
 report_class "reset" -from [get_ports rst_n]
+set memory_gates [get_pins -quiet {*u_check_ram.u_*_gate.u_cell/ENA *u_sign_ram.u_gate.u_cell/ENA *u_llr_ram.u_gate.u_cell/ENA}]
+report_class "memory clock enable" -to $memory_gates
+
+# Worst paths into the memory clock gates
+puts "memory clock enable ([llength $memory_gates] gates)"
+foreach path [find_timing_paths -to $memory_gates -path_delay max -group_path_count 12 -endpoint_path_count 1] {
+  puts [format "%8.1f  %-60s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
