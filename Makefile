@@ -298,6 +298,9 @@ $(CLOCK_DIR)/clock_%.txt: $(RESULTS)/%.odb flow/clock_report.tcl flow/stage_corn
 # Verification
 include verify.mk
 
+# Idle power of the routed layout
+include power.mk
+
 # Functional ECO on the routed layout, from patches in eco/
 include eco.mk
 include eco_layout.mk
@@ -362,7 +365,7 @@ signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in check-cells check-final-floorplan clock-report scan-sim xcheck; do \
+	for check in check-cells check-final-floorplan clock-report scan-sim xcheck idle-power; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check ($(LAYOUT))"; \
 	  else echo "FAIL  $$check ($(LAYOUT))"; status=1; fi; \
 	done; \
