@@ -2,13 +2,13 @@
 
 # The routed layout of LAYOUT, or the results folder of another build
 IDLE_RESULTS ?= $(RESULTS)
-IDLE_DIR := $(BUILD)/idle_power$(LAYOUT_SUFFIX)
+IDLE_DIR ?= $(BUILD)/idle_power$(LAYOUT_SUFFIX)
 IDLE_NETLIST := $(IDLE_DIR)/6_final.v
 IDLE_BENCH := scripts/idle_power_tb.sv
 IDLE_VCD := $(IDLE_DIR)/window.vcd
 IDLE_CYCLES ?= 2000
 IDLE_LIMIT_MW ?= 30
-IDLE_PERIOD_NS := 1.0
+IDLE_PERIOD_NS ?= 1.0
 IDLE_THREADS ?= 4
 
 .PHONY: idle-power
@@ -30,7 +30,7 @@ idle-power: $(IDLE_NETLIST) $(SCAN_CELLS) $(IDLE_BENCH) flow/idle_power.tcl flow
 	@rm -f $(IDLE_VCD) $(IDLE_DIR)/power.txt
 	@printf '%s\n' $(SCAN_CELLS) $(SCAN_MEMORIES) $(IDLE_NETLIST) $(IDLE_BENCH) > $(IDLE_DIR)/sim.f
 	@echo "idle-power: simulating the netlist through a configuration packet and $(IDLE_CYCLES) idle cycles"
-	@$(GATE_SIM) -f $(IDLE_DIR)/sim.f --top idle_power_tb +vcd=$(abspath $(IDLE_VCD)) +idle_cycles=$(IDLE_CYCLES) \
+	@$(GATE_SIM) -f $(IDLE_DIR)/sim.f --top idle_power_tb +vcd=$(abspath $(IDLE_VCD)) +idle_cycles=$(IDLE_CYCLES) +period_ns=$(IDLE_PERIOD_NS) \
 	  > $(IDLE_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -E "^(planner done|window|BENCH)" $(IDLE_DIR)/sim.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(IDLE_DIR)/sim.log)" = "BENCH PASS" ] && [ -s $(IDLE_VCD) ] \

@@ -8,7 +8,9 @@ design's own hazards. A second reading of the plan later added cases 8 to 11, an
 its constraints and its hand-off views after the RTL freeze added cases 12 to 16. Cases E1 to E5 cover the ECO of
 release 1.1, which adds the syndrome weight to the status word of the signed-off release 1.0 layout. Cases S1 to S8
 cover the 1.2 GHz grade, a new layout of release 1.1's function on the same footprint, signed off at both grades.
-Cases C1 to C5 cover the compact derivative, a new layout of release 2.0's sources in a slot 160.92 um wide. Each
+Cases C1 to C5 cover the compact derivative, a new layout of release 2.0's sources in a slot 160.92 um wide. Cases
+P1 to P4 cover the memory clock gating of release 3.0, which gates each of the 34 memory clock pins with its port's
+enable and builds both layouts again. Each
 row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test
 names are the bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1
 to E5 were those of the ECO's patched testbench and cases, which are now the bench and cases of the design.
@@ -271,3 +273,42 @@ to E5 were those of the ECO's patched testbench and cases, which are now the ben
        keeps ``ldpc_decoder``.
      - ``make LAYOUT=compact check-views``, which reads the cell name of every view, the outline and the pins, and
        its failing case ``check-views-bad``.
+   * - P1
+     - The released tree scripts undo the gates. The trunk script takes every ``clk``, ``rclk`` and ``wclk`` memory pin
+       off its net before the tree, and the finishing script ties each to a tap buffer on the ungated tree, so the 34
+       gates drive nothing: the workload stays near 174 mW and idle near 112 mW while the bench still passes. Left to
+       the tree builder instead, a gated memory pin is balanced as a register with no internal latency, and a channel
+       memory's array clock lands about 92 ps after its flops.
+     - high
+     - The taps move from the memory pins to the gates. The trunk script takes each memory clock gate off the clock,
+       and the finishing script hangs it at the tree point that lands its memory's array clock on the memory's flops,
+       with a tap buffer behind it.
+     - Sign-off's power of each configuration against its goal; ``make idle-power`` on both layouts; the clock
+       report's table of memory clock gates, which fails a memory pin that is not driven through a tap buffer behind
+       a clock gate (runs/power.rst).
+   * - P2
+     - The wrapper's gate is too weak for a memory clock pin. An ``ICGx2`` driving 25 fF directly gives about 96 ps of
+       slew at TT, over sign-off's 60 ps, and about 81 ps of delay at SS, which moves the slot 1 channel memories to
+       about 92 ps from their flops.
+     - high
+     - The gate sits at its tree point and drives a ``BUFx12f`` tap buffer, which drives the wire to the memory pin.
+       The gate adds about 24 ps at SS, so the tree points include each tree buffer's input as well as each net's
+       driver, which gives the far memories earlier points within reach.
+     - Sign-off's clocks and electrical checks; the clock report's memory-to-flop gaps for all 34 pins at SS and FF
+       (runs/power.rst).
+   * - P3
+     - The new RTL voids both kept equivalence certificates. CI's replay refuses them for the new netlists and falls
+       back to searches that end undecided most of the time on this machine kind.
+     - medium
+     - Every landing that changes a placed netlist carries the certificates of passing searches of both new netlists,
+       in a commit of its own, run before the landing.
+     - CI's equivalence steps replaying the new certificates, and ``equivalence-bad`` on each layout
+       (runs/power.rst, Equivalence).
+   * - P4
+     - The idle window held the planner. A configuration packet restarts the schedule planner for up to 1,312 cycles,
+       so up to 66% of a 2,000-cycle window after the packet is planner activity.
+     - low
+     - The idle window starts once ``in_ready`` rises after the packet, which it does only when the planner has
+       finished, and the bench fails if it has not risen within 1,314 cycles.
+     - ``make idle-power`` on release 2.1's layouts (111.78 and 111.63 mW, failing) and on release 3.0's, with the
+       window printed (runs/power.rst).

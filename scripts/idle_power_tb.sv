@@ -1,10 +1,17 @@
 // Idle power bench
 
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module idle_power_tb;
 
-  localparam real PERIOD_NS = 1.0;
+  // Take the grade's period from the command line, before any process runs
+  function automatic real period_from_args();
+    real period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    return period;
+  endfunction
+
+  real PERIOD_NS = period_from_args();
   localparam int RESET_CYCLES = 6;
   localparam int PLANNER_CYCLES = 1312;
   // One cycle for where the count starts and one for the registered in_ready
