@@ -231,6 +231,39 @@ The layout times ``scan_en`` with ten functional cycles for setup for the same r
 Power
 =====
 
+Every memory clock pin is gated with its port's enable, so the memories draw clock power only in the cycles in which
+they are read or written, and a decoder with no frame in flight draws its flops, clock tree and leakage alone. Budget
+each decoder of your controller with these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Grade and slot
+     - Workload
+     - Idle
+     - Source
+   * - 1.0 GHz, release footprint
+     - 148.5 mW
+     - 19.5 mW
+     - sign-off power of ``ldpc_decoder``; ``make idle-power``
+   * - 1.2 GHz, release footprint
+     - 177.4 mW
+     - 22.8 mW
+     - sign-off power of ``ldpc_decoder_1200``; ``make idle-power IDLE_PERIOD_NS=0.833``
+   * - 1.0 GHz, compact slot
+     - 148.9 mW
+     - 19.9 mW
+     - sign-off power of ``ldpc_decoder_compact``; ``make LAYOUT=compact idle-power``
+
+The workload is the bench's sustained run of frames that converge in three flipping iterations, 3,930 cycles a frame,
+at the typical corner with the final parasitics. It counts the memories at their Liberty power plus the
+specification's power estimate of each memory (45 mW at 1.0 GHz, 54 mW at 1.2 GHz), which is counted whatever the
+memory does. Idle is a configured decoder that waits for data with the clock running, over 2,000 cycles after the
+planner has finished, at the typical corner, with the memories at their Liberty power alone, since none of them is
+accessed. The memory figures rest on typical-only views and on those estimates, so every figure here is an estimate.
+Release 2.1 drew 173.6 mW, 207.6 mW and 173.8 mW on the workload and about 112 mW idle at 1.0 GHz.
+
 The supply pins are the M9 straps, 35 of VDD and 36 of VSS, each 1.6 um wide at a pitch of 5.4 um, so a VDD and a
 VSS strap lie 2.7 um apart. The LEF gives them as pins. The specification's 3% static drop covers the whole path from
 the bump, so the block's own drop and your grid's add. The block's drop below its straps, with every strap of a rail
