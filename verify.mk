@@ -7,7 +7,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-test cases bench xcheck xcheck-bad signoff-rtl
+.PHONY: model-test cases bench xcheck xcheck-bad signoff-rtl clock-report-ungated
 
 # Reference model
 model-test:
@@ -110,3 +110,20 @@ clock-report-bad: $(RESULTS)/6_final.odb flow/clock_report.tcl flow/clock_common
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(BUILD)/clock-report-bad/run.log 2>&1; then \
 	  echo "FAIL  the clock report passed with tests/cases/bad_macro_latency.tcl"; exit 1; \
 	else grep -c FAIL $(BUILD)/clock-report-bad/report.txt | sed 's/^/pass  the clock report fails on the bad latencies: /'; fi
+
+# The clock report must fail on memory clock pins that bypass their gates: a
+# copy of the layout with each tap buffer fed from its gate's tree net
+clock-report-ungated: $(RESULTS)/6_final.odb flow/clock_report.tcl tests/cases/ungate_memory_clocks.tcl
+	@mkdir -p $(BUILD)/clock-report-ungated
+	@env ODB=$< OUT=$(abspath $(BUILD)/clock-report-ungated/ungated.odb) \
+	  $(LAYOUT_SCRIPT) tests/cases/ungate_memory_clocks.tcl > $(BUILD)/clock-report-ungated/ungate.log 2>&1 \
+	  || { tail -5 $(BUILD)/clock-report-ungated/ungate.log; exit 1; }
+	@grep "^ungate:" $(BUILD)/clock-report-ungated/ungate.log
+	@if env ODB=$(abspath $(BUILD)/clock-report-ungated/ungated.odb) SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(BUILD)/clock-report-ungated/report.txt FLOW_SOURCE=$(abspath flow) PARASITICS=placement \
+	  MACRO_LATENCY_TCL=$(CLOCK_DIR)/macro_latency.tcl \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/clock_report.tcl > $(BUILD)/clock-report-ungated/run.log 2>&1; then \
+	  echo "FAIL  the clock report passed with the memory clocks around their gates"; exit 1; fi
+	@failed=$$(sed -n '/^Memory clock gates/,/^Each memory/p' $(BUILD)/clock-report-ungated/report.txt | grep -c 'FAIL$$'); \
+	  [ "$$failed" = 34 ] || { echo "FAIL  the gate table failed $$failed memory pins, not 34"; exit 1; }; \
+	  echo "pass  the clock report fails all 34 memory clock pins around their gates"
