@@ -38,14 +38,31 @@ for lib in "$lib_dir"/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* "$lib_dir"/asap7sc7p5t_*
   libs="$libs'in/$name', "
 done
 
-cp -r "$stages" "$work/in/stages"
+# The hints are the last synthesis stage alone, with the memories' black boxes
+# defined in it, and the ladder cut to that stage. The placed netlist keeps
+# that stage's instance names, and the ladder maps each register to one of
+# them with its polarity (every register is read from QN), so one step of the
+# ladder relates all registers. With the stages as written, which define no
+# memory, no stage is read and the search must find the relation itself; it
+# found none in most searches. With every stage readable, the ladder's steps
+# used up the budget before deciding a point.
+last_stage=$(awk -F'\t' '$1 == "stage" { line = $0 } END { print line }' "$stages/ladder.txt")
+last_file=$(printf '%s\n' "$last_stage" | cut -f3)
+if [ -z "$last_file" ] || [ ! -f "$stages/$last_file" ]; then
+  echo "eqcheck: no last stage in $stages/ladder.txt"
+  exit 5
+fi
+mkdir -p "$work/in/hints"
+cat "$stages/$last_file" "$work/in/ref.v.boxes" > "$work/in/hints/$last_file"
+awk -F'\t' -v keep="$last_stage" '$1 != "stage" || $0 == keep' "$stages/ladder.txt" > "$work/in/hints/ladder.txt"
+echo "eqcheck: hints from the stage $(printf '%s\n' "$last_stage" | cut -f2) of synthesis"
 
 # Values that the RTL leaves open may take any value in the netlist
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then golden_x=dont_care; fi
 
-# One claim for both jobs: the search job guides its search by the stages of
-# synthesis, and the check job, which eqcheck takes only without hints,
+# One claim for both jobs: the search job guides its search by the last stage
+# of synthesis, and the check job, which eqcheck takes only without hints,
 # replays a kept certificate against the same designs and libraries.
 claim="input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -60,7 +77,7 @@ clock: ['clk']
 constants: {scan_en: 0}"
 cat > "$work/job.yaml" <<JOB
 $claim
-hints: ['in/stages']
+hints: ['in/hints']
 budget_wall_s: ${EQUIV_BUDGET_S:-300}
 threads: ${THREADS:-8}
 report_json: report.json
@@ -110,15 +127,13 @@ if [ "$search_allowed" = 0 ]; then
 fi
 
 echo "eqcheck: proving in $work"
-# The search differs from run to run. On the same netlist it has proved
-# this block in one to three and a half minutes, and has also ended with
-# no answer (exit 2), having found no relation between the registers, in
-# most searches on the machine of release 2.1 at one to twelve threads. An
-# undecided search is run again, up to three searches of EQUIV_BUDGET_S
-# each. Only a certificate that the checker accepts (exit 0) passes: a
-# difference (exit 1), a crash or a third undecided search fails the step.
-# A passing search keeps its certificate, packed as certificate.tar.xz with
-# the inputs' checksums beside it, for the layout's kept certificate.
+# A search guided by the last stage has proved each layout's netlist in about
+# 20 s. A search can still end with no answer (exit 2), so an undecided one
+# is run again, up to three searches of EQUIV_BUDGET_S each. Only a
+# certificate that the checker accepts (exit 0) passes: a difference (exit 1),
+# a crash or a third undecided search fails the step. A passing search keeps
+# its certificate, packed as certificate.tar.xz with the inputs' checksums
+# beside it, for the layout's kept certificate.
 status=2
 search=0
 while [ "$status" -eq 2 ] && [ "$search" -lt 3 ]; do
