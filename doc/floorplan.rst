@@ -146,7 +146,7 @@ since the memories' power rests on their typical-only views and on the specifica
 Clock
 =====
 
-The clock enters at the south-west corner, far from most of its loads, and reaches 15,842 flops, 340 clock gates and
+The clock enters at the south-west corner, far from most of its loads, and reaches 15,842 flops, 340 register clock gates and
 34 memory clock pins. It is built in four steps by ``flow/cts_trunk.tcl`` before the tree builder and
 ``flow/cts_finish.tcl`` after it.
 

@@ -6,8 +6,9 @@ Integration notes
 per NAND channel. This page gives what you need to place, clock, power, connect and test the block there without reading
 its flow. The behaviour at its ports is in tetouan-ldpc interface. The block has release 1.1's function, syndrome weight
 included, in a new layout built at 0.833 ns on release 1.1's outline and pins. That one layout is signed off at two
-speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). The views and
-figures are those of the layout built from commit 0613489 and of its sign-off at both grades, run signoff-0613489.
+speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). Since release 3.0
+each memory clock pin is gated with its port's enable. The views and figures are those of the layout built from commit
+6075ead and of its sign-off at both grades, run signoff-6075ead.
 Where they involve the memories, they rest on the memories' typical-only views, so those figures are estimates. A
 second layout of the same sources, the compact derivative, fits a slot 160.92 um wide at 1.0 GHz. What differs for
 it is given at the end (Compact derivative).
@@ -39,7 +40,8 @@ grade has its own timing views and constraints:
      - Parasitics at SS and FF
    * - ``clock_report.txt``
      - both
-     - Arrival at every memory clock pin, spread at the flops, memory latencies and their source, at both corners
+     - Arrival at every memory clock pin and at its clock gate, spread at the flops, memory latencies and their
+       source, at both corners
    * - ``ldpc_decoder_1000_slow.lib``, ``ldpc_decoder_1000_fast.lib``
      - 1.0 GHz
      - Timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
@@ -129,11 +131,11 @@ delay is the layout's, so it is the same at both grades:
      - SS
      - FF
    * - Mean arrival at the flops
-     - 231.1 ps
-     - 146.2 ps
+     - 240.6 ps
+     - 152.6 ps
    * - Earliest and latest flop
-     - 202.1 to 261.2 ps
-     - 127.7 to 165.9 ps
+     - 206.2 to 278.9 ps
+     - 129.4 to 180.2 ps
    * - Clock tree path in the Liberty view (min, max)
      - 118.3, 239.0 ps
      - 78.4, 153.6 ps
@@ -143,8 +145,8 @@ arrival at the same corner, for example by treating the pin as a sink whose inse
 arrives with the neighbours' latency instead, every budget loses the block's insertion: inputs miss their setup by
 it, and the outputs' hold gains it. The Liberty views carry the insertion twice: in each port arc, which counts from
 the pin, and in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, given above at the smallest
-transition. Sign-off counts each budget from one reference register, the one nearest the mean, at 228.9 ps at SS and
-150.1 ps at FF by its own reading. It launches from that register's late arrival and captures at its early one, so its
+transition. Sign-off counts each budget from one reference register, the one nearest the mean, at 240.3 ps at SS and
+154.6 ps at FF, midway between its early and late arrival. It launches from that register's late arrival and captures at its early one, so its
 setup slack on the ports lies up to about 20 ps below what the views imply.
 
 Reset
@@ -188,41 +190,40 @@ are the same at both grades.
      - Flops
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 1,990
+     - 1,994
      - the same pattern
    * - 1
-     - 1,990
-     - the same pattern
+     - 1,969
+     - the complement
    * - 2
      - 1,979
      - the complement
    * - 3
-     - 1,975
+     - 1,985
      - the complement
    * - 4
      - 1,987
      - the complement
    * - 5
-     - 1,961
-     - the complement
+     - 1,970
+     - the same pattern
    * - 6
      - 1,985
      - the complement
    * - 7
-     - 1,975
+     - 1,973
      - the complement
 
-Shift at the 10 ns period at most. ``scan_en`` is also the test enable of the block's 340 clock gates, so while it is
-high every gated register is clocked.
+Shift at the 10 ns period at most. ``scan_en`` is also the test enable of the block's 374 clock gates, 34 of them in
+front of the memory clock pins, so while it is high every gated register and every memory is clocked.
 
-``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.47 ns from the pin to
-its last load at SS (sign-off's shift mode, run signoff-0613489). The tester must keep this rule:
+``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.59 ns from the pin to
+its last load at SS, a memory clock gate (sign-off's shift mode, run signoff-6075ead). The tester must keep this rule:
 
 - Change ``scan_en`` only while the clock runs at the shift period, from the rising edge at the block's registers
   to 550 ps after it, and never while the clock runs at the grade's functional clock.
-- It then settles within 0.47 ns, so the next rising edge at the block may follow no sooner than 1.15 ns after the
-  edge that it changed after, which includes the scan flop's setup and the clock margin. The 10 ns shift period
-  leaves 8.85 ns.
+- It then settles within 0.59 ns, so the next rising edge at the block may follow no sooner than 1.27 ns after the
+  edge that it changed after, which includes the setup and the clock margin. The 10 ns shift period leaves 8.73 ns.
 - Pulses at the grade's clock (1.0 GHz or 1.2 GHz) for an at-speed capture may start one shift period after the edge
   that ``scan_en`` fell after.
 
@@ -280,40 +281,40 @@ at the supply's voltage, is:
      - Left for your grid to the straps
    * - 1.0 GHz
      - VDD
-     - 4.9 mV
-     - 0.70%
-     - 2.30%, 16.1 mV
+     - 4.4 mV
+     - 0.63%
+     - 2.37%, 16.6 mV
    * - 1.0 GHz
      - VSS
-     - 5.2 mV
-     - 0.74%
-     - 2.26%, 15.8 mV
+     - 4.6 mV
+     - 0.66%
+     - 2.34%, 16.4 mV
    * - 1.2 GHz
      - VDD
-     - 5.9 mV
-     - 0.84%
-     - 2.16%, 15.1 mV
+     - 5.2 mV
+     - 0.75%
+     - 2.25%, 15.8 mV
    * - 1.2 GHz
      - VSS
-     - 6.2 mV
-     - 0.88%
-     - 2.12%, 14.8 mV
+     - 5.5 mV
+     - 0.79%
+     - 2.21%, 15.5 mV
 
-These come from the workload's activity at the typical corner, 173.6 mW at 1.0 GHz and 207.6 mW at 1.2 GHz. The
+These come from the workload's activity at the typical corner, 148.5 mW at 1.0 GHz and 177.4 mW at 1.2 GHz. The
 memories' share rests on their typical-only views and on the specification's power estimates per memory (3.0, 1.5
 and 2.0 mW for the channel, edge-sign and check-state memories at 1.0 GHz, and 3.6, 1.8 and 2.4 mW at 1.2 GHz), so
 these figures are estimates.
 
-Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz the block now leaves it 2.30% and
-2.26%. At 1.2 GHz a grid built to release 1.1's share and left unchanged carries about 1.2 times the current, so it
-drops about 1.75% on VDD and 1.82% on VSS. The block leaves it 2.16% and 2.12% there, so the path from the bump stays
-within about 2.59% on VDD and 2.70% on VSS. Connect every strap of both rails.
+Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz the block now leaves it 2.37% and
+2.34%. At 1.2 GHz a grid built to release 1.1's share and left unchanged carries about 1.03 times the current, so it
+drops about 1.50% on VDD and 1.56% on VSS. The block leaves it 2.25% and 2.21% there, so the path from the bump stays
+within about 2.25% on VDD and 2.35% on VSS. Connect every strap of both rails.
 
 Compact derivative
 ==================
 
 The compact derivative is the same function in a slot of 160.92 x 293.22 um, signed off at 1.0 GHz under the
-configuration ``ldpc_decoder_compact`` (run ``signoff-compact-6fa39f3``, on the layout built from commit 6fa39f3). Use
+configuration ``ldpc_decoder_compact`` (run ``signoff-6075ead``, on the layout built from commit 6075ead). Use
 it where eight decoders stand in one row of slots as high as the block. Everything above holds for it, but for what
 this section gives.
 
@@ -342,7 +343,7 @@ Views
    * - ``sdc_1000/``
      - ``func.sdc`` at 1.0 ns, ``shift.sdc``, ``interface.sdc``, and ``views.sdc``, as for release 2.0's 1.0 GHz grade
    * - ``clock_report.txt``
-     - Arrival at every memory clock pin, spread at the flops, memory latencies and their source
+     - Arrival at every memory clock pin and at its clock gate, spread at the flops, memory latencies and their source
 
 ``make LAYOUT=compact check-views`` holds the LEF's size and pins to ``flow/outline_compact.json``, the cell name of
 every view, and the Liberty views to the derivative's sign-off report.
@@ -369,15 +370,15 @@ The port budgets are those of the 1.0 GHz grade, counted from the mean arrival a
      - FF
    * - Mean arrival at the flops
      - 243.7 ps
-     - 154.3 ps
+     - 155.8 ps
    * - Earliest and latest flop
-     - 214.4 to 276.1 ps
-     - 134.7 to 173.0 ps
+     - 207.6 to 283.1 ps
+     - 133.3 to 187.5 ps
    * - Clock tree path in the Liberty view (min, max)
      - 113.0, 253.2 ps
      - 75.3, 160.3 ps
 
-Sign-off's reference register for the budgets arrives at 241.0 ps at SS and 157.3 ps at FF.
+Sign-off's reference register for the budgets arrives at 243.1 ps at SS and 158.6 ps at FF.
 
 Scan
 ----
@@ -392,32 +393,32 @@ The eight chains are stitched anew on this layout:
      - Flops
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 1,985
-     - the complement
+     - 1,998
+     - the same pattern
    * - 1
-     - 2,001
+     - 1,969
      - the complement
    * - 2
-     - 1,961
+     - 1,979
      - the complement
    * - 3
-     - 1,988
+     - 1,980
      - the same pattern
    * - 4
-     - 1,976
+     - 1,980
      - the same pattern
    * - 5
-     - 1,971
+     - 1,981
      - the complement
    * - 6
-     - 1,988
-     - the same pattern
+     - 1,983
+     - the complement
    * - 7
      - 1,972
      - the same pattern
 
-``scan_en`` reaches its last load 0.59 ns after the pin at SS (sign-off's shift mode, 8.74 ns of setup slack). The
-rule of Scan holds with that figure, so the next rising edge may follow no sooner than 1.27 ns after the edge that
+``scan_en`` reaches its last load 0.64 ns after the pin at SS (sign-off's shift mode, 8.68 ns of setup slack). The
+rule of Scan holds with that figure, so the next rising edge may follow no sooner than 1.32 ns after the edge that
 ``scan_en`` changed after.
 
 Power
@@ -437,14 +438,16 @@ that reason, and it reaches:
      - Share
      - Left for your grid to the straps
    * - VDD
-     - 4.9 mV
-     - 0.71%
-     - 2.29%, 16.1 mV
+     - 6.2 mV
+     - 0.88%
+     - 2.12%, 14.8 mV
    * - VSS
-     - 5.2 mV
-     - 0.74%
-     - 2.26%, 15.8 mV
+     - 6.9 mV
+     - 0.99%
+     - 2.01%, 14.1 mV
 
-These come from the workload's activity at the typical corner, 173.8 mW, with the memories at the specification's
-estimates, so they are estimates. With a top grid that drops 1.78% and 1.85%, the path from the bump stays within
-about 2.49% on VDD and 2.59% on VSS. Connect every strap of both rails.
+These come from the workload's activity at the typical corner, 148.9 mW, with the memories at the specification's
+estimates, so they are estimates. The worst points lie at the memory clock tap buffers near (51, 61) um, where seven of
+them stand together. A top grid of release 1.1's kind carries 0.86 times the current that it carried at release 2.1's
+173.8 mW, so it drops about 1.53% on VDD and 1.59% on VSS, and the path from the bump stays within about 2.41% on VDD
+and 2.58% on VSS. Connect every strap of both rails.

@@ -55,3 +55,6 @@ signoff-compact-6fa39f3,routed (compact sign-off),141.4,0.0,11.5,6,0,30731.1,com
 drc-compact,routed (compact DRC samples; seeds 2 to 5),,,,,0,,compact.rst
 release-e6fe682,routed release 2.0 layout (both grades with release bars),20.3,0.0,11.4,0,0,30778.8,compact.rst
 release-e6fe682,routed compact layout (sign-off with release bars),141.4,0.0,11.5,6,0,30731.1,compact.rst
+tree-first-d1a78bc,clock tree (first gate taps; clock report 3 memory pins failed),,,,,,30821,power.rst
+place-6075ead,placement (1.2 GHz class report; gate enables +263.8),-45.1,-45.1,-2.9,,,,power.rst
+signoff-6075ead-1200,routed (1.2 GHz sign-off),21.6,0.0,4.5,3,0,31096,power.rst

@@ -1,46 +1,46 @@
 name,figure,value
 ldpc_decoder,bench_frame_cycles,3930
 ldpc_decoder,bench_iteration_cycles,1310
-ldpc_decoder,cell_area_um2,10208.4
+ldpc_decoder,cell_area_um2,10234.1
 ldpc_decoder,core_area_um2,56267.7
 ldpc_decoder,die_area_um2,57318.6
 ldpc_decoder,excepted_endpoints,0
 ldpc_decoder,exceptions,1
-ldpc_decoder,hold_slack_ns,0.011398
+ldpc_decoder,hold_slack_ns,0.004462
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,173.591
-ldpc_decoder,setup_slack_ns,0.187255
-ldpc_decoder,synth_cells,50010
-ldpc_decoder,timed_endpoints,84970
-ldpc_decoder,wire_length_um,443281
+ldpc_decoder,power_mw,148.447
+ldpc_decoder,setup_slack_ns,0.1886
+ldpc_decoder,synth_cells,50218
+ldpc_decoder,timed_endpoints,85072
+ldpc_decoder,wire_length_um,448287
 ldpc_decoder_1200,bench_frame_cycles,3930
 ldpc_decoder_1200,bench_iteration_cycles,1310
-ldpc_decoder_1200,cell_area_um2,10208.4
+ldpc_decoder_1200,cell_area_um2,10234.1
 ldpc_decoder_1200,core_area_um2,56267.7
 ldpc_decoder_1200,die_area_um2,57318.6
 ldpc_decoder_1200,excepted_endpoints,0
 ldpc_decoder_1200,exceptions,1
-ldpc_decoder_1200,hold_slack_ns,0.011398
+ldpc_decoder_1200,hold_slack_ns,0.004462
 ldpc_decoder_1200,period_ns,0.833
-ldpc_decoder_1200,power_mw,207.595
-ldpc_decoder_1200,setup_slack_ns,0.020255
-ldpc_decoder_1200,synth_cells,50010
-ldpc_decoder_1200,timed_endpoints,84970
-ldpc_decoder_1200,wire_length_um,443281
+ldpc_decoder_1200,power_mw,177.447
+ldpc_decoder_1200,setup_slack_ns,0.0216
+ldpc_decoder_1200,synth_cells,50218
+ldpc_decoder_1200,timed_endpoints,85072
+ldpc_decoder_1200,wire_length_um,448287
 ldpc_decoder_compact,bench_frame_cycles,3930
 ldpc_decoder_compact,bench_iteration_cycles,1310
-ldpc_decoder_compact,cell_area_um2,10160.8
+ldpc_decoder_compact,cell_area_um2,10195.1
 ldpc_decoder_compact,core_area_um2,46208.7
 ldpc_decoder_compact,die_area_um2,47185
 ldpc_decoder_compact,excepted_endpoints,0
 ldpc_decoder_compact,exceptions,1
-ldpc_decoder_compact,hold_slack_ns,0.011474
+ldpc_decoder_compact,hold_slack_ns,0.009301
 ldpc_decoder_compact,period_ns,1
-ldpc_decoder_compact,power_mw,173.768
-ldpc_decoder_compact,setup_slack_ns,0.141429
-ldpc_decoder_compact,synth_cells,49979
-ldpc_decoder_compact,timed_endpoints,84970
-ldpc_decoder_compact,wire_length_um,468558
+ldpc_decoder_compact,power_mw,148.883
+ldpc_decoder_compact,setup_slack_ns,0.157499
+ldpc_decoder_compact,synth_cells,50965
+ldpc_decoder_compact,timed_endpoints,85072
+ldpc_decoder_compact,wire_length_um,468319
 ldpc_decoder_eco,bench_frame_cycles,3930
 ldpc_decoder_eco,bench_iteration_cycles,1310
 ldpc_decoder_eco,cell_area_um2,10065.3
