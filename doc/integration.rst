@@ -137,8 +137,8 @@ delay is the layout's, so it is the same at both grades:
      - 206.2 to 278.9 ps
      - 129.4 to 180.2 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 118.3, 239.0 ps
-     - 78.4, 153.6 ps
+     - 114.2, 255.9 ps
+     - 75.9, 167.2 ps
 
 Your tree must therefore bring ``clk`` to the block's pin earlier than to the neighbouring registers by the mean
 arrival at the same corner, for example by treating the pin as a sink whose insertion is that figure. If ``clk``
@@ -375,8 +375,8 @@ The port budgets are those of the 1.0 GHz grade, counted from the mean arrival a
      - 207.6 to 283.1 ps
      - 133.3 to 187.5 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 113.0, 253.2 ps
-     - 75.3, 160.3 ps
+     - 110.8, 259.9 ps
+     - 73.8, 174.1 ps
 
 Sign-off's reference register for the budgets arrives at 243.1 ps at SS and 158.6 ps at FF.
 

@@ -196,6 +196,12 @@ layouts. No ECO stage was needed.
       power_mw=148.88 period_ns=1 setup_slack_ns=0.1575 hold_slack_ns=0.009301
     PASS  check-cells, check-final-floorplan, clock-report, scan-sim, xcheck, idle-power (release and compact)
 
+``make handoff`` and ``make check-views`` followed on the same layouts, with the compact views under the cell name
+``ldpc_decoder_compact`` (0 failed on both). The tightest lines of the views against sign-off::
+
+    1200   fast    in_data[0]    hold          123.3       0   152.6     21.3      4.5
+    1000   fast    in_data[38]   hold          123.1       0   155.8     24.7      9.3   (compact)
+
 The worst setup path at 1.2 GHz is ``out_ready`` to ``u_output.skid_valid`` (+21.6 ps, +20.3 ps before). The worst
 hold path is ``in_data[0]`` to ``u_input.u_parser.beat_data[0]`` at FF (+4.5 ps, +11.4 ps before). In mode ``shift``
 the worst path is ``scan_en`` to the test enable of a sign memory's gate (+8,731.7 ps at SS).

@@ -30,7 +30,7 @@ north-east, and the output unit beside the east pins. The compact derivative kee
 The columns are from run `signoff-6075ead`: `signoff run` of each of the three configurations with `--record`, one at
 a time, on the layouts built from commit 6075ead, which gave **SIGNOFF PASS** for all three, and the project's own
 checks on the same layouts (`make check-cells`, `check-final-floorplan`, `clock-report`, `scan-sim`, `xcheck`,
-`idle-power`), which passed. The record is [runs/power.rst](runs/power.rst). Every row is closed in all three columns.
+`idle-power`), which passed, followed by `make handoff` and `make check-views` for each layout (0 failed). The record is [runs/power.rst](runs/power.rst). Every row is closed in all three columns.
 
 | Target (specification) | Limit | Release 3.0, 1.0 GHz | Release 3.0, 1.2 GHz | Compact, 1.0 GHz | Source | State |
 |---|---|---|---|---|---|---|
@@ -42,8 +42,8 @@ checks on the same layouts (`make check-cells`, `check-final-floorplan`, `clock-
 | Skew across flops | <= 80 ps | 31.5 ps (SS), 25.9 ps (FF) | the same | 33.6 ps (SS), 28.6 ps (FF) | clock report | closed |
 | Memory clock pin plus modeled latency against its flops | within 80 ps | -48.1 to +40.5 ps (SS and FF), all 34 pins, each behind its gate | the same | -55.0 to +60.5 ps (SS and FF), all 34 pins, each behind its gate | clock report (latencies are a model, estimate) | closed |
 | Port registers against the mean arrival | <= 30 ps | 15.9 ps (SS), 13.3 ps (FF); sign-off port skew 12.2 ps | the same | 17.2 ps (SS), 17.1 ps (FF); sign-off 14.8 ps | clock report; sign-off clocks | closed |
-| Input stream budgets: 400 ps in, 400 ps on `in_ready` | as stated | met | met | met | sign-off sdc and slack | closed |
-| Output stream budgets: 550 ps out, 550 ps on `out_ready` | as stated | met | met, +21.6 ps on `out_ready` | met | sign-off sdc and slack | closed |
+| Input stream budgets: 400 ps in, 400 ps on `in_ready` | as stated | met | met | met | sign-off sdc and slack; `make check-views` | closed |
+| Output stream budgets: 550 ps out, 550 ps on `out_ready` | as stated | met | met, +21.6 ps on `out_ready` | met | sign-off sdc and slack; `make check-views` | closed |
 | Static drop per rail (memories at the specification's estimates) | <= 3%; the 1.2 GHz configuration holds 1.18%, the compact limit is 1.14% | 0.625% (VDD), 0.658% (VSS) at 148.5 mW | 0.748% (VDD), 0.787% (VSS) at 177.4 mW | 0.882% (VDD), 0.987% (VSS) at 148.9 mW | sign-off ir and goals (estimate: memory power) | closed |
 | Hold buffers | < 10% of standard-cell area | 2.8% (3,419 buffers) | the same | 2.2% (2,703 buffers) | `make check-cells` | closed |
 | SLVT share | <= 32% of cells | 2.8% | the same | 2.3% | `make check-cells` | closed |
@@ -159,10 +159,12 @@ from committed files. Layout targets take `LAYOUT=compact` for the compact deriv
 | `make bench` | The 12 testbench runs on the RTL |
 | `make model-test`, `make cases` | The reference model's tests; the testbench's vectors from the model |
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
-| `make signoff` | Everything from a clean checkout: both layouts to GDS side by side, then the three sign-offs one at a time and the project's own checks on each layout (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make signoff` | Everything from a clean checkout: both layouts to GDS side by side, then the three sign-offs one at a time and the project's own checks on each layout, the idle power among them (`SIGNOFF_FLAGS=--release` adds the release bars) |
 | `make handoff`, `make check-views` | The hand-off views (GDS, LEF, netlist, SPEF, clock report, and Liberty views and constraints for each grade), and their reading against each grade's budgets and sign-off; with `LAYOUT=compact`, the derivative's views under the cell name `ldpc_decoder_compact` |
 | `make LAYOUT=compact compare-floorplan PLAN=checks-west` | The floorplan figures at global placement of one arrangement (`signs-west` is the other) |
 | `make bench-bad` | The weight queue run against three wrong designs |
+| `make idle-power` | The idle power of the routed layout: the final netlist simulated through a configuration packet and the planner, then 2,000 idle cycles read by the power engine at the typical corner (`IDLE_PERIOD_NS=0.833` for the 1.2 GHz grade); fails above 30 mW |
+| `make clock-report-ungated` | The clock report's failing case: a copy of the layout whose memory clocks bypass their gates must fail all 34 memory clock pins |
 | `make equivalence`, `make equivalence-bad`, `make equivalence-keep` | The placed netlist's equivalence to the RTL, by the layout's kept certificate or else a search (`LAYOUT=compact` for the derivative); the replay's failing case on a netlist with one gate changed; keeping a passing search's certificate (tools/README.rst) |
 | `make eco`, `make eco-check-exceptions` | A functional ECO on the routed layout from patches in `eco/` with its own configuration, and its frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
