@@ -284,3 +284,29 @@ memories as before. Spreading the gates of one tree point was not tried.
 What was not checked: the idle figure at 1.2 GHz has no limit of its own (the 30 mW limit is at 1.0 GHz) and was run on
 the release layout only; the idle run has no cell delays, so glitches on the gated clocks are not counted; and the
 DRC deck ran on one sample of windows in each whole run, not on the whole die.
+
+Release run
+-----------
+
+Run ``release-21e38bb``: ``make signoff THREADS=14 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 21e38bb with an
+empty HOME, outside the working tree, 02:10 to 03:40 UTC (89 min). It built both layouts from the RTL to GDS side by
+side, signed off the three configurations one at a time with the release bars, and ran the project's own checks on
+each layout (exit 0). The clone has no lock folder beside it, so ``lock`` was not applicable there; CI runs
+``signoff lock``.
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells, check-final-floorplan, clock-report, scan-sim, xcheck (release)
+    idle power: 19.50 mW total, memories 2.84, sequential 10.25, clock 6.37, combinational 0.045 mW
+    PASS  idle-power (release)
+    SIGNOFF PASS ldpc_decoder_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  check-cells, check-final-floorplan, clock-report, scan-sim, xcheck (compact)
+    idle power: 19.86 mW total, memories 2.84, sequential 10.23, clock 6.75, combinational 0.042 mW
+    PASS  idle-power (compact)
+
+Both DEFs of the run equal those that run ``signoff-6075ead`` signed off: MD5 8f5a67aaf384c7a6274df22e37a87bb2
+(release layout) and 520c19855b72e5edaba152e62d02dc25 (compact layout). The run's script went on to the 1.2 GHz idle
+figure and the hand-off, and was stopped there to land; both had run in the working tree on the same layouts.
+Releases 2.0 and 2.1 stay commits 657571c and 161ae8b.

@@ -58,3 +58,6 @@ release-e6fe682,routed compact layout (sign-off with release bars),141.4,0.0,11.
 tree-first-d1a78bc,clock tree (first gate taps; clock report 3 memory pins failed),,,,,,30821,power.rst
 place-6075ead,placement (1.2 GHz class report; gate enables +263.8),-45.1,-45.1,-2.9,,,,power.rst
 signoff-6075ead-1200,routed (1.2 GHz sign-off),21.6,0.0,4.5,3,0,31096,power.rst
+signoff-6075ead-1000,routed (1.0 GHz sign-off),188.6,0.0,4.5,3,0,31096,power.rst
+signoff-6075ead-compact,routed (compact sign-off),157.5,0.0,9.3,2,0,31026,power.rst
+release-21e38bb,routed release 3.0 layouts (three sign-offs with release bars),21.6,0.0,4.5,3,0,31096,power.rst

@@ -66,8 +66,15 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 **Release 3.0 is the commit whose message begins "Release 3.0:"**: both layouts built again from RTL whose memory
 wrappers gate each memory clock pin with its port's enable, with release 2.1's floorplans and grids, and all three
-configurations signed off with their new goals on workload power. The release run from a fresh clone is recorded in
-runs/power.rst once it has run.
+configurations signed off with their new goals on workload power. Run `release-21e38bb`, `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 21e38bb with an empty HOME, built both layouts from the RTL to GDS
+and gave **SIGNOFF PASS** with the release bars for `ldpc_decoder`, `ldpc_decoder_1200` and `ldpc_decoder_compact`
+(28 checks each, the record among them; `lock` is not applicable in a clone without the lock folder, and CI runs
+`signoff lock`), and every own check passed on both layouts, the idle power among them (19.50 and 19.86 mW), in 89
+min. Both DEFs of the run equal those that run `signoff-6075ead` signed off, byte for byte (MD5 8f5a67aa... and
+520c1985...). The files of 21e38bb differ from release 3.0 only in this README, the run records and the integration
+notes' clock and hand-off figures, which change no layout or sign-off result. The hand-off views of both layouts
+(`make handoff`, `make check-views`, 0 failed) were built in the working tree on the same layouts.
 
 Release 3.0 saves 25.1 mW at 1.0 GHz on the workload (173.6 to 148.5 mW), 30.1 mW at 1.2 GHz and 24.9 mW in the
 compact slot, all at the memories' clock pins, and 92 mW idle. The saving is larger than the specification's estimate
@@ -142,7 +149,7 @@ Open points. None of them fails a limit of the specification:
 | [doc/floorplan.rst](doc/floorplan.rst) | Outline, memory places, pins, power grid, clock structure and macro latencies |
 | [doc/integration.rst](doc/integration.rst) | What the chip top needs at each grade: views, placement, clock, reset, modes, scan and power |
 | [doc/design_review.rst](doc/design_review.rst) | Review cases of the plan, their fixes and the tests that cover them |
-| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade and [runs/compact.rst](runs/compact.rst) the compact derivative |
+| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade, [runs/compact.rst](runs/compact.rst) the compact derivative and [runs/power.rst](runs/power.rst) the memory clock gating of release 3.0 |
 | [tools/README.rst](tools/README.rst) | The tools behind each step and their versions |
 
 ## Building and testing
