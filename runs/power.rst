@@ -310,3 +310,30 @@ Both DEFs of the run equal those that run ``signoff-6075ead`` signed off: MD5 8f
 (release layout) and 520c19855b72e5edaba152e62d02dc25 (compact layout). The run's script went on to the 1.2 GHz idle
 figure and the hand-off, and was stopped there to land; both had run in the working tree on the same layouts.
 Releases 2.0 and 2.1 stay commits 657571c and 161ae8b.
+
+CI
+--
+
+CI (``.ci/run``, fresh clone, empty HOME, ``THREADS=8``) passed all 24 steps on commit 12d6052 in 1,370 s of wall time
+(run ``ci-12d6052``, 03:43 to 04:06 UTC, nothing else running), and on commit 6f4a7d3 in 1,671 s of steps beside a
+whole sign-off (run ``ci-6f4a7d3``). The equivalence steps replayed the new certificates in 14 and 20 s. Against
+release 2.1's run ``ci-70b148f`` (985 to 1,022 s), these steps took longer:
+
+.. list-table:: Steps that moved, s
+   :header-rows: 1
+
+   * - Step
+     - ``ci-70b148f``
+     - ``ci-12d6052``
+   * - ``signoff-sources`` (lock, design, bench, coverage, mutants)
+     - 313
+     - 383
+   * - ``flow-to-global-placement``, release and compact
+     - 48, 42
+     - 69, 68
+   * - ``signoff-early``, release and compact
+     - 196, 183
+     - 286, 275
+
+CI is therefore over its 20-minute aim by about 3 minutes. The cause of each step's growth was not isolated, and no
+step was moved out of CI.

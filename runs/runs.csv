@@ -61,3 +61,4 @@ signoff-6075ead-1200,routed (1.2 GHz sign-off),21.6,0.0,4.5,3,0,31096,power.rst
 signoff-6075ead-1000,routed (1.0 GHz sign-off),188.6,0.0,4.5,3,0,31096,power.rst
 signoff-6075ead-compact,routed (compact sign-off),157.5,0.0,9.3,2,0,31026,power.rst
 release-21e38bb,routed release 3.0 layouts (three sign-offs with release bars),21.6,0.0,4.5,3,0,31096,power.rst
+ci-12d6052,CI (24 steps; 1370 s wall),,,,,,,power.rst

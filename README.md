@@ -36,8 +36,8 @@ checks on the same layouts (`make check-cells`, `check-final-floorplan`, `clock-
 |---|---|---|---|---|---|---|
 | Clock, mode func / mode shift | 1.0 or 1.2 GHz / 100 MHz | setup slack +188.6 ps (SS, `out_ready` to `u_output.skid_valid`) / +8,731.7 ps (SS) | setup slack +21.6 ps (SS, `out_ready` to `u_output.skid_valid`) / +8,731.7 ps (SS) | setup slack +157.5 ps (SS, `out_ready` to `u_output.out_data[19]`) / +8,683.0 ps (SS) | sign-off slack, both modes, SS/TT/FF, 5% OCV | closed |
 | Hold, both modes | >= 0 with 8 ps uncertainty | +4.5 ps (FF, `in_data[0]`) | +4.5 ps (FF, `in_data[0]`) | +9.3 ps (FF, `in_data[38]`) | sign-off slack | closed |
-| Workload power | goal: 163 mW at 1.0 GHz, 195 mW at 1.2 GHz, 163 mW in the compact slot | 148.5 mW (173.6 in release 2.1) | 177.4 mW (207.6) | 148.9 mW (173.8) | sign-off power and goals (estimate: memory power) | closed |
-| Idle power, configured and waiting for data | <= 30 mW at 1.0 GHz, typical corner | 19.5 mW (111.8 in release 2.1) | 22.8 mW at 1.2 GHz | 19.9 mW (111.6) | `make idle-power` (estimate: memory power) | closed |
+| Workload power | goal: 163 mW at 1.0 GHz, 195 mW at 1.2 GHz, 163 mW in the compact slot | 148.5 mW (173.6 in release 2.1, run `release-e6fe682`) | 177.4 mW (207.6) | 148.9 mW (173.8) | sign-off power and goals (estimate: memory power) | closed |
+| Idle power, configured and waiting for data | <= 30 mW at 1.0 GHz, typical corner | 19.5 mW (111.8 on release 2.1's layout from commit e6fe682) | 22.8 mW at 1.2 GHz (`IDLE_PERIOD_NS=0.833`, the same layout; no limit of its own) | 19.9 mW (111.6) | `make idle-power` (estimate: memory power) | closed |
 | Clock insertion, pin to every flop and memory clock pin | <= 350 ps | 116.4 to 278.9 ps (SS) | the same | 113.2 to 283.1 ps (SS) | clock report | closed |
 | Skew across flops | <= 80 ps | 31.5 ps (SS), 25.9 ps (FF) | the same | 33.6 ps (SS), 28.6 ps (FF) | clock report | closed |
 | Memory clock pin plus modeled latency against its flops | within 80 ps | -48.1 to +40.5 ps (SS and FF), all 34 pins, each behind its gate | the same | -55.0 to +60.5 ps (SS and FF), all 34 pins, each behind its gate | clock report (latencies are a model, estimate) | closed |
@@ -88,7 +88,11 @@ netlist is proved by a search guided by the last stage of synthesis, which passe
 each time, where 40 searches without that hint ended undecided (design review case P3, tools/README.rst). CI
 (`.ci/run`, 24 steps, fresh clone, empty HOME, `THREADS=6`) passed every step on commit 6f4a7d3 in 28 min of steps,
 beside a whole sign-off on the same machine (run `ci-6f4a7d3`); with the new certificates both equivalence steps took
-13 and 20 s. `tb/pending` is empty.
+13 and 20 s. On commit 12d6052, the release commit, CI passed all 24 steps in 1,370 s (23 min) on an idle machine
+(`THREADS=8`, run `ci-12d6052`), over the 20 minutes that CI aims at and above release 2.1's 17 min (run
+`ci-70b148f`). The steps that moved are the early sign-offs (286 and 275 s against 196 and 183 s), the sign-off
+checks of the sources (383 s against 313 s) and the flow to global placement (69 and 68 s against 48 and 42 s). Their
+cause was not isolated, and no step was moved out of CI. `tb/pending` is empty.
 
 Release 2.1 is commit 161ae8b (run `release-e6fe682`, runs/compact.rst), release 2.0 is commit 657571c (run
 `release-4acd300`, runs/speed_grade.rst), and releases 1.0 and 1.1 are commits fad812c (run `release-fad812c`,
