@@ -107,7 +107,8 @@ $(RESULTS)/2_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 # Placement: global placement, scan stitching, repair, detailed placement
 place: $(RESULTS)/3_place.odb
 
-$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl $(LAYOUT_CONFIG) FORCE
+$(LAYOUT_STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_common.tcl flow/spare_cells.tcl \
+    $(LAYOUT_CONFIG) FORCE
 	$(call update_stamp)
 
 $(RESULTS)/3_place.odb: $(LAYOUT_STAMPS)/place.sha

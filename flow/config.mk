@@ -37,6 +37,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
+
+# Spare cell groups, after scan stitching, ahead of repair and legalization
+export PRE_RESIZE_TCL = $(FLOW_SOURCE)/spare_cells.tcl
+export SPARE_PITCH = 21
 export TNS_END_PERCENT = 100
 
 # Cells kept out of repair. The platform sets this list after the design
@@ -62,6 +66,7 @@ export MACRO_TAP_DELAY = 25
 export MACRO_GATE_DELAY = 25
 export MACRO_TAP_BUSY_COST = 2
 export MACRO_TAP_PASSES = 3
+export MACRO_TAP_LEAD = 8
 export MACRO_TAP_WIRE_RES = 0.036
 export MACRO_TAP_WIRE_CAP = 0.172
 export MACRO_TAP_PIN_CAP = 25

@@ -107,6 +107,13 @@ proc tap_wire_delay {distance} {
   return [expr {$::tap_wire_res * [wire_shape $distance]}]
 }
 
+# Set each tap buffer a little way toward its memory pin, so that the
+# buffers of gates that share a tree point do not stack on it and draw
+# their current from one spot of the grid
+proc tap_lead {distance} {
+  return [expr {min($::env(MACRO_TAP_LEAD), 0.5 * $distance)}]
+}
+
 # Pick the point within reach whose arrival, after the gate, the tap buffer
 # and the wire, is nearest the target. Busy nets pay a little for the load
 # that each gate adds to the registers behind them.
@@ -117,7 +124,7 @@ proc choose_tap {candidates target pin_x pin_y tap_delay} {
     lassign $candidate net time x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $::env(MACRO_TAP_REACH)} continue
-    set predicted [expr {$time + $tap_delay + [tap_wire_delay $distance]}]
+    set predicted [expr {$time + $tap_delay + [tap_wire_delay [expr {$distance - [tap_lead $distance]}]]}]
     set busy 0
     foreach iterm [$net getITerms] {
       if {[dict exists $::memory_gates [[$iterm getInst] getName]]} { incr busy }
@@ -145,14 +152,21 @@ foreach inst [$block getInsts] {
 }
 
 # Place the gate at its point on the tree, so that the tree sees one short
-# stub, and its tap buffer beside the gate; the buffer drives the way to the
-# memory pin
-proc place_tap {gate buffer candidate} {
+# stub, and its tap buffer on the way to the memory pin
+proc place_tap {gate buffer candidate pin_x pin_y} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $candidate net time x y
   $gate setLocation [expr {$x + round(1.0 * $dbu)}] $y
   $gate setPlacementStatus PLACED
-  $buffer setLocation [expr {$x + round(1.0 * $dbu) + [[$gate getMaster] getWidth]}] $y
+  set span [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set lead [expr {[tap_lead [expr {$span / double($dbu)}]] * $dbu}]
+  set buffer_x [expr {$x + round(1.0 * $dbu) + [[$gate getMaster] getWidth]}]
+  set buffer_y $y
+  if {$span > 0} {
+    set buffer_x [expr {$buffer_x + round($lead * ($pin_x - $x) / $span)}]
+    set buffer_y [expr {$buffer_y + round($lead * ($pin_y - $y) / $span)}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
 }
 
@@ -176,7 +190,7 @@ foreach tap $taps {
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $stub
   $iterm connect $stub
-  place_tap $gate $buffer $candidate
+  place_tap $gate $buffer $candidate $pin_x $pin_y
   connect_tap $gate [lindex $candidate 0]
   lappend placed [list $gate $buffer $inst $iterm $latency $patterns $pin_x $pin_y]
   incr tap_index
@@ -222,7 +236,7 @@ for {set pass 2} {$pass <= $::env(MACRO_TAP_PASSES)} {incr pass} {
       disconnect_tap $gate
       connect_tap $gate $tap_net
     }
-    place_tap $gate $buffer $candidate
+    place_tap $gate $buffer $candidate $pin_x $pin_y
   }
   detailed_placement
   estimate_parasitics -placement

@@ -335,8 +335,13 @@ def main():
 
     # Scan chains
     flops = {name for name, item in design["components"].items() if item["master"].startswith("SDF")}
-    plain = [name for name, item in design["components"].items() if item["master"].startswith("DFF")]
-    report.check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops")
+    # Spare flops stay plain and off the chains; the spare check holds them
+    plain = [name for name, item in design["components"].items()
+             if item["master"].startswith("DFF") and not name.startswith("spare_")]
+    spare = [name for name, item in design["components"].items()
+             if item["master"].startswith("DFF") and name.startswith("spare_")]
+    report.check("scan flops", not plain and flops,
+                 f"{len(flops)} scan flops, {len(plain)} plain flops, {len(spare)} spare flops")
     lengths, chained, problems = trace_chains(design)
     balanced = min(lengths) > 0 and (max(lengths) - min(lengths)) <= CHAIN_BALANCE * max(lengths)
     report.check("scan chains", not problems and balanced and chained == flops,
