@@ -4,10 +4,6 @@
 ECO_SYNTH_COMMAND = env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) SYNTH_THREADS=$(THREADS) \
   SYNTH_FILELIST=$(ECO_SRC)/files.f SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT=$(ECO_SYNTH_DIR) gatesyn tools/synth.tcl
 
-# Timing repair of the ECO stage, with the router's options that keep it to
-# the failing paths
-ECO_REPAIR_TCL = $(abspath tools/eco_repair.tcl)
-
 # Final report and GDS of the ECO layout: the stock flow on laypnr, in the
 # ECO's own work folder, with the layout's floorplan settings
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) \
