@@ -196,14 +196,14 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flo
 	rm -f $(RESULTS)/3_* $(RESULTS)/[4-6]_*
 	$(LAYOUT_FLOW) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $@
 
-# Equivalence of the globally placed netlist to the RTL. The layout's kept
+# Equivalence of the placed netlist, spare cells included, to the RTL. The layout's kept
 # certificate is replayed first; a search runs only where the checker does
 # not accept it, and a passing search leaves a new certificate beside its
 # report, which equivalence-keep takes into the repository.
 EQUIV_DIR := $(BUILD)/equivalence$(LAYOUT_SUFFIX)
 EQUIV_BAD_DIR := $(BUILD)/equivalence_bad$(LAYOUT_SUFFIX)
 
-equivalence: $(RESULTS)/3_3_place_gp.v
+equivalence: $(RESULTS)/3_place.v
 	$(EQUIV_CHECK) $< $(SYNTH_DIR)/stages $(EQUIV_DIR)
 
 equivalence-keep:
@@ -216,7 +216,7 @@ equivalence-keep:
 # search after it, must end without a pass and say that the checker did not
 # accept the certificate, with the checker's refusal (exit 2) and not a
 # crash, a refused job or a missing file
-equivalence-bad: $(RESULTS)/3_3_place_gp.v
+equivalence-bad: $(RESULTS)/3_place.v
 	test -f $(EQUIV_KEPT)
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)
 	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $< > $(EQUIV_BAD_DIR)/net.v
@@ -226,7 +226,7 @@ equivalence-bad: $(RESULTS)/3_3_place_gp.v
 	grep -q "the kept certificate was not accepted (exit 2)" $(EQUIV_BAD_DIR)/report.txt
 	@echo "equivalence-bad: the kept certificate did not pass the changed netlist, as it must"
 
-$(RESULTS)/3_3_place_gp.v: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.v $(RESULTS)/3_place.v: $(RESULTS)/%.v: $(RESULTS)/%.odb
 	env ODB=$< NETLIST=$@ $(LAYOUT_SCRIPT) flow/write_netlist.tcl
 
 # Floorplan and scan targets
@@ -302,6 +302,9 @@ include verify.mk
 # Idle power of the routed layout
 include power.mk
 
+# Spare cell groups: their check and map
+include spares.mk
+
 # Functional ECO on the routed layout, from patches in eco/
 include eco.mk
 include eco_layout.mk
@@ -366,7 +369,8 @@ signoff-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in check-cells check-final-floorplan clock-report scan-sim xcheck idle-power; do \
+	for check in check-cells check-final-floorplan clock-report scan-sim xcheck idle-power check-spares \
+	    check-spares-bad; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check ($(LAYOUT))"; \
 	  else echo "FAIL  $$check ($(LAYOUT))"; status=1; fi; \
 	done; \

@@ -2,6 +2,7 @@
 
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_CLOCK_REPORT ?= $(CLOCK_DIR)/clock_6_final.txt
+HANDOFF_SPARE_RECORD ?=
 HANDOFF_DIR := $(BUILD)/handoff$(LAYOUT_SUFFIX)
 HANDOFF_CORNERS := slow:SS fast:FF
 HANDOFF_SDC := $(addprefix constraints/,$(sort $(foreach entry,$(HANDOFF_GRADES),$(lastword $(subst :, ,$(entry))))) \
@@ -23,7 +24,7 @@ HANDOFF_SPEFS = $(foreach entry,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL
 # from the timing model's writer, and the GDS, LEF, netlist and SPEF, which
 # name the layout's own cell, are renamed once the sessions are done.
 handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_CLOCK_REPORT) flow/handoff.tcl \
-    flow/libraries.tcl $(HANDOFF_SDC)
+    flow/libraries.tcl scripts/spare_map.py $(HANDOFF_SDC)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@for entry in $(HANDOFF_GRADES); do \
 	  folder=$(HANDOFF_DIR)/sdc_$${entry%%:*}; func=constraints/$${entry##*:}; \
@@ -49,6 +50,8 @@ handoff: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF
 	  --gds $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(HANDOFF_CELL).gds \
 	  $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v) $(HANDOFF_SPEFS)
 	@cp $(HANDOFF_CLOCK_REPORT) $(HANDOFF_DIR)/clock_report.txt
+	@$(PYTHON) scripts/spare_map.py --def $(HANDOFF_RESULTS)/6_final.def --lef $(STD_LEFS) \
+	  $(if $(HANDOFF_SPARE_RECORD),--record $(HANDOFF_SPARE_RECORD)) --csv $(HANDOFF_DIR)/spare_map.csv
 	@ls -lR $(HANDOFF_DIR)
 
 # Views read as the top level reads them, in the layout's own slot and under

@@ -10,7 +10,8 @@ release 1.1, which adds the syndrome weight to the status word of the signed-off
 cover the 1.2 GHz grade, a new layout of release 1.1's function on the same footprint, signed off at both grades.
 Cases C1 to C5 cover the compact derivative, a new layout of release 2.0's sources in a slot 160.92 um wide. Cases
 P1 to P4 cover the memory clock gating of release 3.0, which gates each of the 34 memory clock pins with its port's
-enable and builds both layouts again. Each
+enable and builds both layouts again. Cases M1 to M7 cover the spare cells of release 3.1 and the metal-only ECO of
+release 3.2 on them, which puts a high-error flag in status bit 31. Each
 row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Test
 names are the bench's runs (``+test=NAME``) and the model's tests (``model/test_model.py``). The bench runs of cases E1
 to E5 were those of the ECO's patched testbench and cases, which are now the bench and cases of the design.
@@ -204,7 +205,7 @@ to E5 were those of the ECO's patched testbench and cases, which are now the ben
      - high
      - The commit that folds the patches moves each of them: ``make bench-bad`` runs the three wrong designs on the
        folded RTL, ``make eco-check-exceptions-bad`` reads release 1.1's configuration from ``tests/cases``, and the
-       hand-off reads the routed layout.
+       hand-off reads the routed layout. Release 3.2's metal-only ECO replaced that stage and removed its check.
      - CI on the fold commit bd548c2 (14 steps passed); ``make bench-bad`` fails the weight queue run on each design.
    * - S5
      - Budgets scaled with the period would break the top's paths: the 550 ps output budget stands for the wire across
@@ -312,3 +313,58 @@ to E5 were those of the ECO's patched testbench and cases, which are now the ben
        finished, and the bench fails if it has not risen within 1,314 cycles.
      - ``make idle-power`` on release 2.1's layouts (111.78 and 111.63 mW, failing) and on release 3.0's, with the
        window printed (runs/power.rst).
+   * - M1
+     - The ECO route moves other nets. The detailed router on a routed database also moves neighbours and the clock
+       trunks, whatever their wire type or dont_touch. Release 1.1's ECO rerouted 209 more nets than it changed, so a
+       route of about 12 nets would fail the stage's own check that no other net moved, and can move the M6 and M7
+       clock trunk.
+     - high
+     - The changed nets are routed in a scratch session read from the DEF, in which every other net is special with its
+       shapes as special wiring, and only their wiring is spliced into the ECO's DEF.
+     - The stage's splice check against the start, sign-off's frozen check with the base layers kept, and its count of
+       rerouted nets against the stage's list, on both ECO layouts (runs/eco_spares.rst).
+   * - M2
+     - Bit 31 has two registers. ``skid_data`` takes every pushed beat and ``out_data`` loads only when ``out_valid``
+       is low or ``out_ready`` is high. Patching ``out_data`` alone sends a status beat pushed under back-pressure with
+       bit 31 clear, and ORing the flag into ``out_data``'s cone on its held side changes a held data beat's bit 31.
+     - high
+     - Both registers take the flag, each on the new-beat side of its load multiplexer, and the ``out_ready`` path,
+       the worst at 1.2 GHz, gains no gate.
+     - Bench runs with status beats under back-pressure and weights of 286 and 288 on the patched RTL and the ECO
+       netlists, the wrong designs of ``make eco-bench-bad``, and sign-off's slack of the ``out_ready`` paths at
+       1.2 GHz on the ECO layout (runs/eco_spares.rst).
+   * - M3
+     - The spare flop stops the build. A dont_touch spare flop stops the tree builder, and spare flops created before
+       the scan swap are swapped to scan flops and stitched into a chain with their clocks held low, which the scan
+       shift simulation fails.
+     - high
+     - The groups are created after global placement and scan stitching, and every spare but the flop is dont_touch.
+     - The spare check, which holds each spare flop to the plain flop with its clock and data on the tie, and the scan
+       shift simulation and the tree stage of both layouts (runs/spares.rst).
+   * - M4
+     - A 25 um square lattice gives no margin. The centre of each square is exactly 25 um (Manhattan) from its groups,
+       and a lattice point dropped at a memory's halo leaves sites about 36 um away.
+     - high
+     - A checkerboard lattice of 21 um, with points in keep-outs moved to the nearest free row, never dropped.
+     - The spare check's largest distance on both layouts, and its failing case with one group removed
+       (``make check-spares-bad``, runs/spares.rst).
+   * - M5
+     - The spare check fails every ECO layout. It fails any spare whose input leaves its tie or whose output drives a
+       net, which is what the ECO does to about six spares.
+     - high
+     - The check reads the ECO's record of used spares, holds those to their recorded nets and counts their groups as
+       used.
+     - The spare check on both ECO layouts, and its failing case with one used spare left out of the record
+       (``make eco-check-spares-bad``, runs/eco_spares.rst).
+   * - M6
+     - The threshold's wording disagreed with its value. "More than one check in eight" excludes 288, which is exactly
+       2,304 / 8.
+     - low
+     - "One check in eight or more".
+     - The bench's boundary cases at 286 and 288 (runs/eco_spares.rst).
+   * - M7
+     - The spare types were barred cells. Every ``xp`` size and every RVT cell is on the flow's and synthesis's
+       dont-use lists, so the planned spares were of types the design never uses.
+     - low
+     - Spares are LVT cells of the design's sizes (``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and so on).
+     - The spare check's count by type (runs/spares.rst).

@@ -187,7 +187,10 @@ arrival at the slow corner, and subtracts the memory's modeled internal latency.
 points where a gate can be hung are the driver of each tree net and each tree buffer that the net feeds, so that a
 memory far from a net's driver can still take that net near one of its buffers. The flow picks the point within
 80 um whose arrival, plus the gate, the tap buffer and the wire to the pin, is nearest the target, and places the gate
-there and the tap buffer beside it, so that the tree sees one short stub. Nets that feed the registers' clock gates are
+there, so that the tree sees one short stub. The tap buffer stands up to 8 um from the gate toward its memory pin (half
+the distance for a nearer pin), and the wire is predicted from there. Placed beside their gates, the buffers of seven
+gates that shared one tree point of the compact layout stood within 3 um of each other and made its worst drop point
+(Compact derivative, Power grid). Nets that feed the registers' clock gates are
 never taken, because they carry the early taps of the gated trees. Two more passes move each gate with the flops'
 arrivals, the gate and buffer delays and the wire resistance as measured after the pass before. The gates load the
 upper tree nets, so the flops' arrivals move by up to 15 ps between passes, and the wire from a tap buffer to its pin
@@ -260,6 +263,66 @@ Of the 15,834 links between flops, 810 then join different leaves. The chains ho
 The flow repairs hold with a margin of 13 ps, and with 10 ps more on the ``scan_in`` and memory-input paths, which
 sign-off reads up to 10 ps below the flow's estimate. Sign-off then reads at least 10 ps of hold at FF, which leaves
 room for the few ps by which flat timing at the controller's top reads a block's hold worse than the block alone.
+
+Spare cells
+===========
+
+Both layouts carry groups of spare cells, so that a logic fix after the masks are made can be wired in the metal and
+via layers alone. A group holds what a small fix needs, in LVT cells of the sizes that the design uses:
+
+=============  =====  =================================
+Cell           Count  Use
+=============  =====  =================================
+``INVx2``      2      inversion, a hold delay pair
+``BUFx2``      2      a long connection, hold delay
+``NAND2x1``    2      any two-input function
+``NOR2x1``     2      any two-input function
+``NAND3x1``    1      a wider term
+``NOR3x1``     1      a wider term
+``AOI22x1``    1      a multiplexer or a masked term
+``OAI22x1``    1      a multiplexer or a masked term
+``XOR2x1``     1      a parity or a polarity fix
+``DFFHQNx1``   1      a delayed or sticky bit
+``TIELOx1``    1      holds every input of the group
+=============  =====  =================================
+
+Every input of a spare, the flop's clock and data among them, is held low by its group's tie cell, and every output is
+left unconnected, so an unused spare draws only its leakage. Instances are named ``spare_G_CELL_K`` (group ``G``, two
+digits) and the tie net ``spare_G_tie``.
+
+The groups stand on a checkerboard lattice: the corners of a 21 um grid from the core's lower-left corner whose
+column and row numbers add up to an even number, so that every point of the plane lies within 21 um (Manhattan) of a
+lattice point. The lattice runs one pitch past the core's top and east edges, so that the sites along them are served
+too. A point is kept if a free row lies within 21 um of it, free meaning outside the memories, their halos and the pin
+channels' keep-outs. A kept point inside any of those moves to the nearest free row and is never dropped. The pin
+channels between the channel memories hold only repair buffers, so their sites are not served.
+
+``flow/spare_cells.tcl`` creates the groups in the placement stage, after global placement and scan stitching and
+before repair and detailed placement, which legalizes them. Every spare but the flop is kept from repair by
+dont_touch, and so is each tie net. The flop stays free, because the tree builder stops on a dont_touch flop. It is
+created after scan stitching, so that the scan swap never turns it into a scan flop and no chain takes it, and it stays
+the plain ``DFFHQNx1`` off the clock tree. A fix that uses it connects its clock to the nearest leaf net.
+
+``make check-spares`` reads the final DEF. It counts the groups and their cells by type against the lattice points,
+measures the largest distance from a site outside the keep-outs to the centre of the nearest complete group (limit
+25 um), and fails if a spare input is on any net but its tie or a spare output drives a net. On an ECO layout it reads
+the ECO's record of the spares it used and holds them to their recorded nets. ``make check-spares-bad`` removes one
+group from the final DEF and must see the check fail. The figures of release 3.1's layouts (``make check-spares``):
+
+==========================================  ==================  ==================
+Figure                                      Release layout      Compact layout
+==========================================  ==================  ==================
+Lattice points and groups                   63                  48
+Spare cells, area                           945, 109.3 um2      720, 83.3 um2
+Share of placed cells and of their area     1.6%, 1.1%          1.2%, 0.8%
+Placed cells with and without the spares    57,759 and 56,814   57,804 and 57,084
+Largest move of a point out of a keep-out   22.5 um             22.2 um
+Largest distance from a site to a group     24.5 um             23.8 um
+==========================================  ==================  ==================
+
+The placed counts leave out fill, decap and tap cells and the memories. The largest moves are those of points inside
+the sign and channel memories, and the largest distances lie in the narrow rows between the check-state towers and the
+sign memories.
 
 1.2 GHz grade
 =============

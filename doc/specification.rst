@@ -546,6 +546,18 @@ clock structure and the scan flow of the release layout, and its own drop is lim
 grid of release 1.1's kind, carrying 1.22 times the current density in the smaller slot, keeps the path from the bump
 within 3%.
 
+Spare cells
+-----------
+
+Both layouts carry spare cells for a fix in the metal and via layers alone. They are placed by the flow, not written in
+the RTL: nothing reads them, and the netlist that synthesis writes holds none. A group of 15 LVT cells (two each of
+``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1`` and ``DFFHQNx1``, and the ``TIELOx1`` that holds every other input of the group low) stands at each point of
+a 21 um checkerboard lattice, and every standard-cell site outside the memories and their keep-outs lies within 25 um
+of a complete group. The spare flop is the plain flop, created after the scan chains are stitched, so that it is on no
+chain and off the clock tree. tetouan-ldpc floorplan, grid and clock (Spare cells) gives the lattice, the placement
+step and the check.
+
 Power
 =====
 

@@ -137,7 +137,7 @@ foreach point $points {
       set line [expr {($line + 1) % $group_rows}]
       lappend spare_insts $inst
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        if {[lsearch -exact {SIGNAL CLOCK} [[$iterm getMTerm] getSigType]] < 0} continue
         if {[$iterm isInputSignal]} {
           $iterm connect $tie_net
         } elseif {$cell eq "TIELOx1"} {
