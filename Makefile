@@ -305,7 +305,7 @@ include power.mk
 # Spare cell groups: their check and map
 include spares.mk
 
-# Functional ECO on the routed layout, from patches in eco/
+# Metal-only ECO on the routed layout's spare cells, from patches in eco/
 include eco.mk
 include eco_layout.mk
 
