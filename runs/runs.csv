@@ -62,3 +62,5 @@ signoff-6075ead-1000,routed (1.0 GHz sign-off),188.6,0.0,4.5,3,0,31096,power.rst
 signoff-6075ead-compact,routed (compact sign-off),157.5,0.0,9.3,2,0,31026,power.rst
 release-21e38bb,routed release 3.0 layouts (three sign-offs with release bars),21.6,0.0,4.5,3,0,31096,power.rst
 ci-12d6052,CI (24 steps; 1370 s wall),,,,,,,power.rst
+signoff-87c909c-compact,routed compact layout with spares (whole sign-off with --record),157.3,0.0,9.9,,0,,spares.rst
+release-002d05b,routed release 3.1 layouts with spares (three sign-offs with release bars),11.6,0.0,10.8,,0,,spares.rst

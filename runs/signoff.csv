@@ -29,18 +29,18 @@ ldpc_decoder_1200,timed_endpoints,85072
 ldpc_decoder_1200,wire_length_um,448287
 ldpc_decoder_compact,bench_frame_cycles,3930
 ldpc_decoder_compact,bench_iteration_cycles,1310
-ldpc_decoder_compact,cell_area_um2,10195.1
+ldpc_decoder_compact,cell_area_um2,10269.2
 ldpc_decoder_compact,core_area_um2,46208.7
 ldpc_decoder_compact,die_area_um2,47185
 ldpc_decoder_compact,excepted_endpoints,0
 ldpc_decoder_compact,exceptions,1
-ldpc_decoder_compact,hold_slack_ns,0.009301
+ldpc_decoder_compact,hold_slack_ns,0.009911
 ldpc_decoder_compact,period_ns,1
-ldpc_decoder_compact,power_mw,148.883
-ldpc_decoder_compact,setup_slack_ns,0.157499
+ldpc_decoder_compact,power_mw,148.63
+ldpc_decoder_compact,setup_slack_ns,0.157271
 ldpc_decoder_compact,synth_cells,50965
 ldpc_decoder_compact,timed_endpoints,85072
-ldpc_decoder_compact,wire_length_um,468319
+ldpc_decoder_compact,wire_length_um,466372
 ldpc_decoder_eco,bench_frame_cycles,3930
 ldpc_decoder_eco,bench_iteration_cycles,1310
 ldpc_decoder_eco,cell_area_um2,10065.3

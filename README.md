@@ -64,6 +64,17 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 ## Status
 
+**Release 3.1 is the commit whose message begins "Release 3.1:"**: both layouts built again from release 3.0's RTL,
+floorplans and grids with groups of spare cells, 63 on the release layout and 48 on the compact one (945 and 720
+cells, 1.1% and 0.8% of the cell area), each standard-cell site outside the keep-outs within 24.5 and 23.8 um of a
+group (limit 25 um, `make check-spares`), and the compact layout's stacked tap buffers spread (its worst drop 0.667%
+on VSS, 0.987% before). Run `release-002d05b`, `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a fresh clone of
+commit 002d05b with an empty HOME, gave **SIGNOFF PASS** with the release bars for all three configurations, and
+every own check passed on both layouts, the spare check and its failing case among them. Setup slack is +178.6 ps
+(1.0 GHz), +11.6 ps (1.2 GHz) and +157.3 ps (compact), hold +10.8, +10.8 and +9.9 ps, and power 148.85, 177.93 and
+148.63 mW. Placed cells are 57,759 with the spares and 56,814 without (release layout), 57,804 and 57,084 (compact
+layout). The record is [runs/spares.rst](runs/spares.rst). The table below is still release 3.0's.
+
 **Release 3.0 is the commit whose message begins "Release 3.0:"**: both layouts built again from RTL whose memory
 wrappers gate each memory clock pin with its port's enable, with release 2.1's floorplans and grids, and all three
 configurations signed off with their new goals on workload power. Run `release-21e38bb`, `make signoff THREADS=14
@@ -153,7 +164,7 @@ Open points. None of them fails a limit of the specification:
 | [doc/floorplan.rst](doc/floorplan.rst) | Outline, memory places, pins, power grid, clock structure and macro latencies |
 | [doc/integration.rst](doc/integration.rst) | What the chip top needs at each grade: views, placement, clock, reset, modes, scan and power |
 | [doc/design_review.rst](doc/design_review.rst) | Review cases of the plan, their fixes and the tests that cover them |
-| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade, [runs/compact.rst](runs/compact.rst) the compact derivative and [runs/power.rst](runs/power.rst) the memory clock gating of release 3.0 |
+| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade, [runs/compact.rst](runs/compact.rst) the compact derivative and [runs/power.rst](runs/power.rst) the memory clock gating of release 3.0, [runs/spares.rst](runs/spares.rst) the spare cells of release 3.1 |
 | [tools/README.rst](tools/README.rst) | The tools behind each step and their versions |
 
 ## Building and testing
@@ -178,5 +189,6 @@ from committed files. Layout targets take `LAYOUT=compact` for the compact deriv
 | `make clock-report-ungated` | The clock report's failing case: a copy of the layout whose memory clocks bypass their gates must fail all 34 memory clock pins |
 | `make equivalence`, `make equivalence-bad`, `make equivalence-keep` | The placed netlist's equivalence to the RTL, by the layout's kept certificate or else a search (`LAYOUT=compact` for the derivative); the replay's failing case on a netlist with one gate changed; keeping a passing search's certificate (tools/README.rst) |
 | `make eco`, `make eco-check-exceptions` | A functional ECO on the routed layout from patches in `eco/` with its own configuration, and its frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
+| `make check-spares`, `make check-spares-bad` | The spare groups of the final DEF: count by type, reach, ties and free outputs; its failing case with one group removed |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
 | `scripts/drop_map.py` | The worst drop in each 20 um square, from sign-off's static drop analysis of a rail |
