@@ -336,7 +336,7 @@ check-cells-bad:
 # Both layouts, built side by side, to GDS, each with its log in build/.
 # They run as two background jobs rather than under make -j, because the
 # flow's own make file does not build its floorplan in parallel.
-.PHONY: layouts layout-release layout-compact signoff-layout
+.PHONY: layouts layout-release layout-compact signoff-layout signoff-base
 layouts:
 	@mkdir -p $(BUILD)
 	@echo "layouts: release and compact side by side, logs in $(BUILD)/layout_release.log and layout_compact.log"
@@ -350,12 +350,21 @@ layouts:
 layout-release layout-compact: layout-%:
 	$(MAKE) --no-print-directory -j1 LAYOUT=$* final gds
 
-# Whole sign-off of both layouts under their configurations, one at a time,
-# then the project's own checks of the targets that sign-off does not
-# measure, on each layout. All of them run before it fails.
-# SIGNOFF_FLAGS=--release adds the release bars.
+# Whole sign-off of the released design: both layouts rebuilt, the
+# metal-only ECO applied to each, the ECO configurations signed off one at
+# a time, then the project's own checks of the targets that sign-off does
+# not measure, on each ECO layout. All of them run before it fails.
+# make signoff-base signs off the layouts without the ECO, under their own
+# configurations. SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff: layouts
+	@status=0; \
+	for layout in release compact; do \
+	  $(MAKE) --no-print-directory LAYOUT=$$layout eco-signoff || status=1; \
+	done; \
+	exit $$status
+
+signoff-base: layouts
 	@status=0; \
 	for layout in release compact; do \
 	  $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || status=1; \
@@ -383,4 +392,5 @@ PICTURE := runs/floorplan$(LAYOUT_SUFFIX).png
 picture: $(PICTURE)
 
 $(PICTURE): $(RESULTS)/6_final.def scripts/floorplan_picture.py
-	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) --png $@
+	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) \
+	  --title $(HANDOFF_CELL) --png $@

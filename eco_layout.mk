@@ -111,13 +111,51 @@ eco-handoff: $(ECO_RESULTS)/6_final.odb $(ECO_CLOCK_DIR)/clock_6_final.txt
 	  HANDOFF_CLOCK_REPORT=$(ECO_CLOCK_DIR)/clock_6_final.txt HANDOFF_SPARE_RECORD=$(ECO_RECORD)
 	cp $(ECO_RECORD) $(BUILD)/handoff$(LAYOUT_SUFFIX)/eco_spares.json
 
+# Equivalence of the ECO layout's netlist to the patched sources, as for the
+# placed netlist: the kept certificate, else a search; keeping a passing
+# search's certificate; and the replay's failing case on the netlist with
+# its first two-input AND gate turned into an OR gate
+ECO_EQUIV_DIR := $(ECO_DIR)/equivalence$(LAYOUT_SUFFIX)
+ECO_EQUIV_BAD_DIR := $(ECO_DIR)/equivalence_bad$(LAYOUT_SUFFIX)
+
+.PHONY: eco-equivalence eco-equivalence-keep eco-equivalence-bad
+
+eco-equivalence: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/$(DESIGN).v
+	$(ECO_EQUIV_CHECK) $< $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)
+
+eco-equivalence-keep:
+	test -f $(ECO_EQUIV_DIR)/certificate.tar.xz
+	cp $(ECO_EQUIV_DIR)/certificate.tar.xz $(ECO_EQUIV_KEPT)
+	cp $(ECO_EQUIV_DIR)/certificate.md5 $(basename $(basename $(ECO_EQUIV_KEPT))).md5
+
+eco-equivalence-bad: $(ECO_RESULTS)/6_final.v $(ECO_SYNTH_DIR)/$(DESIGN).v
+	test -f $(ECO_EQUIV_KEPT)
+	@rm -rf $(ECO_EQUIV_BAD_DIR) && mkdir -p $(ECO_EQUIV_BAD_DIR)
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $< > $(ECO_EQUIV_BAD_DIR)/net.v
+	! cmp -s $< $(ECO_EQUIV_BAD_DIR)/net.v
+	env EQUIV_SEARCH=0 $(ECO_EQUIV_CHECK) $(ECO_EQUIV_BAD_DIR)/net.v $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_BAD_DIR)/work \
+	  > $(ECO_EQUIV_BAD_DIR)/report.txt 2>&1; test $$? -ne 0
+	grep -q "the kept certificate was not accepted (exit 2)" $(ECO_EQUIV_BAD_DIR)/report.txt
+	@echo "eco-equivalence-bad: the kept certificate did not pass the changed netlist, as it must"
+
+# Picture of the ECO layout, with the spares that it used
+eco-picture: $(ECO_RESULTS)/6_final.def scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $< --lef $(CELL_LEFS) $(MEMORY_LEFS) --run $(PICTURE_RUN) \
+	  --title $(HANDOFF_CELL) --record $(ECO_RECORD) --png $(PICTURE)
+
+# The ECO layout's views read against the ECO configurations' sign-off
+eco-check-views:
+	$(MAKE) --no-print-directory check-views \
+	  SIGNOFF_REPORTS="$(foreach entry,$(SIGNOFF_REPORTS),$(subst /report.json,_eco/report.json,$(entry)))"
+
 # Own checks on the ECO layout, as on the routed layout, with the spares
 # held to the ECO's record
 ECO_CLOCK_DIR := $(ECO_LAYOUT_DIR)/clock
 ECO_CONFIGS := $(patsubst signoff/%.toml,signoff/%_eco.toml,$(SIGNOFF_CONFIGS))
 
 .PHONY: eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-idle-power eco-check-spares \
-  eco-check-spares-bad eco-signoff eco-splice-bad eco-gds-xor eco-gds-xor-bad eco-handoff
+  eco-check-spares-bad eco-signoff eco-splice-bad eco-gds-xor eco-gds-xor-bad eco-handoff eco-check-views eco-picture eco-equivalence eco-equivalence-bad \
+  eco-equivalence-keep
 
 eco-check-cells: $(ECO_RESULTS)/6_final.def
 	$(PYTHON) scripts/check_cells.py --def $< --lef $(STD_LEFS)

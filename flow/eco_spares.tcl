@@ -67,25 +67,37 @@ set signals [dict create]
 foreach bit {5 6 7 8 9 10 11} {
   dict set signals weight_${bit}_n [register_qn u_output.queue_weight\[$bit\]]
 }
-dict set signals status_n [register_qn u_output.state\[2\]]
+foreach bit {0 1 2} {
+  dict set signals state_${bit}_n [register_qn u_output.state\[$bit\]]
+}
 dict set signals skid_valid_n [register_qn u_output.skid_valid]
 dict set signals beat_n $beat_net
 
 # Gates of the change: the flag is weight >= 288, put on the status beat's
-# bit 31 by masking the beat term while a status beat is pushed. The
-# inverter of the beat term, the gate on the beat path, picks its spare first.
+# bit 31 by masking the beat term while a status beat is pushed, that is in
+# state STATUS (4) with the skid empty. The state is decoded whole, because
+# equivalence compares the next state from every state, reachable or not.
 set gates {
-  eco_beat         INVx2   {A beat_n} {Y beat}
-  eco_weight_low   NAND3x1 {A weight_7_n B weight_6_n C weight_5_n} {Y weight_low}
-  eco_weight_8     INVx2   {A weight_8_n} {Y weight_8}
-  eco_weight_high  NAND3x1 {A weight_11_n B weight_10_n C weight_9_n} {Y weight_high}
-  eco_flag         AOI22x1 {A1 weight_8 A2 weight_low B1 weight_high B2 weight_high} {Y flag_n}
-  eco_skid_valid   INVx2   {A skid_valid_n} {Y skid_valid}
-  eco_status_flag  NOR3x1  {A status_n B skid_valid C flag_n} {Y status_flag}
-  eco_beat_masked  NOR2x1  {A beat B status_flag} {Y beat_masked_n}
+  eco_weight_low     NAND3x1 {A weight_7_n B weight_6_n C weight_5_n} {Y weight_low}
+  eco_weight_8       INVx2   {A weight_8_n} {Y weight_8}
+  eco_weight_high    NAND3x1 {A weight_11_n B weight_10_n C weight_9_n} {Y weight_high}
+  eco_flag           AOI22x1 {A1 weight_8 A2 weight_low B1 weight_high B2 weight_high} {Y flag_n}
+  eco_skid_valid     INVx2   {A skid_valid_n} {Y skid_valid}
+  eco_status_high    NOR3x1  {A state_2_n B skid_valid C flag_n} {Y status_high}
+  eco_status_flag    NAND3x1 {A status_high B state_1_n C state_0_n} {Y status_flag_n}
+  eco_flagged_beat   NAND2x1 {A beat_n B status_flag_n} {Y flagged_beat}
+  eco_flagged_beat_n INVx2   {A flagged_beat} {Y flagged_beat_n}
 }
 
-# Take the sinks of the beat term now, before it gains the new inverter
+# The gates of the beat path pick their spares first
+set pick_order {eco_flagged_beat eco_flagged_beat_n}
+set gate_types [dict create]
+foreach {gate type inputs outputs} $gates {
+  dict set gate_types $gate $type
+  if {[lsearch -exact $pick_order $gate] < 0} { lappend pick_order $gate }
+}
+
+# Take the sinks of the beat term now, before it gains the new gate
 set beat_sinks {}
 foreach iterm [$beat_net getITerms] {
   if {[$iterm isInputSignal]} { lappend beat_sinks $iterm }
@@ -122,37 +134,46 @@ foreach group $group_order {
   }
 }
 
-# Place each gate on the first free spare of its type
-set changed [dict create]
+# Give each gate the first free spare of its type
 set used {}
+set chosen [dict create]
+foreach gate $pick_order {
+  set type [dict get $gate_types $gate]
+  set best ""
+  foreach candidate [dict get $free_spares $type] {
+    lassign $candidate inst group
+    if {[lsearch -exact $used $inst] < 0} {
+      set best [list $inst $group]
+      break
+    }
+  }
+  if {$best eq ""} { error "eco: no free $type for $gate" }
+  lappend used [lindex $best 0]
+  dict set chosen $gate $best
+}
+
+# Wire each spare, and note how far it stands from the cells whose nets it reads
+set changed [dict create]
 set record {}
 foreach {gate type inputs outputs} $gates {
+  lassign [dict get $chosen $gate] spare group
   set points {}
   foreach {pin signal} $inputs {
     if {![dict exists $signals $signal]} { error "eco: $gate reads $signal before it is made" }
-    set net [dict get $signals $signal]
-    foreach iterm [$net getITerms] {
+    foreach iterm [[dict get $signals $signal] getITerms] {
       if {[$iterm isOutputSignal]} { lappend points [center [$iterm getInst]] }
     }
   }
-  if {$gate eq "eco_beat_masked"} {
+  if {$gate eq "eco_flagged_beat_n"} {
     foreach iterm $beat_sinks { lappend points [center [$iterm getInst]] }
   }
-  set x [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-  set y [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-
-  set best ""
-  foreach candidate [dict get $free_spares $type] {
-    lassign $candidate inst group cx cy
-    if {[lsearch -exact $used $inst] >= 0} continue
-    set best [list $inst [expr {abs($cx - $x) + abs($cy - $y)}] $group]
-    break
+  lassign [center $spare] cx cy
+  set distance 0
+  foreach point $points {
+    set distance [expr {max($distance, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
   }
-  if {$best eq ""} { error "eco: no free $type for $gate" }
-  lassign $best spare distance group
-  lappend used $spare
-  puts [format "eco: %-16s %-8s on %-22s group %s, %.1f um from its pins" $gate $type [$spare getName] $group \
-    [expr {$distance / double($dbu)}]]
+  puts [format "eco: %-18s %-8s on %-22s group %s, %.1f um from the farthest cell it joins" $gate $type \
+    [$spare getName] $group [expr {$distance / double($dbu)}]]
 
   # Move the spare's inputs from the tie to their nets and connect its output
   set tie [[$spare findITerm [lindex $inputs 0]] getNet]
@@ -182,8 +203,8 @@ foreach {gate type inputs outputs} $gates {
     [expr {$distance / double($dbu)}]]
 }
 
-# Hand the beat term's sinks to the masked term
-set masked [dict get $signals beat_masked_n]
+# Hand the beat term's sinks to the flagged beat term
+set masked [dict get $signals flagged_beat_n]
 foreach iterm $beat_sinks {
   $iterm disconnect
   $iterm connect $masked

@@ -3,6 +3,7 @@
 
 import argparse
 import itertools
+import json
 import math
 import re
 import subprocess
@@ -62,6 +63,8 @@ PINS = [
 ]
 
 PIN_MARK = "#303030"
+SPARE_MARK = "#000000"
+USED_MARK = "#ffe000"
 
 SKIPPED_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
@@ -137,6 +140,8 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--run", required=True, help="run name for the caption")
     parser.add_argument("--colors", type=int, default=64)
+    parser.add_argument("--title", default="ldpc_decoder", help="cell name for the caption")
+    parser.add_argument("--record", help="JSON record of the spares that an ECO used, drawn apart")
     args = parser.parse_args()
 
     print(f"floorplan_picture: reading {args.def_file}")
@@ -157,6 +162,7 @@ def main():
     counts = [0] * len(groups)
     cells = []
     memories = []
+    spares = {}
     for name, master, x, y, orient in components:
         width, height, kind, _ = masters[master]
         if orient in ("E", "W", "FE", "FW"):
@@ -166,10 +172,23 @@ def main():
             continue
         if kind.startswith(SKIPPED_CLASSES):
             continue
+        if name.startswith("spare_"):
+            spares[name] = (x + width / 2, y + height / 2)
+            continue
         group = next((index for index, pattern in enumerate(patterns) if pattern.match(name)), len(groups) - 1)
         counts[group] += 1
         cells.append((group, x, y, width, height))
-    print(f"floorplan_picture: {len(cells)} cells, {len(memories)} memories, {len(pins)} pins")
+    print(f"floorplan_picture: {len(cells)} cells, {len(memories)} memories, {len(spares)} spares, {len(pins)} pins")
+    used_spares = set()
+    if args.record:
+        try:
+            used_spares = {entry["instance"] for entry in json.load(open(args.record))["spares"]}
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"floorplan_picture: FAIL input: {args.record}: {error}")
+            return 1
+        if used_spares - set(spares):
+            print(f"floorplan_picture: FAIL input: {', '.join(sorted(used_spares - set(spares))[:3])} not in the layout")
+            return 1
 
     # Spread cell area over the pixels of the die
     left, bottom, right, top = die
@@ -268,6 +287,19 @@ def main():
 
     draw = [f"font {quote(FONT)}", "stroke-width 1"]
 
+    # Mark each spare group at its centre, and each spare that the ECO used
+    centres = {}
+    for name, (x, y) in spares.items():
+        centres.setdefault(name.split("_")[1], []).append((x, y))
+    draw += ["fill none", f"stroke {quote(SPARE_MARK)}"]
+    for members in centres.values():
+        px, py = point(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+        draw.append(f"rectangle {px - 3:.1f},{py - 3:.1f} {px + 3:.1f},{py + 3:.1f}")
+    draw += [f"stroke {quote(SPARE_MARK)}", f"fill {quote(USED_MARK)}"]
+    for name in sorted(used_spares):
+        px, py = point(*spares[name])
+        draw.append(f"rectangle {px - 3:.1f},{py - 3:.1f} {px + 3:.1f},{py + 3:.1f}")
+
     # Outline the die and memories, and label the memories
     x0, y0 = point(left, top)
     x1, y1 = point(right, bottom)
@@ -323,7 +355,7 @@ def main():
     # Write the caption and legend
     legend_x = origin_x + width + EAST_MARGIN
     line_y = origin_y + 12
-    draw += ["text-anchor start", "fill '#000000'", "font-size 15", f"text {legend_x},{line_y} 'ldpc_decoder'"]
+    draw += ["text-anchor start", "fill '#000000'", "font-size 15", f"text {legend_x},{line_y} {quote(args.title)}"]
     caption = [f"run {args.run}", f"from {Path(args.def_file).name}",
                f"die {right - left:.2f} x {top - bottom:.2f} um",
                "routing, fill and taps hidden", "drawn by scripts/floorplan_picture.py"]
@@ -354,6 +386,11 @@ def main():
     for legend, fill, _, _ in MEMORIES:
         entry(fill, legend, outline=True)
     entry(PIN_MARK, "Memory signal pins")
+    if spares:
+        line_y += 8
+        entry("#ffffff", "Spare groups", len(centres), outline=True)
+        if args.record:
+            entry(USED_MARK, "Spares used by the ECO", len(used_spares), outline=True)
     line_y += 30
     draw.append(f"text {legend_x},{line_y} 'Pale: cells cover under {DENSE:.0%} of the area'")
 
