@@ -195,8 +195,8 @@ eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_D
 	for config in $(ECO_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim eco-idle-power eco-check-spares \
-	    eco-check-spares-bad eco-splice-bad eco-gds-xor eco-gds-xor-bad; do \
+	for check in eco-equivalence eco-equivalence-bad eco-check-cells eco-check-floorplan eco-clock-report eco-scan-sim \
+	    eco-idle-power eco-check-spares eco-check-spares-bad eco-splice-bad eco-gds-xor eco-gds-xor-bad; do \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check ($(LAYOUT))"; \
 	  else echo "FAIL  $$check ($(LAYOUT))"; status=1; fi; \
 	done; \
