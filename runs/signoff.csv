@@ -41,17 +41,3 @@ ldpc_decoder_compact,setup_slack_ns,0.157271
 ldpc_decoder_compact,synth_cells,50965
 ldpc_decoder_compact,timed_endpoints,85072
 ldpc_decoder_compact,wire_length_um,466372
-ldpc_decoder_eco,bench_frame_cycles,3930
-ldpc_decoder_eco,bench_iteration_cycles,1310
-ldpc_decoder_eco,cell_area_um2,10065.3
-ldpc_decoder_eco,core_area_um2,56267.7
-ldpc_decoder_eco,die_area_um2,57318.6
-ldpc_decoder_eco,excepted_endpoints,0
-ldpc_decoder_eco,exceptions,1
-ldpc_decoder_eco,hold_slack_ns,0.010457
-ldpc_decoder_eco,period_ns,1
-ldpc_decoder_eco,power_mw,173.086
-ldpc_decoder_eco,setup_slack_ns,0.131029
-ldpc_decoder_eco,synth_cells,50324
-ldpc_decoder_eco,timed_endpoints,84960
-ldpc_decoder_eco,wire_length_um,447048

@@ -44,7 +44,7 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +case_dir=build/eco/src/tests/cases"
 
 # The routed layout stays as it is but for the wiring of the changed nets: no
 # cell is added, removed, moved or resized, and the base layers, pins and
