@@ -310,6 +310,44 @@ Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz t
 drops about 1.50% on VDD and 1.56% on VSS. The block leaves it 2.25% and 2.21% there, so the path from the bump stays
 within about 2.25% on VDD and 2.35% on VSS. Connect every strap of both rails.
 
+Release 3.2: high-error flag and spare cells
+============================================
+
+Release 3.2 is a metal-only change of release 3.1's two layouts. Its status word gains one field, and nothing else at
+the ports changes: same pins, outline, cell placement, clock tree and base layers. A top that takes release 3.1's
+views takes release 3.2's in their place, and its masks below M1 stay those of release 3.1.
+
+Status bit 31
+-------------
+
+Bit 31 of the status word is the high-error flag. It is 1 when the frame's syndrome weight (bits 43:32 of the same
+word) is 288 or more, that is when one check in eight or more is unsatisfied, and 0 below that: a frame of weight 286
+has it clear and one of weight 288 has it set. In releases up to 3.1 the bit was always 0. It has no setting of its
+own. A status beat that the block holds on ``out_data`` while ``out_ready`` is low keeps its bit 31, as every other
+bit. Firmware that ignores the bit reads the same status as before, since the weight field is unchanged.
+
+Spare cells and spare map
+-------------------------
+
+Both layouts carry groups of spare cells for later metal-only changes: 63 groups of 15 LVT cells on the release
+layout and 48 on the compact one, on a 21 um checkerboard lattice, so that every standard-cell site outside the
+memories' keep-outs lies within 25 um of a complete group. Each spare's inputs are tied to its group's tie cell and
+its outputs are left open; the spare flop is a plain flop on no scan chain, with its clock pin tied. ``make
+eco-handoff`` puts ``spare_map.csv`` beside the views: one row for each spare cell, with its instance name, cell,
+the position of its origin in um in the block's coordinates, its group, and its state, used or free. Release 3.2 uses 9 spares
+on each layout (groups 26, 32 and 31 of the release layout, 19, 24 and 20 of the compact one); the rest stay free.
+The spares draw under 0.01 mW of leakage at the typical corner.
+
+Changed layers
+--------------
+
+An XOR of release 3.2's GDS against release 3.1's, layer by layer (``make eco-gds-xor``, with placements of every
+cell and via compared as well), finds 13 layers that differ, the same on both layouts: M1 to M7 and V1 to V6 (layers
+19/0, 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0, 65/0 and 70/0). No base layer (well, fin, gate,
+gcut, active, the selects, LIG, LISD, V0), no pin or label layer, and neither V7, M8, V8 nor M9 differs; no cell was
+added, removed or moved. The differing vias are via placements only (517 on the release layout, 529 on the compact
+one). A mask set built from release 3.1 therefore needs new masks for M1 to M7 and V1 to V6 alone.
+
 Compact derivative
 ==================
 

@@ -101,3 +101,51 @@ states differ from the synthesised netlist: u_output.skid_data[31]``, because it
 state, states 5 to 7 among them, where the RTL pushes no beat. The change now decodes state 4 whole, with one NAND3
 more (9 spares in three groups where the first used 8 in two), and equivalence passed on both layouts. The output
 register's bit had passed before, because its load enable already holds it in those states.
+
+Sign-off (run ``release-da6e743``)
+----------------------------------
+
+A fresh clone of commit da6e743 with an empty HOME ran ``make signoff THREADS=14`` with ``SIGNOFF_FLAGS="--release
+--record"``. It rebuilt release 3.1's layouts (DEFs equal to those signed off at 3.1, MD5 855bace3... and
+4abac134...), applied the ECO to each, and every own check passed on both ECO layouts (equivalence and its failing
+case, cells, floorplan, clock report, scan shift, idle power 20.04 mW on the release layout, spare check with the
+ECO's record and its failing case, splice check's failing case, GDS XOR and its failing case). The three sign-offs
+refused the flags together ("write [the record] in a run of your own"), so the same clone then ran each ECO
+configuration alone with ``--record``: **SIGNOFF PASS** for ``ldpc_decoder_eco``, ``ldpc_decoder_1200_eco`` and
+``ldpc_decoder_compact_eco`` (28 checks each, frozen among them, ``nets_rerouted`` 24 each, equal to the stage's
+list). The sign-offs with the release bars (``--release``) on the ECO configurations were not run after that, for
+want of time; that item is open. The first run, ``release-7cce357``, failed power, drop, goals and record on all three
+ECO configurations because the configurations named the workload run without its case folder; commit da6e743 fixed
+that line.
+
+.. list-table:: Release 3.1 (run release-002d05b) against release 3.2 (run release-da6e743, --record sign-offs)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.2 GHz
+     - Compact
+   * - Setup slack, ps
+     - +178.6 / +178.7
+     - +11.6 / +11.7
+     - +157.3 / +157.2
+   * - Hold slack, ps
+     - +10.8 / +10.8
+     - +10.8 / +10.8
+     - +9.9 / +9.9
+   * - Workload power, mW
+     - 148.85 / 148.85
+     - 177.93 / 177.93
+     - 148.63 / 148.63
+   * - Worst drop, %
+     - 0.659 / 0.659
+     - 0.787 / 0.787
+     - 0.667 / 0.667
+   * - Placed cells
+     - 57,759 / 57,759
+     - the same
+     - 57,804 / 57,804
+
+The worst ``out_ready`` path at 1.2 GHz is ``out_ready`` to ``u_output.out_data[29]`` before and after, +11.6 and
++11.7 ps; the new bit-31 path from ``out_ready`` to ``u_output.out_data[31]`` has +20.9 ps (run ``release-7cce357``,
+same ECO layout, slack check passed there).

@@ -64,3 +64,6 @@ release-21e38bb,routed release 3.0 layouts (three sign-offs with release bars),2
 ci-12d6052,CI (24 steps; 1370 s wall),,,,,,,power.rst
 signoff-87c909c-compact,routed compact layout with spares (whole sign-off with --record),157.3,0.0,9.9,,0,,spares.rst
 release-002d05b,routed release 3.1 layouts with spares (three sign-offs with release bars),11.6,0.0,10.8,,0,,spares.rst
+ci-53c5d05-002d05b,CI at 53c5d05 and 002d05b side by side (2182 s and 2203 s of steps),,,,,,,ci.rst
+release-7cce357,release 3.2 ECO layouts (make signoff; ECO sign-offs failed power/ir/goals/record: workload run unnamed),11.7,0.0,10.8,,0,,eco_spares.rst
+release-da6e743,release 3.2 ECO layouts (make signoff own checks pass; three ECO sign-offs with --record SIGNOFF PASS),11.7,0.0,10.8,,0,,eco_spares.rst

@@ -1,0 +1,39 @@
+CI time at release 3.0 and at release 3.1
+=========================================
+
+CI (``.ci/run``) aims at about 20 minutes. It took 17 min on release 2.1 (run ``ci-70b148f``) and 23 min
+(1,370 s) on release 3.0's commit 12d6052 on an idle machine (run ``ci-12d6052``, runs/power.rst), with the cause
+not isolated then. To tell the tool's and the machine's share from the project's, run ``ci-53c5d05-002d05b`` ran CI
+at commit 53c5d05 (the record of the 17-minute run, before release 3.0's work) and at commit 002d05b (release 3.1's
+ECO stage, the head of that day) side by side on one machine, each in a fresh clone with an empty HOME and ``THREADS=8``, so
+that both saw the same load.
+
+Result
+------
+
+Both passed every step. Their total step times were 2,182 s at 53c5d05 and 2,203 s at 002d05b, 1% apart; both are
+longer than on an idle machine because the two ran at once on 15 cores. What moved between the two commits:
+
+- Placement moved from the early sign-off step into the equivalence step: the equivalence step now checks the placed
+  netlist with its spare cells (``3_place.v``), so make builds detailed placement there, and the early sign-off then
+  finds it built. The total is unchanged by that move.
+- The equivalence replay itself took about 3 s longer, on the larger netlist with the spares.
+- The bench's simulation executed 6.6% more instructions (counted by callgrind, which does not depend on the load),
+  from the models of the 34 memory clock gates of release 3.0; on an idle machine that is about 15 s over the bench
+  and coverage steps.
+- The early sign-off checks themselves did not grow.
+
+So the project's own growth from 53c5d05 to 002d05b is about 20 s, and the jump from 17 to 23 min recorded on
+12d6052 was not reproduced under equal load: it came with the machine's state on that day, not with a step of the
+project. The idle-machine time of the head was not measured in this run. One saving is open: CI runs each layout's
+global placement within ``ci-flow`` and places it again to detailed placement for the equivalence step; building the
+placed layout once per layout would save one placement per layout.
+
+What was not kept
+-----------------
+
+The per-step table of run ``ci-53c5d05-002d05b`` was written to the machine's cache folder, which did not survive a
+restart of the machine; the figures above are those taken from it into the session's notes when the run ended. The
+ECO targets of release 3.2 (``make eco-bench``, ``eco-bench-bad``, ``eco-model-test``) were not added to CI, to keep
+it near its aim; the patched bench, coverage and mutants run within the ECO sign-offs of ``make signoff``, and the
+failing designs and the model tests were run by hand (runs/eco_spares.rst).

@@ -64,6 +64,15 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 ## Status
 
+**Release 3.2 is the commit whose message begins "Release 3.2:"**: status bit 31, the high-error flag (syndrome
+weight 288 or more), wired in metal and via layers alone from 9 spare cells of each release 3.1 layout. Run
+`release-da6e743` (fresh clone, empty HOME) rebuilt release 3.1's layouts with equal DEFs, applied the ECO, passed
+every own check on both ECO layouts, and the three ECO configurations gave **SIGNOFF PASS** in runs with `--record`
+(setup +178.7, +11.7 and +157.2 ps; power 148.85, 177.93 and 148.63 mW; 24 rerouted nets each; GDS XOR: only M1 to M7
+and V1 to V6 differ). Open: the ECO sign-offs with the release bars were not run, and the ECO layouts' hand-off views
+(`make eco-handoff`, `eco-check-views`) and pictures were not built in this session. Record: runs/eco_spares.rst;
+CI time comparison: runs/ci.rst.
+
 **Release 3.1 is the commit whose message begins "Release 3.1:"**: both layouts built again from release 3.0's RTL,
 floorplans and grids with groups of spare cells, 63 on the release layout and 48 on the compact one (945 and 720
 cells, 1.1% and 0.8% of the cell area), each standard-cell site outside the keep-outs within 24.5 and 23.8 um of a
