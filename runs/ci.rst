@@ -5,8 +5,8 @@ CI (``.ci/run``) aims at about 20 minutes. It took 17 min on release 2.1 (run ``
 (1,370 s) on release 3.0's commit 12d6052 on an idle machine (run ``ci-12d6052``, runs/power.rst), with the cause
 not isolated then. To tell the tool's and the machine's share from the project's, run ``ci-53c5d05-002d05b`` ran CI
 at commit 53c5d05 (the record of the 17-minute run, before release 3.0's work) and at commit 002d05b (release 3.1's
-ECO stage, the head of that day) side by side on one machine, each in a fresh clone with an empty HOME and ``THREADS=8``, so
-that both saw the same load.
+ECO stage, the head of that day) side by side on one machine, each in a fresh clone with an empty HOME and
+``THREADS=8``, so that both saw the same load.
 
 Result
 ------
@@ -18,14 +18,17 @@ longer than on an idle machine because the two ran at once on 15 cores. What mov
   netlist with its spare cells (``3_place.v``), so make builds detailed placement there, and the early sign-off then
   finds it built. The total is unchanged by that move.
 - The equivalence replay itself took about 3 s longer, on the larger netlist with the spares.
-- The bench's simulation executed 6.6% more instructions (counted by callgrind, which does not depend on the load),
+- The bench's simulation executed 6.6% more instructions (an instruction count, which the load does not change),
   from the models of the 34 memory clock gates of release 3.0; on an idle machine that is about 15 s over the bench
   and coverage steps.
 - The early sign-off checks themselves did not grow.
 
 So the project's own growth from 53c5d05 to 002d05b is about 20 s, and the jump from 17 to 23 min recorded on
-12d6052 was not reproduced under equal load: it came with the machine's state on that day, not with a step of the
-project. The idle-machine time of the head was not measured in this run. One saving is open: CI runs each layout's
+12d6052 was not reproduced under equal load. No step of the project explains it; the machine's state on that day
+is the likely cause, which this run could not show. On release 3.2's commit 993b3d0, CI passed all 23 steps in 627 s (10.5 min) of wall time in a fresh clone with an
+empty HOME and ``THREADS=8`` (run ``ci-993b3d0``), with no other run on the machine: signoff-sources 195 s,
+signoff-early 92 and 98 s, the flow to global placement 29 and 32 s, equivalence 26 and 28 s. That is within CI's
+aim; it is a different machine from that of ``ci-12d6052``, so the two times are not a like-for-like comparison. One saving is open: CI runs each layout's
 global placement within ``ci-flow`` and places it again to detailed placement for the equivalence step; building the
 placed layout once per layout would save one placement per layout.
 

@@ -147,5 +147,8 @@ that line.
      - 57,804 / 57,804
 
 The worst ``out_ready`` path at 1.2 GHz is ``out_ready`` to ``u_output.out_data[29]`` before and after, +11.6 and
-+11.7 ps; the new bit-31 path from ``out_ready`` to ``u_output.out_data[31]`` has +20.9 ps (run ``release-7cce357``,
-same ECO layout, slack check passed there).
++11.7 ps; after the ECO the bit-31 path from ``out_ready`` to ``u_output.out_data[31]`` has +20.9 ps, and ``skid_data[31]``
+has +160.8 ps from ``u_output.state[2]`` (sign-off of ``ldpc_decoder_1200_eco`` in run ``release-da6e743``). The
+slack of ``out_data[31]`` before the ECO was not read out of release 3.1's report, which this machine no longer holds.
+The ECO layouts of runs ``release-7cce357`` and ``release-da6e743`` are the same files (DEF MD5 8d68951f... release,
+f4633d2a... compact).

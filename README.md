@@ -27,6 +27,11 @@ north-east, and the output unit beside the east pins. The compact derivative kee
 
 ## Targets and results
 
+The table is still release 3.0's (run `signoff-6075ead`, commit 6075ead). Release 3.2's sign-off figures, from run
+`release-da6e743` on commit da6e743, are in the Status section and runs/eco_spares.rst; its setup, hold, power and
+drop equal release 3.1's within 0.1 ps and 0.01 mW. Open for release 3.2 (tb/pending): the ECO sign-offs with the
+release bars, and the ECO layouts' hand-off views and pictures.
+
 The columns are from run `signoff-6075ead`: `signoff run` of each of the three configurations with `--record`, one at
 a time, on the layouts built from commit 6075ead, which gave **SIGNOFF PASS** for all three, and the project's own
 checks on the same layouts (`make check-cells`, `check-final-floorplan`, `clock-report`, `scan-sim`, `xcheck`,
@@ -71,7 +76,8 @@ every own check on both ECO layouts, and the three ECO configurations gave **SIG
 (setup +178.7, +11.7 and +157.2 ps; power 148.85, 177.93 and 148.63 mW; 24 rerouted nets each; GDS XOR: only M1 to M7
 and V1 to V6 differ). Open: the ECO sign-offs with the release bars were not run, and the ECO layouts' hand-off views
 (`make eco-handoff`, `eco-check-views`) and pictures were not built in this session. Record: runs/eco_spares.rst;
-CI time comparison: runs/ci.rst.
+CI (`.ci/run`, 23 steps, fresh clone, empty HOME, `THREADS=8`) passed every step on commit 993b3d0 in 627 s on an
+otherwise idle machine (run `ci-993b3d0`); the CI time comparison is runs/ci.rst.
 
 **Release 3.1 is the commit whose message begins "Release 3.1:"**: both layouts built again from release 3.0's RTL,
 floorplans and grids with groups of spare cells, 63 on the release layout and 48 on the compact one (945 and 720
@@ -173,7 +179,7 @@ Open points. None of them fails a limit of the specification:
 | [doc/floorplan.rst](doc/floorplan.rst) | Outline, memory places, pins, power grid, clock structure and macro latencies |
 | [doc/integration.rst](doc/integration.rst) | What the chip top needs at each grade: views, placement, clock, reset, modes, scan and power |
 | [doc/design_review.rst](doc/design_review.rst) | Review cases of the plan, their fixes and the tests that cover them |
-| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade, [runs/compact.rst](runs/compact.rst) the compact derivative and [runs/power.rst](runs/power.rst) the memory clock gating of release 3.0, [runs/spares.rst](runs/spares.rst) the spare cells of release 3.1 |
+| [runs/](runs/) | Run table (`runs.csv`) and a record of each run that decided something; [runs/speed_grade.rst](runs/speed_grade.rst) records the 1.2 GHz grade, [runs/compact.rst](runs/compact.rst) the compact derivative and [runs/power.rst](runs/power.rst) the memory clock gating of release 3.0, [runs/spares.rst](runs/spares.rst) the spare cells of release 3.1, [runs/eco_spares.rst](runs/eco_spares.rst) the metal-only ECO of release 3.2 and [runs/ci.rst](runs/ci.rst) CI's time |
 | [tools/README.rst](tools/README.rst) | The tools behind each step and their versions |
 
 ## Building and testing
@@ -190,14 +196,18 @@ from committed files. Layout targets take `LAYOUT=compact` for the compact deriv
 | `make bench` | The 12 testbench runs on the RTL |
 | `make model-test`, `make cases` | The reference model's tests; the testbench's vectors from the model |
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The layout by stage; each stage reruns only when its inputs' content changes |
-| `make signoff` | Everything from a clean checkout: both layouts to GDS side by side, then the three sign-offs one at a time and the project's own checks on each layout, the idle power among them (`SIGNOFF_FLAGS=--release` adds the release bars) |
+| `make signoff` | Everything from a clean checkout: both layouts to GDS side by side, the metal-only ECO on each, then the three ECO sign-offs one at a time and the project's own checks on each ECO layout, the idle power among them (`SIGNOFF_FLAGS=--release` adds the release bars; `--record` goes in a run of its own, since signoff refuses it beside `--release`) |
 | `make handoff`, `make check-views` | The hand-off views (GDS, LEF, netlist, SPEF, clock report, and Liberty views and constraints for each grade), and their reading against each grade's budgets and sign-off; with `LAYOUT=compact`, the derivative's views under the cell name `ldpc_decoder_compact` |
 | `make LAYOUT=compact compare-floorplan PLAN=checks-west` | The floorplan figures at global placement of one arrangement (`signs-west` is the other) |
 | `make bench-bad` | The weight queue run against three wrong designs |
 | `make idle-power` | The idle power of the routed layout: the final netlist simulated through a configuration packet and the planner, then 2,000 idle cycles read by the power engine at the typical corner (`IDLE_PERIOD_NS=0.833` for the 1.2 GHz grade); fails above 30 mW |
 | `make clock-report-ungated` | The clock report's failing case: a copy of the layout whose memory clocks bypass their gates must fail all 34 memory clock pins |
 | `make equivalence`, `make equivalence-bad`, `make equivalence-keep` | The placed netlist's equivalence to the RTL, by the layout's kept certificate or else a search (`LAYOUT=compact` for the derivative); the replay's failing case on a netlist with one gate changed; keeping a passing search's certificate (tools/README.rst) |
-| `make eco`, `make eco-check-exceptions` | A functional ECO on the routed layout from patches in `eco/` with its own configuration, and its frozen exceptions against the ECO stage's change report (`eco-check-exceptions-bad`: its failing cases) |
+| `make eco` | Release 3.2's metal-only ECO on the routed layout's spares (`LAYOUT=compact` for the derivative), from the patches in `eco/`: edits on the spares, routing of the changed nets alone, the splice into the start's DEF and its check, the final report and GDS |
+| `make eco-signoff` | The ECO configurations' sign-off on the ECO layout, then its own checks: equivalence and its failing case, cells, floorplan, clock report, scan shift, idle power, the spare check with the ECO's record and its failing case, the splice check's failing case, and the GDS XOR against release 3.1 and its failing case |
+| `make eco-bench`, `make eco-bench-bad`, `make eco-model-test` | The patched bench's 12 runs; its three wrong designs and the unflagged back-pressure case, which must fail; the patched model's tests |
+| `make eco-handoff`, `make eco-check-views`, `make eco-picture` | The ECO layout's hand-off views with its spare map, their reading against the ECO configurations' sign-off, and its picture |
+| `make signoff-base` | The whole sign-off of both layouts without the ECO, under `ldpc_decoder`, `ldpc_decoder_1200` and `ldpc_decoder_compact`, and their own checks |
 | `make check-spares`, `make check-spares-bad` | The spare groups of the final DEF: count by type, reach, ties and free outputs; its failing case with one group removed |
 | `make picture`, `make scan-hold-report` | The layout picture; hold buffers on scan paths by kind |
 | `scripts/drop_map.py` | The worst drop in each 20 um square, from sign-off's static drop analysis of a rail |
