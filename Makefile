@@ -305,10 +305,6 @@ include power.mk
 # Spare cell groups: their check and map
 include spares.mk
 
-# Metal-only ECO on the routed layout's spare cells, from patches in eco/
-include eco.mk
-include eco_layout.mk
-
 # Hand-off views of the routed layout, for both grades
 include handoff.mk
 
@@ -336,7 +332,7 @@ check-cells-bad:
 # Both layouts, built side by side, to GDS, each with its log in build/.
 # They run as two background jobs rather than under make -j, because the
 # flow's own make file does not build its floorplan in parallel.
-.PHONY: layouts layout-release layout-compact signoff-layout signoff-base
+.PHONY: layouts layout-release layout-compact signoff-layout
 layouts:
 	@mkdir -p $(BUILD)
 	@echo "layouts: release and compact side by side, logs in $(BUILD)/layout_release.log and layout_compact.log"
@@ -350,21 +346,12 @@ layouts:
 layout-release layout-compact: layout-%:
 	$(MAKE) --no-print-directory -j1 LAYOUT=$* final gds
 
-# Whole sign-off of the released design: both layouts rebuilt, the
-# metal-only ECO applied to each, the ECO configurations signed off one at
-# a time, then the project's own checks of the targets that sign-off does
-# not measure, on each ECO layout. All of them run before it fails.
-# make signoff-base signs off the layouts without the ECO, under their own
-# configurations. SIGNOFF_FLAGS=--release adds the release bars.
+# Whole sign-off: both layouts rebuilt, each configuration signed off one at
+# a time, then the project's own checks of the targets that sign-off does not
+# measure, on each layout. All of them run before it fails.
+# SIGNOFF_FLAGS=--release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff: layouts
-	@status=0; \
-	for layout in release compact; do \
-	  $(MAKE) --no-print-directory LAYOUT=$$layout eco-signoff || status=1; \
-	done; \
-	exit $$status
-
-signoff-base: layouts
 	@status=0; \
 	for layout in release compact; do \
 	  $(MAKE) --no-print-directory LAYOUT=$$layout signoff-layout || status=1; \

@@ -56,7 +56,8 @@
       "+test=stalls +seed=1",
       "+test=reset",
       "+test=stalls +seed=3 +case=config",
-      "+test=stalls +seed=4 +case=length"
+      "+test=stalls +seed=4 +case=length",
+      "+test=hard_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,25 +79,58 @@ CI_SIGNOFF_CHECKS_COMPACT ?= lock,design
 signoff-rtl-compact:
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only $(CI_SIGNOFF_CHECKS_COMPACT) --out $(BUILD)/signoff-rtl-compact
 
-# The weight queue run must fail, on a weight, on each deliberately wrong design
-BAD_WEIGHT_PATCHES := tests/cases/single_weight.patch tests/cases/held_weight.patch tests/cases/uncleared_weight.patch
-BAD_WEIGHT_RUN := +test=weight_queue
+# Each deliberately wrong design must fail its run of the bench, with an error
+# of the kind that the design breaks, not a crash or a time-out. A bad design
+# is a patch to the RTL, the run that must catch it and the error's pattern:
+# the weight queue run on a weight; the back-pressure run, whose frames of
+# weight 286 and 288 leave from both output registers, on a high-error flag; the
+# hard-read run on a frame's data or status. The design's own assertions are
+# left off, so that what catches the design is the bench.
+BAD_DESIGNS := \
+  tests/cases/single_weight.patch:+test=weight_queue:weight \
+  tests/cases/held_weight.patch:+test=weight_queue:weight \
+  tests/cases/uncleared_weight.patch:+test=weight_queue:weight \
+  tests/cases/flag_stuck.patch:+test=backpressure:status \
+  tests/cases/flag_290.patch:+test=backpressure:status \
+  tests/cases/flag_held_side.patch:+test=backpressure:status \
+  tests/cases/zero_sum_decides_0.patch:+test=hard_read:frame
 
-bench-bad:
-	@failed=0; for bad in $(BAD_WEIGHT_PATCHES); do \
+# Then the back-pressure run on the workload case, whose weights are all below
+# 288, must fail on the correct design for want of a flagged status beat
+# pushed while out_ready was low.
+UNFLAGGED_RUN := +test=backpressure +case=workload
+
+bench-bad: $(BENCH_DIR)/obj/bench
+	@failed=0; for entry in $(BAD_DESIGNS); do \
+	  bad=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; kind=$${rest#*:}; \
+	  case $$kind in \
+	    weight) pattern='frame [0-9]+ weight [0-9]+, expected';; \
+	    status) pattern='frame [0-9]+ high-error flag [01], expected';; \
+	    *) pattern='frame [0-9]+ (status|data beat)';; \
+	  esac; \
 	  dir=$(BUILD)/bench-bad/$$(basename $$bad .patch); \
 	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/rtl; \
 	  patch -s -d $$dir -p1 < $$bad || exit 1; \
 	  sed "s@^rtl/@$$dir/rtl/@" $(FILELIST) > $$dir/files.f; \
 	  echo "build the bench on $$bad"; \
 	  $(MAKE) --no-print-directory $$dir/obj/bench FILELIST=$$dir/files.f BENCH_DIR=$$dir || exit 1; \
-	  $$dir/obj/bench $(BAD_WEIGHT_RUN) +period_ns=1 > $$dir/run.log 2>&1; \
+	  $$dir/obj/bench $$run +period_ns=1 +verilator+noassert > $$dir/run.log 2>&1; \
 	  last=$$(grep -v '^- ' $$dir/run.log | tail -n 1); \
-	  caught=$$(grep -m 1 -E '^ERROR .*frame [0-9]+ weight [0-9]+, expected' $$dir/run.log); \
-	  if [ "$$last" = "BENCH PASS" ]; then echo "FAIL  the weight queue run passed on $$bad"; failed=1; \
-	  elif [ -z "$$caught" ]; then echo "FAIL  the weight queue run failed on $$bad, but not on a weight: $$last"; failed=1; \
-	  else echo "pass  the weight queue run fails on $$bad: $$caught"; fi; \
-	done; exit $$failed
+	  caught=$$(grep -m 1 -E "^ERROR cycle [0-9]+: $$pattern" $$dir/run.log); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "FAIL  $$run passed on $$bad"; failed=1; \
+	  elif [ -z "$$caught" ]; then echo "FAIL  $$run failed on $$bad, but not as it must: $$last"; failed=1; \
+	  else echo "pass  $$run fails on $$bad: $$caught"; fi; \
+	done; \
+	log=$(BUILD)/bench-bad/unflagged_backpressure.log; \
+	$(BENCH_DIR)/obj/bench $(UNFLAGGED_RUN) +period_ns=1 > $$log 2>&1; \
+	caught=$$(grep -m 1 'no status beat with the high-error flag' $$log); \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "FAIL  the back-pressure run passed on the workload case"; failed=1; \
+	elif [ -z "$$caught" ]; then \
+	  echo "FAIL  the back-pressure run failed on the workload case, but not on its skid count: $$(tail -n 1 $$log)"; \
+	  failed=1; \
+	else echo "pass  the back-pressure run fails on the workload case: $$caught"; fi; \
+	exit $$failed
 
 # Scan shift simulation on the layout netlist
 include scan.mk

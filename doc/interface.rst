@@ -214,7 +214,7 @@ Status word
    * - 30
      - 1 when the frame packet had the wrong length
    * - 31
-     - 0
+     - 1 when the syndrome weight is 288 or more, that is when one check in eight or more is unsatisfied
    * - 43:32
      - Syndrome weight, 0 to 2,304
    * - 63:44
@@ -228,6 +228,9 @@ thresholds, stall window, passes run or outcome, so you can read it as the raw e
 frame whose only hard 1s are bits 0 and 576 has a weight of 8 under the default table and 0 under a table of equal
 shifts. The weight is always even, because each block row meets every bit once, so the four rows' counts all have the
 parity of the number of hard 1s.
+
+Bit 31 is the high-error flag. It is set for a weight of 288 or more, so a frame of weight 286 has it clear and one of
+weight 288 has it set. It is derived from the weight field of the same status word and has no setting of its own.
 
 Shared resources and order
 ==========================

@@ -8,13 +8,15 @@ and returns the 2,304 data bytes of the frame with a status word that also carri
 block is ``ldpc_decoder``, one flat ASAP7 level with one clock (``clk``, 1.0 GHz or 1.2 GHz by grade) and 22 SRAM
 macros. The controller carries eight of them, four per channel.
 
-The function is that of release 1.1. The block is laid out once, on the frozen outline (195.48 x 293.22 um) and pins,
+The function is that of release 1.1 with two changes of release 3.3: status bit 31 is the high-error flag (Output),
+and a min-sum sum of 0 decides the LLR's sign bit (Min-sum mode). The block is laid out once, on the frozen outline (195.48 x 293.22 um) and pins,
 and that layout is signed off at two clock grades: 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz
 (``ldpc_decoder_1200``). Every cycle count on this page holds at both grades. The floorplan generator takes the outline
 and the pins from the frozen outline file, whatever netlist it is given, and ``make check-floorplan`` fails when the
 outline or a pin moves, besides holding the starting utilization (53%). The same sources are also laid out in a
 narrower slot of 160.92 x 293.22 um, the compact derivative, signed off at 1.0 GHz (``ldpc_decoder_compact``). Earlier
-releases are rebuilt from their commits (release 1.0 from fad812c, release 1.1 from 8c24168).
+releases are rebuilt from their commits (release 1.0 from fad812c, release 1.1 from 8c24168, release 3.2, whose
+flag was a metal-only change of release 3.1's layouts, from 30ef2c3).
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
@@ -138,8 +140,8 @@ Channel LLRs
 ------------
 
 An LLR is 3 bits in sign-magnitude form: bit 2 is the sign (1 for a negative LLR, so a hard decision of 1) and bits 1:0
-the magnitude 0 to 3. An LLR of sign 1 and magnitude 0 is a hard 1 for the preload and the first pass, and the value 0
-in a min-sum sum. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
+the magnitude 0 to 3. An LLR of sign 1 and magnitude 0 is a hard 1 for the preload and the first pass, the value 0
+in a min-sum sum, and a decision of 1 where that sum is 0. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
 
 Macro wrappers and models
 -------------------------
@@ -326,9 +328,12 @@ The offset is 1. For edge ``i`` of a variable in column ``j``, with the check st
    mag(i)     = min2 if index = j, else min1
    c2v(i)     = (parity_in XOR s_old(i)) ? -max(mag(i) - 1, 0) : +max(mag(i) - 1, 0)
    L          = llr + c2v(0) + c2v(1) + c2v(2) + c2v(3)      (llr as -3 .. 3)
-   decision   = 1 if L < 0, else 0 (L = 0 decides 0)
+   decision   = 1 if L < 0, 0 if L > 0, sgn if L = 0
    v2c(i)     = saturate(L - c2v(i), -3, 3)
    s_new(i)   = 1 if v2c(i) < 0, else 0;  m_new(i) = |v2c(i)|
+
+A sum of 0 keeps the channel's hard decision. Where every magnitude of a frame is 0 (a read without soft information),
+every message and sum is 0, so min-sum passes decide the LLR signs.
 
 The check update of each edge replaces the variable's old contribution in place. The state does not hold the column of
 min2, so the update is an approximation, and the model and the RTL both follow it exactly:
@@ -460,6 +465,10 @@ within a frame period.
 The output registers have a one-beat skid buffer behind them. The skid registers load every new beat, and hold it
 only while the output stalls, so ``out_ready`` enables the 64 data registers, ``out_last``, ``out_valid`` and the
 skid's valid bit and nothing else.
+
+Status bit 31, the high-error flag, is 1 when the weight at the head of the status queue is 288 or more. It is part of
+the status beat, so both registers of bit 31, the output register and the skid register behind it, take it with the
+beat, and a status beat held under back-pressure in either keeps it.
 
 Nothing waits when ``out_ready`` stays high and no other frame is decoding, so the loop leaves every sign RAM part
 to the output. The ports see this time from the first data beat on, since column 0 is read before that beat, and the

@@ -22,7 +22,9 @@ FIRM = dict(clean=(0.0, 0.0, 0.02, 0.98), wrong=model.ERROR_MAGNITUDES)
 HARD = dict(clean=(0.0, 0.0, 0.0, 1.0), wrong=model.ERROR_MAGNITUDES)
 SOFT_LOW = dict(clean=(0.002, 0.004, 0.02, 0.974), wrong=model.ERROR_MAGNITUDES)
 ERASED = dict(clean=(0.03, 0.0, 0.0, 0.97), wrong=model.ERROR_MAGNITUDES)
-CHANNELS = {"soft": SOFT, "soft low": SOFT_LOW, "firm": FIRM, "hard": HARD, "erased": ERASED}
+HARD_READ = dict(clean=(1.0, 0.0, 0.0, 0.0), wrong=(1.0, 0.0, 0.0, 0.0))
+CHANNELS = {"soft": SOFT, "soft low": SOFT_LOW, "firm": FIRM, "hard": HARD, "erased": ERASED,
+            "hard read": HARD_READ}
 MINSUM_ERRORS = [100, 120, 140]
 
 
@@ -139,42 +141,25 @@ def case_workload():
                   "with the default configuration."
 
 
-def sequential_frame(seed, number, errors, channels):
-    """Frame `number` of a stream that draws error count, data and channel in turn from one generator.
-
-    Frame n uses channels[n % len(channels)]. Earlier frames only advance the generator, because the draws do not
-    depend on the data.
-    """
-    rng = np.random.default_rng(seed)
-    encoder = model.encoder_for(model.default_shifts())
-    for n in range(number + 1):
-        count = int(rng.choice(errors))
-        data = rng.integers(0, 2, model.DATA_BITS)
-        codeword = encoder.encode(data) if n == number else np.zeros(model.FRAME_BITS, dtype=np.uint8)
-        llrs = model.channel_llrs(codeword, rng, count, **channels[n % len(channels)])
-    return llrs
-
-
 def case_minsum():
     beats = model.config_packet([(model.REGISTER_WINDOW, 1)])
     config = Config(window=1)
     llrs = Search(2003).find(config, kinds_are("FFFMD"), errors=MINSUM_ERRORS, channel=HARD, start=720, tries=1)
     beats += model.frame_packet(0x2000, llrs)
 
-    # Decision pass 7 of this frame fails below the limit; the search that found it drew frames in sequence.
-    llrs = sequential_frame(3, 586, [80, 100, 120, 140], [FIRM, HARD, SOFT_LOW])
-    if not kinds_are("FFFFFMDMD")(model.decode(llrs, config)):
-        raise RuntimeError("the resuming frame no longer resumes")
+    # Decision pass 6 of this frame fails below the limit, and min-sum resumes from its decisions
+    llrs = Search(12012).find(config, kinds_are("FFFFMDMMMMMMMMMD", passed=False), errors=[80, 100, 120, 140],
+                              channel=FIRM, start=212, tries=1)
     beats += model.frame_packet(0x2001, llrs)
 
     llrs = Search(2002).find(config, kinds_are("FFFMMD"), errors=MINSUM_ERRORS, channel=FIRM, start=1770, tries=1)
     beats += model.frame_packet(0x2002, llrs)
     return beats, "A configuration packet that sets the stall window to 1, then three frames that stall and " \
                   "switch. The first converges in its first min-sum pass and ends on its decision pass (hard " \
-                  "channel). The second converges in min-sum at pass 6, but its decision pass 7 fails with one " \
-                  "wrong bit below the limit, min-sum resumes from the decisions with a seeded pass 8, and " \
-                  "decision pass 9 converges (hard channel). The third needs two min-sum passes before its " \
-                  "decision pass (firm channel)."
+                  "channel). The second converges in min-sum at pass 5, but its decision pass 6 fails below the " \
+                  "limit, min-sum resumes from the decisions with a seeded pass 7, and the frame fails at the " \
+                  "limit of 16 (firm channel). The third needs two min-sum passes before its decision pass (firm " \
+                  "channel)."
 
 
 def case_limits():
@@ -351,6 +336,69 @@ def case_stalls():
                   "hold the first frame's field."
 
 
+class ZeroSumDecoder(model.Decoder):
+    """Decoder whose min-sum sum of 0 decides 0, as before release 3.3, to show what a case catches."""
+
+    def decide(self, total, j):
+        return (total < 0).astype(np.int64)
+
+
+def case_hard_read():
+    """Frames of hard reads: every LLR has magnitude 0 and a codeword's sign but a few wrong ones."""
+    beats = []
+    search = Search(11011)
+    for n, errors in enumerate((8, 17, 4)):
+        switching = errors > 4
+        want = (lambda r: r.switched) if switching else kinds_are("FF")
+        llrs = search.find(Config(), want, errors=errors, channel=HARD_READ)
+        result = model.decode(llrs)
+        sent = (llrs.reshape(-1) >> 2) & 1
+        if switching:
+            old = ZeroSumDecoder(Config()).decode(llrs)
+            if not (old.passed and not old.decisions.any()):
+                raise RuntimeError(f"hard-read frame {n} is not sent as the all-zero word by a zero sum deciding 0")
+            if result.passed:
+                raise RuntimeError(f"hard-read frame {n} passes; the case wants it to fail at the limit")
+            if (result.decisions.reshape(-1) != sent).any():
+                raise RuntimeError(f"hard-read frame {n} fails with decisions other than its channel signs")
+        elif not result.passed:
+            raise RuntimeError(f"hard-read frame {n} does not converge")
+        beats += model.frame_packet(0xB000 + n, llrs)
+    return beats, "Three default-configuration frames of hard reads: every LLR has magnitude 0 and the sign of a " \
+                  "codeword of the default table, except 8, 17 and 4 wrong signs. The first two do not converge " \
+                  "in flipping mode and switch to min-sum, where every message and every sum is 0, so each " \
+                  "decision is the LLR's sign; they run to the limit of 16 and are reported failed with their " \
+                  "channel hard decisions. Were a sum of 0 to decide 0, both would be reported passed with the " \
+                  "all-zero word. The third converges in two flipping passes."
+
+
+def frame_of_weight(weight, config, rng):
+    """Frame of a random codeword whose channel hard decisions leave exactly `weight` checks unsatisfied under the
+    default table, and that converges in one or two passes.
+
+    A wrong bit of block column 0 alone in its four checks adds 4. For a weight of 4 n + 2, a wrong bit of block
+    column 1 shares its block row 0 check with one of them and meets none of their checks in the other rows, so it
+    clears one check and sets three.
+    """
+    shifts = model.default_shifts()
+    count, rest = divmod(weight, 4)
+    for _ in range(100):
+        positions = rng.choice(model.Z, count, replace=False)
+        if rest:
+            partner = (positions[0] + shifts[0, 0] - shifts[0, 1]) % model.Z
+            if any((partner + shifts[i, 1] - shifts[i, 0]) % model.Z in positions for i in range(1, 4)):
+                continue
+            positions = np.append(positions, model.Z + partner)
+        codeword = model.encoder_for(shifts).encode(rng.integers(0, 2, model.DATA_BITS))
+        llrs = model.channel_llrs(codeword, rng, 0, positions=np.sort(positions))
+        result = model.decode(llrs, config)
+        if result.weight != weight:
+            raise RuntimeError(f"a frame built for weight {weight} has weight {result.weight}")
+        if result.passed and result.passes <= 2:
+            return llrs
+    raise RuntimeError(f"no frame of weight {weight} converges in two passes")
+
+
 def case_backpressure():
     config = Config(window=1)
     beats = model.config_packet([(model.REGISTER_WINDOW, 1)])
@@ -360,10 +408,23 @@ def case_backpressure():
     beats += model.frame_packet(0x9001, llrs)
     llrs = Search(9010).find(config, kinds_are("FF"), errors=[40, 60], limit=4)
     beats += model.frame_packet(0x9002, llrs)
+
+    # Frames on both sides of the high-error threshold, and one far above it
+    rng = np.random.default_rng(9011)
+    for n, weight in enumerate((288, 288, 286, 286, 2304)):
+        beats += model.frame_packet(0x9003 + n, frame_of_weight(weight, config, rng))
     return beats, "A configuration packet that sets the stall window to 1, a frame that converges in one pass, " \
                   "a frame that switches to min-sum after pass 3 (firm channel), and a frame that converges " \
                   "in two passes. The testbench holds out_ready low while the second frame decodes, so its " \
-                  "switch must wait until the output has read the first frame's field."
+                  "switch must wait until the output has read the first frame's field. " \
+                  "Five frames follow whose wrong bits are placed to give weights of exactly 288, 288, 286, 286 " \
+                  "and 2,304: 72, 72, 71, 71 and 576 wrong bits in block column 0, each alone in its four " \
+                  "checks, and for 286 one more in block column 1 that shares one check with them. After the " \
+                  "long hold the testbench also holds out_ready low in the first cycle of the last data beat of " \
+                  "every odd-numbered frame, so that the output pushes that frame's status beat into its skid " \
+                  "register. The status beats of frames 1, 3, 5 and 7 (weights 356, 288, 286 and 2,304) leave " \
+                  "from there, and those of frames 4 and 6 (288 and 286) leave straight from the output " \
+                  "register."
 
 
 def case_weight_queue():
@@ -410,6 +471,7 @@ CASES = {
     "stalls": case_stalls,
     "backpressure": case_backpressure,
     "weight_queue": case_weight_queue,
+    "hard_read": case_hard_read,
 }
 
 
@@ -495,6 +557,8 @@ def status_text(record):
         flags.append(f"min-sum from pass {status['first_minsum']}")
     if status["length_error"]:
         flags.append("length error")
+    if status["high_error"]:
+        flags.append("high error")
     return ", ".join(flags)
 
 
@@ -516,9 +580,7 @@ Test cases
 ==========
 
 Every ``input.hex``, ``expected.hex`` and ``pace.hex`` here is generated by ``model/gen_cases.py`` from the reference
-model (``model/ldpc_model.py``) with fixed seeds, and so is this page. The cases test the function of release 1.1, whose
-status word carries the frame's syndrome weight in bits 43:32. Change the generator, not the files, and run
-``python3 model/gen_cases.py`` (``make cases``) to write them again.
+model (``model/ldpc_model.py``) with fixed seeds, and so is this page.
 
 Each case is a folder with three files that the testbench reads. The first line of each is the number of entries
 in hex. In ``input.hex`` every following line is 13 hex digits, with ``in_last`` in bit 48 and ``in_data`` in bits
@@ -531,7 +593,8 @@ testbench checks it in the runs that keep both ports at full rate.
 
 Frames are random data words, encoded with the shift table in force and passed through the model's channel, which
 gives a chosen number of bits a wrong sign. Wrong bits draw their LLR magnitude 0 to 3 with weights 0.30, 0.40,
-0.20 and 0.10. Correct bits draw theirs with weights that depend on the channel:
+0.20 and 0.10, except in the hard-read channel, where every magnitude is 0. Correct bits draw theirs with weights that
+depend on the channel:
 
 .. list-table::
    :header-rows: 1

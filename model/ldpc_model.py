@@ -33,6 +33,9 @@ DEFAULT_LIMIT = 16
 DEFAULT_THRESHOLDS = (2, 3, 3, 4)
 DEFAULT_WINDOW = 2
 
+# Status flag at one check in eight
+HIGH_ERROR_WEIGHT = 288
+
 
 # Code
 
@@ -556,6 +559,11 @@ class Decoder:
                 self.parity[rows, checks] = self.parity[rows, checks] ^ new
         return flipped
 
+    def decide(self, total, j):
+        """Decisions of column j from its min-sum sums: a sum of 0 decides the LLR's sign bit, so that it keeps the
+        channel's hard decision."""
+        return np.where(total == 0, self.sign[j], (total < 0).astype(np.int64))
+
     def minsum_pass(self, decide, seeded):
         rows = self.rows
         for j in range(BLOCK_COLUMNS):
@@ -577,7 +585,7 @@ class Decoder:
             magnitude = np.maximum(np.where(own, min2, min1) - 1, 0)
             c2v = np.where((parity_in ^ old) == 1, -magnitude, magnitude)
             total = self.value[j] + c2v.sum(axis=0)
-            decision = (total < 0).astype(np.int64)
+            decision = self.decide(total, j)
             v2c = np.clip(total[None, :] - c2v, -3, 3)
             new = (v2c < 0).astype(np.int64)
             new_magnitude = np.abs(v2c)
@@ -612,6 +620,7 @@ def pack_status(tag, passes, passed, switched, first_minsum, length_error, weigh
             | int(bool(switched)) << 23
             | (first_minsum & 0x3F) << 24
             | int(bool(length_error)) << 30
+            | int(weight >= HIGH_ERROR_WEIGHT) << 31
             | (weight & 0xFFF) << 32)
 
 
@@ -623,8 +632,9 @@ def unpack_status(word):
         "switched": (word >> 23) & 1,
         "first_minsum": (word >> 24) & 0x3F,
         "length_error": (word >> 30) & 1,
+        "high_error": (word >> 31) & 1,
         "weight": (word >> 32) & 0xFFF,
-        "reserved": (word >> 31) & 1 | (word >> 44) << 1,
+        "reserved": word >> 44,
     }
 
 

@@ -331,17 +331,19 @@ def status_faults(pack):
     word = pack(0xBEEF, 13, True, True, 7, True, 0x5A6)
     fields = model.unpack_status(word)
     expected = {"tag": 0xBEEF, "passes": 13, "passed": 1, "switched": 1, "first_minsum": 7, "length_error": 1,
-                "weight": 0x5A6, "reserved": 0}
+                "high_error": 1, "weight": 0x5A6, "reserved": 0}
     if fields != expected:
         faults.append(f"fields {fields}")
     if pack(0, 1, False, False, 0, False, 0) != 1 << 16:
         faults.append("one pass")
-    if pack(0x1234, 63, True, True, 63, True, 0xFFF) != 0x00000FFF7FFF1234:
+    if pack(0x1234, 63, True, True, 63, True, 0xFFF) != 0x00000FFFFFFF1234:
         faults.append("all set")
     if pack(0, 3, True, False, 0, False, 0) != 0x00430000:
         faults.append("three passes passed")
-    if pack(0, 1, False, False, 0, False, 2304) != 0x0000090000010000:
+    if pack(0, 1, False, False, 0, False, 2304) != 0x0000090080010000:
         faults.append("weight of every check")
+    if [pack(0, 1, False, False, 0, False, weight) >> 31 & 1 for weight in (284, 286, 288, 290)] != [0, 0, 1, 1]:
+        faults.append("high-error threshold")
     return faults
 
 
@@ -353,6 +355,13 @@ def test_status_check_catches_wrong_packing():
     def shifted(tag, passes, passed, switched, first_minsum, length_error, weight):
         return model.pack_status(tag, passes, passed, switched, first_minsum, length_error, weight) ^ (1 << 31)
     assert status_faults(shifted)
+
+
+def test_status_check_catches_a_threshold_of_290():
+    def late(tag, passes, passed, switched, first_minsum, length_error, weight):
+        word = model.pack_status(tag, passes, passed, switched, first_minsum, length_error, weight)
+        return word & ~(1 << 31) | int(weight >= 290) << 31
+    assert status_faults(late) == ["high-error threshold"]
 
 
 def test_status_check_catches_a_short_weight_field():
@@ -458,6 +467,48 @@ def test_flipping_pass_leaves_the_seed():
     ordered = np.sort(gathered, axis=2)
     assert (decoder.min1 == ordered[:, :, 0]).all() and (decoder.min2 == ordered[:, :, 1]).all()
     assert (decoder.index == np.argmin(gathered, axis=2)).all()
+
+
+def hard_read_frames(errors, count, seed):
+    """Frames of hard reads: every LLR magnitude 0, a codeword's signs, `errors` of them wrong."""
+    rng = np.random.default_rng(seed)
+    encoder = model.encoder_for(model.default_shifts())
+    for _ in range(count):
+        codeword = encoder.encode(rng.integers(0, 2, model.DATA_BITS))
+        zero = dict(clean=(1, 0, 0, 0), wrong=(1, 0, 0, 0))
+        yield codeword, model.channel_llrs(codeword, rng, errors, **zero)
+
+
+def hard_read_faults(decoder_class, errors=8, count=12, seed=73):
+    """Switched hard-read frames reported passed with data other than the codeword, and the number switched."""
+    faults, switched = [], 0
+    for n, (codeword, llrs) in enumerate(hard_read_frames(errors, count, seed)):
+        result = decoder_class(Config()).decode(llrs)
+        switched += result.switched
+        if result.passed and (result.decisions.reshape(-1) != codeword).any():
+            faults.append(n)
+    return faults, switched
+
+
+def test_zero_sum_decides_the_llr_sign():
+    decoder = model.Decoder(Config())
+    decoder.sign = np.array([[0, 1, 0, 1, 1]])
+    total = np.array([0, 0, 2, -1, 3])
+    assert decoder.decide(total, 0).tolist() == [0, 1, 0, 1, 0]
+
+
+def test_hard_read_frames_are_never_passed_with_other_data():
+    faults, switched = hard_read_faults(model.Decoder)
+    print(f"{switched} of 12 hard-read frames with 8 wrong signs switched; passed with other data: {faults}")
+    assert switched > 0 and faults == []
+
+
+def test_hard_read_check_catches_a_zero_sum_deciding_0():
+    class ZeroSumDecoder(model.Decoder):
+        def decide(self, total, j):
+            return (total < 0).astype(np.int64)
+    faults, switched = hard_read_faults(ZeroSumDecoder)
+    assert faults
 
 
 def controller_faults(result, config):
@@ -685,8 +736,67 @@ def test_weight_is_even():
             assert (rows % 2 == hard.sum() % 2).all() and rows.sum() % 2 == 0, f"frame {n}, {table} table"
 
 
+def boundary_frames():
+    """Frames of weights 286 and 288 under the default table, as hard 1s on the all-zero codeword."""
+    # Each of 72 hard 1s at bits 0 to 71 of block column 0 is alone in its four checks, so they weigh 288. Bits 0 to
+    # 70 weigh 284, and bit 203 of block column 1 shares check 0 of block row 0 with bit 0 while no bit of them
+    # meets its other three checks, so adding it clears one check and sets three.
+    shifts = model.default_shifts()
+    partner = (shifts[0, 0] - shifts[0, 1]) % model.Z
+    frames = []
+    for count, paired in ((71, True), (72, False)):
+        llrs = np.full(model.FRAME_BITS, 3, dtype=np.uint8)
+        llrs[:count] |= 4
+        if paired:
+            llrs[model.Z + partner] |= 4
+        frames.append(llrs)
+    return frames
+
+
+def high_error_faults():
+    """Weights and flags of the two frames on either side of the flag's threshold."""
+    frames = boundary_frames()
+    beats = []
+    for n, llrs in enumerate(frames):
+        beats += model.frame_packet(0x20 + n, llrs)
+    output, _, _ = model.run_stream(beats)
+    statuses = [model.unpack_status(word) for last, word in output if last]
+    counted = [weight_by_checks(llrs, model.default_shifts()) for llrs in frames]
+    print(f"weights counted by check {counted}, sent {[status['weight'] for status in statuses]}, "
+          f"flags {[status['high_error'] for status in statuses]}")
+    faults = []
+    if counted != [286, 288] or [status["weight"] for status in statuses] != counted:
+        faults.append("weights")
+    if [status["high_error"] for status in statuses] != [0, 1]:
+        faults.append("flags")
+    return faults
+
+
+def test_high_error_flag_at_286_and_288():
+    assert high_error_faults() == []
+
+
+def test_high_error_check_catches_a_threshold_of_290(monkeypatch):
+    pack_status = model.pack_status
+
+    def late(tag, passes, passed, switched, first_minsum, length_error, weight):
+        word = pack_status(tag, passes, passed, switched, first_minsum, length_error, weight)
+        return word & ~(1 << 31) | int(weight >= 290) << 31
+    monkeypatch.setattr(model, "pack_status", late)
+    assert high_error_faults() == ["flags"]
+
+
+def test_high_error_check_catches_a_flag_stuck_at_0(monkeypatch):
+    pack_status = model.pack_status
+
+    def stuck(tag, passes, passed, switched, first_minsum, length_error, weight):
+        return pack_status(tag, passes, passed, switched, first_minsum, length_error, weight) & ~(1 << 31)
+    monkeypatch.setattr(model, "pack_status", stuck)
+    assert high_error_faults() == ["flags"]
+
+
 STATUS_FIELDS = {"tag": (0, 16), "passes": (16, 6), "passed": (22, 1), "switched": (23, 1),
-                 "first_minsum": (24, 6), "length_error": (30, 1), "weight": (32, 12)}
+                 "first_minsum": (24, 6), "length_error": (30, 1), "high_error": (31, 1), "weight": (32, 12)}
 
 
 def switching_frame():
@@ -715,14 +825,16 @@ def status_bit_faults():
         print(f"frame {n}: status {word:016x}, passes {result.kinds}, weight {record.weight}")
         expected = {"tag": 0x10 + n, "passes": result.passes, "passed": int(result.passed),
                     "switched": int(result.switched), "first_minsum": result.first_minsum,
-                    "length_error": int(lengths[n] != model.FRAME_BEATS), "weight": result.weight}
+                    "length_error": int(lengths[n] != model.FRAME_BEATS),
+                    "high_error": int(result.weight >= model.HIGH_ERROR_WEIGHT), "weight": result.weight}
         for name, (low, width) in STATUS_FIELDS.items():
             if (word >> low) & ((1 << width) - 1) != expected[name]:
                 faults.append(f"frame {n}: {name}")
-        if (word >> 31) & 1 or word >> 44:
+        if word >> 44:
             faults.append(f"frame {n}: reserved bits")
     weights = [record.weight for record in records]
-    if not all(weights) or max(weights) < 256 or len(set(weights)) < len(weights):
+    flagged = [weight >= model.HIGH_ERROR_WEIGHT for weight in weights]
+    if not all(weights) or len(set(weights)) < len(weights) or all(flagged) or not any(flagged):
         faults.append("weights of the frames")
     if not any(record.result.passed for record in records) or not any(record.result.switched for record in records):
         faults.append("outcomes of the frames")
@@ -749,7 +861,9 @@ def test_status_bit_check_catches_a_status_without_the_weight(monkeypatch):
     def without(tag, passes, passed, switched, first_minsum, length_error, weight):
         return pack_status(tag, passes, passed, switched, first_minsum, length_error, 0)
     monkeypatch.setattr(model, "pack_status", without)
-    assert status_bit_faults() == [f"frame {n}: weight" for n in range(5)]
+    faults = status_bit_faults()
+    assert [fault for fault in faults if fault.endswith("weight")] == [f"frame {n}: weight" for n in range(5)]
+    assert [fault for fault in faults if fault.endswith("high_error")] == [f"frame {n}: high_error" for n in (2, 3, 4)]
 
 
 def test_status_bit_check_catches_swapped_flags(monkeypatch):
@@ -782,7 +896,7 @@ def case_faults(folder, input_words=None):
 
 
 CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls", "backpressure",
-              "weight_queue"]
+              "weight_queue", "hard_read"]
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)

@@ -84,6 +84,7 @@ module ldpc_node_processor
   logic [ROWS-1:0]      sign_old_r3;
   logic [ROWS-1:0][2:0] message_r3;
   logic [2:0]           llr_r3;
+  logic                 llr_sign_r3;
   logic [1:0]           magnitude_r3;
   logic                 flip_decision_r3;
   logic                 minsum_r3;
@@ -94,6 +95,7 @@ module ldpc_node_processor
     sign_old_r3 <= sign_old;
     message_r3 <= message;
     llr_r3 <= signed_value(llr[2], llr[1:0]);
+    llr_sign_r3 <= llr[2];
     magnitude_r3 <= llr[1:0];
     flip_r3 <= flip;
     flip_decision_r3 <= decision_old ^ flip;
@@ -125,6 +127,12 @@ module ldpc_node_processor
     end
   end
 
+  // A sum of 0 decides the LLR's sign bit, so that a zero sum keeps the
+  // channel's hard decision (a sign-1, magnitude-0 LLR decides 1)
+  logic decision_minsum;
+
+  assign decision_minsum = (total == 5'd0) ? llr_sign_r3 : total[4];
+
   // Register stage R4
   always_ff @(posedge clk) begin
     check_state_r4 <= check_state_r3;
@@ -134,7 +142,7 @@ module ldpc_node_processor
     magnitude_new_r4 <= magnitude_new;
     magnitude_r4 <= magnitude_r3;
     flip_r4 <= flip_r3;
-    decision_r4 <= minsum_r3 ? total[4] : flip_decision_r3;
+    decision_r4 <= minsum_r3 ? decision_minsum : flip_decision_r3;
   end
 
 endmodule

@@ -1,3 +1,6 @@
+# Release 3.2's metal-only ECO: not included in the build since release 3.3
+# (see eco/README.rst); the Makefile of commit 30ef2c3 includes it.
+#
 # Functional ECO on the routed layout: patched sources
 
 ECO_DIR := $(BUILD)/eco

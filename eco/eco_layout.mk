@@ -1,3 +1,6 @@
+# Release 3.2's metal-only ECO: not included in the build since release 3.3
+# (see eco/README.rst); the Makefile of commit 30ef2c3 includes it.
+#
 # Metal-only ECO on the routed layout's spare cells: synthesis of the patched
 # sources for the comparison, then the scripted stage on the routed database,
 # the final report and the GDS. The ECO's sign-off configurations are
