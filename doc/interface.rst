@@ -95,7 +95,8 @@ Input packets
 =============
 
 A packet is a header beat followed by payload beats. The beat with ``in_last`` set ends it; a header with ``in_last``
-set is a packet without payload.
+set is a packet without payload. ``in_ready`` is high for a header except while the transposer writes a group or the
+padding, or while the planner runs.
 
 Header
 ------
@@ -152,6 +153,8 @@ frame loaded or being decoded. The output may still be sending. Each payload bea
 
 After the beat with ``in_last``, the planner runs on the new table and ``in_ready`` is low until it is done (at most
 1,312 cycles). The new values apply to every frame whose header follows the configuration packet.
+
+Bits of the value outside the register's field are ignored; a field of 0 is stored as 1 where the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +270,7 @@ From the cycle after the first such edge until the first cycle after the edge th
 and ``out_valid`` are 0, so no port accepts or offers a transfer while the logic behind it is in reset. A beat that
 meets ``in_ready`` or ``out_ready`` at the first edge that samples ``rst_n`` low belongs to the packet or frame that the
 reset abandons. After reset the configuration is at its defaults, no frame is held, and ``in_ready`` rises once the
-planner has run on the default table (at most 1,312 cycles).
+planner has run on the default table, at most 1,312 cycles after the edge that samples ``rst_n`` high.
 
 A reset in the middle of a packet abandons it on both sides. The source must start again with a header; a beat it held
 across the reset would otherwise be taken as a header. The buffer manager discards a frame whose status beat it has not
