@@ -56,8 +56,7 @@
       "+test=stalls +seed=1",
       "+test=reset",
       "+test=stalls +seed=3 +case=config",
-      "+test=stalls +seed=4 +case=length",
-      "+test=hard_read"
+      "+test=stalls +seed=4 +case=length"
     ]
   },
   "spec": "doc/specification.rst",

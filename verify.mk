@@ -83,9 +83,10 @@ signoff-rtl-compact:
 # of the kind that the design breaks, not a crash or a time-out. A bad design
 # is a patch to the RTL, the run that must catch it and the error's pattern:
 # the weight queue run on a weight; the back-pressure run, whose frames of
-# weight 286 and 288 leave from both output registers, on a high-error flag; the
-# hard-read run on a frame's data or status. The design's own assertions are
-# left off, so that what catches the design is the bench.
+# weight 286 and 288 leave from both output registers, on a high-error flag;
+# the length run, whose case ends with hard-read frames, on a frame's data or
+# status. The design's own assertions are left off, so that what catches the
+# design is the bench.
 BAD_DESIGNS := \
   tests/cases/single_weight.patch:+test=weight_queue:weight \
   tests/cases/held_weight.patch:+test=weight_queue:weight \
@@ -93,7 +94,7 @@ BAD_DESIGNS := \
   tests/cases/flag_stuck.patch:+test=backpressure:status \
   tests/cases/flag_290.patch:+test=backpressure:status \
   tests/cases/flag_held_side.patch:+test=backpressure:status \
-  tests/cases/zero_sum_decides_0.patch:+test=hard_read:frame
+  tests/cases/zero_sum_decides_0.patch:+test=length:frame
 
 # Then the back-pressure run on the workload case, whose weights are all below
 # 288, must fail on the correct design for want of a flagged status beat

@@ -303,9 +303,15 @@ def case_length():
 
     llrs = search.find(Config(), kinds_are("FFF"), errors=[60, 80, 100], limit=4)
     beats += model.frame_packet(0x6003, llrs)
+    beats = hard_read_frames(beats)
     return beats, f"A short frame packet ({short_beats} payload beats), a long one (1,303), a header-only frame " \
                   "packet, a type 3 packet whose payload starts with a frame header, a header-only type 0 " \
-                  "packet, then a normal frame."
+                  "packet, then a normal frame. Two frames of hard reads follow: every LLR has magnitude 0 and the " \
+                  "sign of a codeword of the default table, except 8 and 4 wrong signs. The first does not " \
+                  "converge in flipping mode and switches to min-sum, where every message and every sum is 0, so " \
+                  "each decision is the LLR's sign; it runs to the limit of 16 and is reported failed with its " \
+                  "channel hard decisions. Were a sum of 0 to decide 0, it would be reported passed with the " \
+                  "all-zero word. The second converges in two flipping passes."
 
 
 def case_reset():
@@ -343,11 +349,10 @@ class ZeroSumDecoder(model.Decoder):
         return (total < 0).astype(np.int64)
 
 
-def case_hard_read():
-    """Frames of hard reads: every LLR has magnitude 0 and a codeword's sign but a few wrong ones."""
-    beats = []
+def hard_read_frames(beats):
+    """Append two frames of hard reads: every LLR has magnitude 0 and a codeword's sign but a few wrong ones."""
     search = Search(11011)
-    for n, errors in enumerate((8, 17, 4)):
+    for n, errors in enumerate((8, 4)):
         switching = errors > 4
         want = (lambda r: r.switched) if switching else kinds_are("FF")
         llrs = search.find(Config(), want, errors=errors, channel=HARD_READ)
@@ -363,13 +368,8 @@ def case_hard_read():
                 raise RuntimeError(f"hard-read frame {n} fails with decisions other than its channel signs")
         elif not result.passed:
             raise RuntimeError(f"hard-read frame {n} does not converge")
-        beats += model.frame_packet(0xB000 + n, llrs)
-    return beats, "Three default-configuration frames of hard reads: every LLR has magnitude 0 and the sign of a " \
-                  "codeword of the default table, except 8, 17 and 4 wrong signs. The first two do not converge " \
-                  "in flipping mode and switch to min-sum, where every message and every sum is 0, so each " \
-                  "decision is the LLR's sign; they run to the limit of 16 and are reported failed with their " \
-                  "channel hard decisions. Were a sum of 0 to decide 0, both would be reported passed with the " \
-                  "all-zero word. The third converges in two flipping passes."
+        beats += model.frame_packet(0x6004 + n, llrs)
+    return beats
 
 
 def frame_of_weight(weight, config, rng):
@@ -471,7 +471,6 @@ CASES = {
     "stalls": case_stalls,
     "backpressure": case_backpressure,
     "weight_queue": case_weight_queue,
-    "hard_read": case_hard_read,
 }
 
 

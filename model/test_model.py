@@ -896,7 +896,7 @@ def case_faults(folder, input_words=None):
 
 
 CASE_NAMES = ["workload", "minsum", "limits", "config", "zeros", "length", "reset", "stalls", "backpressure",
-              "weight_queue", "hard_read"]
+              "weight_queue"]
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
