@@ -88,7 +88,8 @@ else ifeq ($(LAYOUT),compact)
 # case holds: a LEF of the release's size with its east pins at the
 # release's x and the layout's own cell in FOREIGN, a slow view whose cell
 # and a fast view whose library keep the release's names, a netlist, SPEF
-# and GDS of the layout's own cell name, and a view of the release's name
+# and GDS of the layout's own cell name, a plain flop in the netlist that is
+# not a spare, and a view of the release's name
 check-views-bad:
 	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)/views
 	@cp tests/cases/bad_views_compact.lef $(CHECK_VIEWS_BAD)/views/$(HANDOFF_CELL).lef
@@ -102,7 +103,8 @@ check-views-bad:
 	@cat $(CHECK_VIEWS_BAD)/report.txt
 	@for reason in "lef cell: MACRO ldpc_decoder_compact, FOREIGN ldpc_decoder " \
 	  "lef size: 195.48 x 293.22 um (wanted the frozen 160.92 x 293.22)" "lef frozen pins: .*out_valid M4 at 195.396" \
-	  "netlist module: ldpc_decoder, wanted" "gds cell: top cell ldpc_decoder, wanted" \
+	  "netlist module: ldpc_decoder, wanted" "netlist scan flops: .* 1 without scan, 1 spare flops" \
+	  "gds cell: top cell ldpc_decoder, wanted" \
 	  "slow spef design: \*DESIGN ldpc_decoder, wanted" "fast spef: unreadable" "views named: .* ldpc_decoder.lef" \
 	  "1000 slow lib: unreadable: no cell ldpc_decoder_compact (cells: ldpc_decoder)" \
 	  "1000 fast lib grade: library ldpc_decoder_1000_fast, wanted ldpc_decoder_compact_1000_fast"; do \
