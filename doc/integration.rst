@@ -4,11 +4,11 @@ Integration notes
 
 ``ldpc_decoder`` is delivered as a hard block for the flash controller's top level, which carries eight of them, four
 per NAND channel. This page gives what you need to place, clock, power, connect and test the block there without reading
-its flow. The behaviour at its ports is in tetouan-ldpc interface. The block has release 1.1's function, syndrome weight
-included, in a new layout built at 0.833 ns on release 1.1's outline and pins. That one layout is signed off at two
-speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). Since release 3.0
-each memory clock pin is gated with its port's enable. The views and figures are those of the layout built from commit
-6075ead and of its sign-off at both grades, run signoff-6075ead.
+its flow. The behaviour at its ports is in tetouan-ldpc interface. The block has release 1.1's function with status
+bit 31 and the min-sum rule of release 3.3, in a layout built at 0.833 ns on release 1.1's outline and pins. That one
+layout is signed off at two speed grades, 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz
+(``ldpc_decoder_1200``). Since release 3.0 each memory clock pin is gated with its port's enable. The views and figures
+are those of the layouts built from commit 873a739 (release 3.3) and of their sign-off, run signoff-873a739.
 Where they involve the memories, they rest on the memories' typical-only views, so those figures are estimates. A
 second layout of the same sources, the compact derivative, fits a slot 160.92 um wide at 1.0 GHz. What differs for
 it is given at the end (Compact derivative).
@@ -131,23 +131,23 @@ delay is the layout's, so it is the same at both grades:
      - SS
      - FF
    * - Mean arrival at the flops
-     - 240.6 ps
-     - 152.6 ps
+     - 245.3 ps
+     - 155.3 ps
    * - Earliest and latest flop
-     - 206.2 to 278.9 ps
-     - 129.4 to 180.2 ps
+     - 215.3 to 282.1 ps
+     - 136.5 to 179.3 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 114.2, 255.9 ps
-     - 75.9, 167.2 ps
+     - 117.6, 259.0 ps
+     - 76.7, 166.4 ps
 
 Your tree must therefore bring ``clk`` to the block's pin earlier than to the neighbouring registers by the mean
 arrival at the same corner, for example by treating the pin as a sink whose insertion is that figure. If ``clk``
 arrives with the neighbours' latency instead, every budget loses the block's insertion: inputs miss their setup by
 it, and the outputs' hold gains it. The Liberty views carry the insertion twice: in each port arc, which counts from
 the pin, and in the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, given above at the smallest
-transition. Sign-off counts each budget from one reference register, the one nearest the mean, at 240.3 ps at SS and
-154.6 ps at FF, midway between its early and late arrival. It launches from that register's late arrival and captures at its early one, so its
-setup slack on the ports lies up to about 20 ps below what the views imply.
+transition. Sign-off counts each budget from one reference register, the one nearest the mean, at 245.5 ps at SS and
+162.0 ps at FF, midway between its early and late arrival. It launches from that register's late arrival and captures
+at its early one, so its setup slack on the ports lies up to about 20 ps below what the views imply.
 
 Reset
 =====
@@ -177,10 +177,10 @@ Modes
 Scan
 ====
 
-Every flop is a scan flop, and the block has eight chains from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on
-the east edge. Each scan flop has only an inverting output, so a chain inverts once per flop: a chain of even length
-gives back the pattern shifted in, and one of odd length its complement. A buffer drives each ``scan_out``. The chains
-are the same at both grades.
+Every flop but the spare flops is a scan flop, and the block has eight chains from ``scan_in[k]`` on the west edge to
+``scan_out[k]`` on the east edge. Each scan flop has only an inverting output, so a chain inverts once per flop: a chain
+of even length gives back the pattern shifted in, and one of odd length its complement. A buffer drives each
+``scan_out``. The chains are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -190,40 +190,41 @@ are the same at both grades.
      - Flops
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 1,994
-     - the same pattern
-   * - 1
-     - 1,969
+     - 2,001
      - the complement
+   * - 1
+     - 1,980
+     - the same pattern
    * - 2
+     - 1,980
+     - the same pattern
+   * - 3
      - 1,979
      - the complement
-   * - 3
-     - 1,985
-     - the complement
    * - 4
-     - 1,987
+     - 1,991
      - the complement
    * - 5
-     - 1,970
+     - 1,968
      - the same pattern
    * - 6
-     - 1,985
-     - the complement
+     - 1,984
+     - the same pattern
    * - 7
-     - 1,973
+     - 1,975
      - the complement
 
 Shift at the 10 ns period at most. ``scan_en`` is also the test enable of the block's 374 clock gates, 34 of them in
 front of the memory clock pins, so while it is high every gated register and every memory is clocked.
 
-``scan_en`` feeds every scan multiplexer and clock gate through a buffer network that takes 0.59 ns from the pin to
-its last load at SS, a memory clock gate (sign-off's shift mode, run signoff-6075ead). The tester must keep this rule:
+``scan_en`` feeds every scan multiplexer and clock gate through a buffer network. At SS its path with the least setup
+slack ends at a memory clock gate 0.45 ns after the pin (sign-off's shift mode, run signoff-873a739). The tester must
+keep this rule:
 
 - Change ``scan_en`` only while the clock runs at the shift period, from the rising edge at the block's registers
   to 550 ps after it, and never while the clock runs at the grade's functional clock.
-- It then settles within 0.59 ns, so the next rising edge at the block may follow no sooner than 1.27 ns after the
-  edge that it changed after, which includes the setup and the clock margin. The 10 ns shift period leaves 8.73 ns.
+- The next rising edge at the block may then follow no sooner than 1.19 ns after the edge that it changed after,
+  which includes the setup and the clock margin. The 10 ns shift period leaves 8.81 ns.
 - Pulses at the grade's clock (1.0 GHz or 1.2 GHz) for an at-speed capture may start one shift period after the edge
   that ``scan_en`` fell after.
 
@@ -245,16 +246,16 @@ each decoder of your controller with these figures:
      - Idle
      - Source
    * - 1.0 GHz, release footprint
-     - 148.5 mW
-     - 19.5 mW
+     - 148.6 mW
+     - 19.9 mW
      - sign-off power of ``ldpc_decoder``; ``make idle-power``
    * - 1.2 GHz, release footprint
-     - 177.4 mW
-     - 22.8 mW
+     - 177.7 mW
+     - 23.2 mW
      - sign-off power of ``ldpc_decoder_1200``; ``make idle-power IDLE_PERIOD_NS=0.833``
    * - 1.0 GHz, compact slot
-     - 148.9 mW
-     - 19.9 mW
+     - 148.7 mW
+     - 19.6 mW
      - sign-off power of ``ldpc_decoder_compact``; ``make LAYOUT=compact idle-power``
 
 The workload is the bench's sustained run of frames that converge in three flipping iterations, 3,930 cycles a frame,
@@ -300,7 +301,7 @@ at the supply's voltage, is:
      - 0.79%
      - 2.21%, 15.5 mV
 
-These come from the workload's activity at the typical corner, 148.5 mW at 1.0 GHz and 177.4 mW at 1.2 GHz. The
+These come from the workload's activity at the typical corner, 148.6 mW at 1.0 GHz and 177.7 mW at 1.2 GHz. The
 memories' share rests on their typical-only views and on the specification's power estimates per memory (3.0, 1.5
 and 2.0 mW for the channel, edge-sign and check-state memories at 1.0 GHz, and 3.6, 1.8 and 2.4 mW at 1.2 GHz), so
 these figures are estimates.
@@ -310,49 +311,49 @@ Release 1.1 left your grid 1.46% on VDD and 1.52% on VSS at 173 mW. At 1.0 GHz t
 drops about 1.50% on VDD and 1.56% on VSS. The block leaves it 2.25% and 2.21% there, so the path from the bump stays
 within about 2.25% on VDD and 2.35% on VSS. Connect every strap of both rails.
 
-Release 3.2: high-error flag and spare cells
-============================================
+Release 3.3: status bit 31, hard reads and spare cells
+======================================================
 
-Release 3.2 is a metal-only change of release 3.1's two layouts. Its status word gains one field, and nothing else at
-the ports changes: same pins, outline, cell placement, clock tree and base layers. A top that takes release 3.1's
-views takes release 3.2's in their place, and its masks below M1 stay those of release 3.1.
+Release 3.3 builds both layouts again from sources that carry status bit 31 in the RTL and a new min-sum rule. The
+outline, pins, floorplan, power grid and spare-cell groups are those of release 3.1, so a top that takes release 3.2's
+views takes release 3.3's in their place. Release 3.3 is a full new layout, so every mask is new.
 
 Status bit 31
 -------------
 
 Bit 31 of the status word is the high-error flag. It is 1 when the frame's syndrome weight (bits 43:32 of the same
-word) is 288 or more, that is when one check in eight or more is unsatisfied, and 0 below that: a frame of weight 286
-has it clear and one of weight 288 has it set. In releases up to 3.1 the bit was always 0. It has no setting of its
-own. A status beat that the block holds on ``out_data`` while ``out_ready`` is low keeps its bit 31, as every other
-bit. Firmware that ignores the bit reads the same status as before, since the weight field is unchanged.
+word) is 288 or more, that is when one check in eight or more is unsatisfied, and 0 below that. A frame of weight 286
+has it clear and one of weight 288 has it set. Since release 3.2 the block sets the bit, and in earlier releases it
+was always 0. It has no setting of its own. A status beat that the block holds on ``out_data`` while ``out_ready`` is low
+keeps its bit 31, like every other bit. Firmware that ignores the bit reads the same status as before, since the weight
+field is unchanged.
+
+Hard reads
+----------
+
+A frame of hard reads has LLRs that all have magnitude 0. If such a frame switches to min-sum, every min-sum sum is 0,
+and a sum of 0 now decides the LLR's sign bit (tetouan-ldpc specification, Min-sum mode). The frame then runs to the
+iteration limit and is reported failed (status bit 22 clear) with its channel hard decisions as its data. Releases up
+to 3.2 reported such a frame passed with the all-zero word. Firmware should treat such a frame as the failure it
+reports.
 
 Spare cells and spare map
 -------------------------
 
-Both layouts carry groups of spare cells for later metal-only changes: 63 groups of 15 LVT cells on the release
-layout and 48 on the compact one, on a 21 um checkerboard lattice, so that every standard-cell site outside the
-memories' keep-outs lies within 25 um of a complete group. Each spare's inputs are tied to its group's tie cell and
-its outputs are left open; the spare flop is a plain flop on no scan chain, with its clock pin tied. ``make
-eco-handoff`` puts ``spare_map.csv`` beside the views: one row for each spare cell, with its instance name, cell,
-the position of its origin in um in the block's coordinates, its group, and its state, used or free. Release 3.2 uses 9 spares
-on each layout (groups 26, 32 and 31 of the release layout, 19, 24 and 20 of the compact one); the rest stay free.
-The spares draw under 0.01 mW of leakage at the typical corner.
-
-Changed layers
---------------
-
-An XOR of release 3.2's GDS against release 3.1's, layer by layer (``make eco-gds-xor``, with placements of every
-cell and via compared as well), finds 13 layers that differ, the same on both layouts: M1 to M7 and V1 to V6 (layers
-19/0, 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0, 65/0 and 70/0). No base layer (well, fin, gate,
-gcut, active, the selects, LIG, LISD, V0), no pin or label layer, and neither V7, M8, V8 nor M9 differs; no cell was
-added, removed or moved. The differing vias are via placements only (517 on the release layout, 529 on the compact
-one). A mask set built from release 3.1 therefore needs new masks for M1 to M7 and V1 to V6 alone.
+Both layouts carry groups of spare cells for later metal-only changes: 63 groups of 15 LVT cells (945 cells) on the
+release layout and 48 groups (720 cells) on the compact one, on a 21 um checkerboard lattice, so that every
+standard-cell site outside the memories' keep-outs lies within 25 um of a complete group. Each spare's inputs are tied
+to its group's tie cell and its outputs are left open. The spare flop is a plain flop on no scan chain, with its clock
+pin tied. ``make handoff`` puts ``spare_map.csv`` beside each layout's views, with one row for each spare cell giving
+its instance name, cell, the position of its origin in um in the block's coordinates, its group, and its state, used
+or free. Release 3.3 uses no spare, so every row is free. The spares draw under 0.01 mW of leakage at the typical
+corner.
 
 Compact derivative
 ==================
 
 The compact derivative is the same function in a slot of 160.92 x 293.22 um, signed off at 1.0 GHz under the
-configuration ``ldpc_decoder_compact`` (run ``signoff-6075ead``, on the layout built from commit 6075ead). Use
+configuration ``ldpc_decoder_compact`` (run ``signoff-873a739``, on the layout built from commit 873a739). Use
 it where eight decoders stand in one row of slots as high as the block. Everything above holds for it, but for what
 this section gives.
 
@@ -407,16 +408,16 @@ The port budgets are those of the 1.0 GHz grade, counted from the mean arrival a
      - SS
      - FF
    * - Mean arrival at the flops
-     - 243.7 ps
-     - 155.8 ps
+     - 240.6 ps
+     - 153.7 ps
    * - Earliest and latest flop
-     - 207.6 to 283.1 ps
-     - 133.3 to 187.5 ps
+     - 204.0 to 276.8 ps
+     - 129.8 to 179.0 ps
    * - Clock tree path in the Liberty view (min, max)
-     - 110.8, 259.9 ps
-     - 73.8, 174.1 ps
+     - 114.3, 253.9 ps
+     - 74.6, 166.1 ps
 
-Sign-off's reference register for the budgets arrives at 243.1 ps at SS and 158.6 ps at FF.
+Sign-off's reference register for the budgets arrives at 240.2 ps at SS and 159.5 ps at FF.
 
 Scan
 ----
@@ -431,33 +432,33 @@ The eight chains are stitched anew on this layout:
      - Flops
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 1,998
-     - the same pattern
-   * - 1
-     - 1,969
+     - 1,995
      - the complement
+   * - 1
+     - 1,986
+     - the same pattern
    * - 2
-     - 1,979
+     - 1,985
      - the complement
    * - 3
-     - 1,980
+     - 1,984
      - the same pattern
    * - 4
-     - 1,980
+     - 1,968
      - the same pattern
    * - 5
-     - 1,981
-     - the complement
+     - 1,976
+     - the same pattern
    * - 6
-     - 1,983
-     - the complement
+     - 1,994
+     - the same pattern
    * - 7
-     - 1,972
+     - 1,970
      - the same pattern
 
-``scan_en`` reaches its last load 0.64 ns after the pin at SS (sign-off's shift mode, 8.68 ns of setup slack). The
-rule of Scan holds with that figure, so the next rising edge may follow no sooner than 1.32 ns after the edge that
-``scan_en`` changed after.
+At SS the path of ``scan_en`` with the least setup slack (8.67 ns in sign-off's shift mode) ends at a channel memory's
+clock gate 0.55 ns after the pin. The rule of Scan holds with that slack, so the next rising edge may follow no sooner
+than 1.33 ns after the edge that ``scan_en`` changed after.
 
 Power
 -----
@@ -476,16 +477,16 @@ that reason, and it reaches:
      - Share
      - Left for your grid to the straps
    * - VDD
-     - 6.2 mV
-     - 0.88%
-     - 2.12%, 14.8 mV
+     - 4.4 mV
+     - 0.63%
+     - 2.37%, 16.6 mV
    * - VSS
-     - 6.9 mV
-     - 0.99%
-     - 2.01%, 14.1 mV
+     - 4.7 mV
+     - 0.67%
+     - 2.33%, 16.3 mV
 
-These come from the workload's activity at the typical corner, 148.9 mW, with the memories at the specification's
-estimates, so they are estimates. The worst points lie at the memory clock tap buffers near (51, 61) um, where seven of
-them stand together. A top grid of release 1.1's kind carries 0.86 times the current that it carried at release 2.1's
-173.8 mW, so it drops about 1.53% on VDD and 1.59% on VSS, and the path from the bump stays within about 2.41% on VDD
-and 2.58% on VSS. Connect every strap of both rails.
+These come from the workload's activity at the typical corner, 148.7 mW, with the memories at the specification's
+estimates, so they are estimates. The worst points lie at check-state memories, at (19, 15) um on VDD and at (76, 44) um
+on VSS. A top grid of release 1.1's kind carries 0.86 times the current that it carried at release 2.1's 173.8 mW, so it
+drops about 1.53% on VDD and 1.59% on VSS, and the path from the bump stays within about 2.16% on VDD and 2.26% on VSS.
+Connect every strap of both rails.

@@ -68,3 +68,5 @@ ci-53c5d05-002d05b,CI at 53c5d05 and 002d05b side by side (2182 s and 2203 s of 
 release-7cce357,release 3.2 ECO layouts (make signoff; ECO sign-offs failed power/ir/goals/record: workload run unnamed),11.7,0.0,10.8,,0,,eco_spares.rst
 release-da6e743,release 3.2 ECO layouts (make signoff own checks pass; three ECO sign-offs with --record SIGNOFF PASS),11.7,0.0,10.8,,0,,eco_spares.rst
 ci-993b3d0,CI (23 steps; 627 s wall),,,,,,,ci.rst
+signoff-873a739,routed release 3.3 release layout (ldpc_decoder and ldpc_decoder_1200 whole sign-offs with --record),12.0,0.0,10.8,,0,,release33.rst
+signoff-873a739-compact,routed release 3.3 compact layout (whole sign-off with --record),178.9,0.0,8.7,,0,,release33.rst
