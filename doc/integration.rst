@@ -321,12 +321,12 @@ views takes release 3.3's in their place. Release 3.3 is a full new layout, so e
 Status bit 31
 -------------
 
-Bit 31 of the status word is the high-error flag. It is 1 when the frame's syndrome weight (bits 43:32 of the same
-word) is 288 or more, that is when one check in eight or more is unsatisfied, and 0 below that. A frame of weight 286
-has it clear and one of weight 288 has it set. Since release 3.2 the block sets the bit, and in earlier releases it
-was always 0. It has no setting of its own. A status beat that the block holds on ``out_data`` while ``out_ready`` is low
-keeps its bit 31, like every other bit. Firmware that ignores the bit reads the same status as before, since the weight
-field is unchanged.
+Bit 31 of the status word is the high-error flag. It is 1 when the frame's syndrome weight (bits 43:32 of the same word)
+is 288 or more, that is when one check in eight or more is unsatisfied, and 0 below that. A frame of weight 286 has it
+clear and one of weight 288 has it set. Since release 3.2 the block sets the bit, and in earlier releases it was always
+0. It has no setting of its own. A status beat that the block holds on ``out_data`` while ``out_ready`` is low keeps its
+bit 31, like every other bit. Firmware that ignores the bit reads the same status as before, since the weight field is
+unchanged.
 
 Hard reads
 ----------

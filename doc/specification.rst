@@ -8,15 +8,15 @@ and returns the 2,304 data bytes of the frame with a status word that also carri
 block is ``ldpc_decoder``, one flat ASAP7 level with one clock (``clk``, 1.0 GHz or 1.2 GHz by grade) and 22 SRAM
 macros. The controller carries eight of them, four per channel.
 
-The function is that of release 1.1 with two changes of release 3.3: status bit 31 is the high-error flag (Output),
-and a min-sum sum of 0 decides the LLR's sign bit (Min-sum mode). The block is laid out once, on the frozen outline (195.48 x 293.22 um) and pins,
-and that layout is signed off at two clock grades: 1.0 GHz (sign-off configuration ``ldpc_decoder``) and 1.2 GHz
-(``ldpc_decoder_1200``). Every cycle count on this page holds at both grades. The floorplan generator takes the outline
-and the pins from the frozen outline file, whatever netlist it is given, and ``make check-floorplan`` fails when the
-outline or a pin moves, besides holding the starting utilization (53%). The same sources are also laid out in a
-narrower slot of 160.92 x 293.22 um, the compact derivative, signed off at 1.0 GHz (``ldpc_decoder_compact``). Earlier
-releases are rebuilt from their commits (release 1.0 from fad812c, release 1.1 from 8c24168, release 3.2, whose
-flag was a metal-only change of release 3.1's layouts, from 30ef2c3).
+The function is that of release 1.1 with two changes of release 3.3: status bit 31 is the high-error flag (Output), and
+a min-sum sum of 0 decides the LLR's sign bit (Min-sum mode). The block is laid out once, on the frozen outline (195.48
+x 293.22 um) and pins, and that layout is signed off at two clock grades: 1.0 GHz (sign-off configuration
+``ldpc_decoder``) and 1.2 GHz (``ldpc_decoder_1200``). Every cycle count on this page holds at both grades. The
+floorplan generator takes the outline and the pins from the frozen outline file, whatever netlist it is given, and
+``make check-floorplan`` fails when the outline or a pin moves, besides holding the starting utilization (53%). The same
+sources are also laid out in a narrower slot of 160.92 x 293.22 um, the compact derivative, signed off at 1.0 GHz
+(``ldpc_decoder_compact``). Earlier releases are rebuilt from their commits (release 1.0 from fad812c, release 1.1 from
+8c24168, release 3.2, whose flag was a metal-only change of release 3.1's layouts, from 30ef2c3).
 
 This page is the plan of record: the code, the memories, the check-state loop and its schedule, both decoding modes, the
 mode controller, the RTL units, the floorplan and the clocking. What is seen at the ports is in the interface
@@ -140,8 +140,9 @@ Channel LLRs
 ------------
 
 An LLR is 3 bits in sign-magnitude form: bit 2 is the sign (1 for a negative LLR, so a hard decision of 1) and bits 1:0
-the magnitude 0 to 3. An LLR of sign 1 and magnitude 0 is a hard 1 for the preload and the first pass, the value 0
-in a min-sum sum, and a decision of 1 where that sum is 0. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A padded LLR is 0 (positive, magnitude 0).
+the magnitude 0 to 3. An LLR of sign 1 and magnitude 0 is a hard 1 for the preload and the first pass, the value 0 in a
+min-sum sum, and a decision of 1 where that sum is 0. Lane ``l`` of a 48-bit LLR word is bits ``3 l + 2 .. 3 l``. A
+padded LLR is 0 (positive, magnitude 0).
 
 Macro wrappers and models
 -------------------------
@@ -488,8 +489,9 @@ and leave reset one cycle after the pin. Hold ``rst_n`` low for at least two cyc
 
 Reset returns the configuration to its defaults, empties both LLR slots, drops any frame being loaded, decoded or sent,
 and restarts the planner on the default table. ``in_ready`` rises when the planner is done, at most 1,312 cycles after
-reset. Memory contents are not cleared, and no result depends on them: column 0 of a frame's first pass builds every
-check afresh, pass 1 takes its decisions from the LLRs, and a field is only read after a pass has written it.
+the edge that samples ``rst_n`` high. Memory contents are not cleared, and no result depends on them: column 0 of a
+frame's first pass builds every check afresh, pass 1 takes its decisions from the LLRs, and a field is only read after a
+pass has written it.
 
 RTL units
 =========

@@ -36,7 +36,18 @@ What was not kept
 -----------------
 
 The per-step table of run ``ci-53c5d05-002d05b`` was written to the machine's cache folder, which did not survive a
-restart of the machine; the figures above are those taken from it into the session's notes when the run ended. The
-ECO targets of release 3.2 (``make eco-bench``, ``eco-bench-bad``, ``eco-model-test``) were not added to CI, to keep
-it near its aim; the patched bench, coverage and mutants run within the ECO sign-offs of ``make signoff``, and the
-failing designs and the model tests were run by hand (runs/eco_spares.rst).
+restart of the machine; the figures above are those taken from it into the session's notes when the run ended. At
+release 3.2, CI read release 3.1's sources in ``rtl/`` and ran none of the ECO's targets (``make eco-bench``,
+``eco-bench-bad``, ``eco-model-test``), so the delivered sources were checked only in whole sign-offs and by hand.
+
+Release 3.3
+-----------
+
+Since release 3.3 the delivered sources are ``rtl/`` itself, so every step of CI reads them, and ``bench-bad`` holds
+the flag's three wrong designs and the min-sum rule's one beside the three weight designs. On commit 21cef98, CI
+passed all 23 steps in 682 s (11.4 min) of wall time in a fresh clone with an empty HOME and ``THREADS=8``, with no
+other run on the machine (run ``ci-21cef98``). The steps that took longest: signoff-sources 185 s (mutants 184 s of
+it), bench-bad 134 s, signoff-early 88 and 94 s, the flow to global placement 29 and 28 s, equivalence 24 and 25 s.
+That is 55 s more than run ``ci-993b3d0`` (627 s), whose listed steps took as long or longer, so the rest lies in the
+other steps. ``bench-bad`` now builds eight benches (the seven wrong designs and the design) where it built three,
+and is the likely share; its time on 993b3d0 was not kept.

@@ -167,4 +167,22 @@ decision registers, which take the new zero test, have +266.8 ps at worst. At 1.
      - 24.02 um
      - 24.22 um
 
+Release run
+-----------
+
+Run ``release-21cef98`` ran ``make layouts THREADS=7`` and then ``make signoff THREADS=14 SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 21cef98 with an empty HOME, from 00:29 to 01:14 UTC (44 minutes). Both DEFs equal those
+of run ``signoff-873a739`` byte for byte (SHA-256 bc11ed4b... for the release layout, 7c5cc1e2... for the compact
+one), and so do the setup, hold and power figures of the three configurations. The log's lines::
+
+  SIGNOFF PASS ldpc_decoder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ldpc_decoder_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ldpc_decoder_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone without the lock folder; CI runs sign-off's lock check. Every own check passed
+on both layouts, idle power 19.85 and 19.58 mW. The hand-off views were not built in this clone; those of run
+``signoff-873a739`` were built from the same DEFs.
+
+CI passed all 23 steps on commit 21cef98 in 682 s (run ``ci-21cef98``, runs/ci.rst).
+
 Not run in this record: a flat timing of a top that holds either layout.

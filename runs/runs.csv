@@ -70,3 +70,5 @@ release-da6e743,release 3.2 ECO layouts (make signoff own checks pass; three ECO
 ci-993b3d0,CI (23 steps; 627 s wall),,,,,,,ci.rst
 signoff-873a739,routed release 3.3 release layout (ldpc_decoder and ldpc_decoder_1200 whole sign-offs with --record),12.0,0.0,10.8,,0,,release33.rst
 signoff-873a739-compact,routed release 3.3 compact layout (whole sign-off with --record),178.9,0.0,8.7,,0,,release33.rst
+release-21cef98,routed release 3.3 layouts (three sign-offs with release bars),12.0,0.0,8.7,,0,,release33.rst
+ci-21cef98,CI (23 steps; 682 s wall),,,,,,,ci.rst
