@@ -67,18 +67,18 @@ and 5.3 Gb/s at 1.2 GHz; the workload's 3,930 cycles a frame give 4.69 and 5.63 
 
 ## Status
 
-**Release 3.3 is the commit whose message begins "Release 3.3:"**. A min-sum sum of 0 decides the LLR's sign bit
+**Release 3.3 is commit 21cef98**, whose message begins "Release 3.3:". A min-sum sum of 0 decides the LLR's sign bit
 (tetouan-ldpc specification, Min-sum mode), so a frame of hard reads (every LLR magnitude 0) that switches to min-sum
-runs to its limit and is reported failed with its channel hard decisions, where release 3.2 reported it passed with
-the all-zero word. Status bit 31, release 3.2's metal-only change, is now in `rtl/`, the model, the bench and the
-cases, and both layouts are built from these sources. Run `signoff-873a739` gave **SIGNOFF PASS** with `--record` for
-all three configurations and passed every own check, the hand-off views and their check. Run `release-21cef98`,
-`make layouts THREADS=7` and then `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a fresh clone of commit
-21cef98 with an empty HOME, rebuilt both layouts with DEFs equal to those signed off, gave **SIGNOFF PASS** with the
-release bars for all three configurations, and passed every own check, in 44 minutes. CI (`.ci/run`, 23 steps, fresh
-clone, empty HOME, `THREADS=8`) passed every step on commit 21cef98 in 682 s (run `ci-21cef98`, runs/ci.rst). The
-files of the records commit after 21cef98 differ from it only in this README, the run records, one sentence of the
-specification's Reset section and the line breaks of four paragraphs of the specification and integration notes. Record: runs/release33.rst.
+runs to its limit and is reported failed with its channel hard decisions, where release 3.2 reported it passed with the
+all-zero word. Status bit 31, release 3.2's metal-only change, is now in `rtl/`, the model, the bench and the cases, and
+both layouts are built from these sources. Run `signoff-873a739` gave **SIGNOFF PASS** with `--record` for all three
+configurations and passed every own check, the hand-off views and their check. Run `release-21cef98`, `make layouts
+THREADS=7` and then `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a fresh clone of commit 21cef98 with an empty
+HOME, rebuilt both layouts with DEFs equal to those signed off, gave **SIGNOFF PASS** with the release bars for all
+three configurations, and passed every own check, in 44 minutes. CI (`.ci/run`, 23 steps, fresh clone, empty HOME,
+`THREADS=8`) passed every step on commit 21cef98 in 682 s (run `ci-21cef98`, runs/ci.rst). The files of the records
+commit after 21cef98 differ from it only in this README, the run records, one sentence of the specification's Reset
+section and the line breaks of four paragraphs of the specification and integration notes. Record: runs/release33.rst.
 
 Release 3.2 (commit 30ef2c3, run `release-da6e743`, runs/eco_spares.rst) wired status bit 31 from 9 spare cells of
 each release 3.1 layout in the metal and via layers alone. Its patches, make rules and configurations stay in `eco/`,
