@@ -91,9 +91,9 @@ BAD_DESIGNS := \
   tests/cases/single_weight.patch:+test=weight_queue:weight \
   tests/cases/held_weight.patch:+test=weight_queue:weight \
   tests/cases/uncleared_weight.patch:+test=weight_queue:weight \
-  tests/cases/flag_stuck.patch:+test=backpressure:status \
-  tests/cases/flag_290.patch:+test=backpressure:status \
-  tests/cases/flag_held_side.patch:+test=backpressure:status \
+  tests/cases/flag_stuck.patch:+test=backpressure:flag \
+  tests/cases/flag_290.patch:+test=backpressure:flag \
+  tests/cases/flag_held_side.patch:+test=backpressure:flag \
   tests/cases/zero_sum_decides_0.patch:+test=length:frame
 
 # Then the back-pressure run on the workload case, whose weights are all below
@@ -106,7 +106,7 @@ bench-bad: $(BENCH_DIR)/obj/bench
 	  bad=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; kind=$${rest#*:}; \
 	  case $$kind in \
 	    weight) pattern='frame [0-9]+ weight [0-9]+, expected';; \
-	    status) pattern='frame [0-9]+ high-error flag [01], expected';; \
+	    flag) pattern='frame [0-9]+ high-error flag [01], expected';; \
 	    *) pattern='frame [0-9]+ (status|data beat)';; \
 	  esac; \
 	  dir=$(BUILD)/bench-bad/$$(basename $$bad .patch); \

@@ -445,13 +445,11 @@ def check_netlist(report, views, cell):
     report.check("netlist ports", all(widths.get(name) == high for name, high in wanted.items()), ", ".join(
         f"{name} {'missing' if name not in widths else f'[{widths[name]}:0]' if widths[name] else 'bit'}" for name in wanted))
     # Spare flops stay plain and off the chains; the spare check holds them
-    plain = [name for name, (master, _) in cells.items()
-             if re.match(r"(DFF|DHL|DLL)", master) and not name.startswith("spare_")]
-    spare = [name for name, (master, _) in cells.items()
-             if re.match(r"(DFF|DHL|DLL)", master) and name.startswith("spare_")]
+    flops = [name for name, (master, _) in cells.items() if re.match(r"(DFF|DHL|DLL)", master)]
+    plain = [name for name in flops if not name.startswith("spare_")]
     chains, problems, flop_count = trace(cells, find)
     report.check("netlist scan flops", flop_count and not plain,
-                 f"{flop_count} SDFH flops, {len(plain)} without scan, {len(spare)} spare flops")
+                 f"{flop_count} SDFH flops, {len(plain)} without scan, {len(flops) - len(plain)} spare flops")
     lengths = [chain["length"] for chain in chains]
     report.check("netlist chains", len(chains) == CHAIN_COUNT and min(lengths) > 0 and not problems,
                  f"lengths {lengths}" + (f", {problems[0]}" if problems else ""))
