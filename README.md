@@ -77,8 +77,9 @@ THREADS=7` and then `make signoff THREADS=14 SIGNOFF_FLAGS=--release` in a fresh
 HOME, rebuilt both layouts with DEFs equal to those signed off, gave **SIGNOFF PASS** with the release bars for all
 three configurations, and passed every own check, in 44 minutes. CI (`.ci/run`, 23 steps, fresh clone, empty HOME,
 `THREADS=8`) passed every step on commit 21cef98 in 682 s (run `ci-21cef98`, runs/ci.rst). The commits after 21cef98
-change only this README, the run records, one sentence of the specification's Reset section and the line breaks of
-four paragraphs of the specification and integration notes. Record: runs/release33.rst.
+change only this README, the run records, one sentence of the specification's Reset section, the line breaks of four
+paragraphs of the specification and integration notes, and, in commit 9a32350, the wording of the cases page and the
+form of three own-check scripts, which changes no case file, layout or sign-off input. Record: runs/release33.rst.
 
 Release 3.2 (commit 30ef2c3, run `release-da6e743`, runs/eco_spares.rst) wired status bit 31 from 9 spare cells of
 each release 3.1 layout in the metal and via layers alone. Its patches, make rules and configurations stay in `eco/`,
