@@ -79,7 +79,8 @@ three configurations, and passed every own check, in 44 minutes. CI (`.ci/run`, 
 `THREADS=8`) passed every step on commit 21cef98 in 682 s (run `ci-21cef98`, runs/ci.rst). The commits after 21cef98
 change only this README, the run records, one sentence of the specification's Reset section, the line breaks of four
 paragraphs of the specification and integration notes, and, in commit 9a32350, the wording of the cases page and the
-form of the case generator and two own checks, which changes no case file, layout or sign-off input. Record: runs/release33.rst.
+form of the case generator and two own checks, which changes no case file, layout or sign-off input. Record:
+runs/release33.rst.
 
 Release 3.2 (commit 30ef2c3, run `release-da6e743`, runs/eco_spares.rst) wired status bit 31 from 9 spare cells of
 each release 3.1 layout in the metal and via layers alone. Its patches, make rules and configurations stay in `eco/`,
