@@ -50,4 +50,6 @@ other run on the machine (run ``ci-21cef98``). The steps that took longest: sign
 it), bench-bad 134 s, signoff-early 88 and 94 s, the flow to global placement 29 and 28 s, equivalence 24 and 25 s.
 That is 55 s more than run ``ci-993b3d0`` (627 s), whose listed steps took as long or longer, so the rest lies in the
 other steps. ``bench-bad`` now builds eight benches (the seven wrong designs and the design) where it built three,
-and is the likely share; its time on 993b3d0 was not kept.
+and is the likely share; its time on 993b3d0 was not kept. On commit f62845f, after the tidy commit 9a32350 that
+touched ``bench-bad`` and the view check, CI passed all 23 steps again in 662 s under the same conditions (run
+``ci-f62845f``).

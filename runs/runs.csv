@@ -72,3 +72,4 @@ signoff-873a739,routed release 3.3 release layout (ldpc_decoder and ldpc_decoder
 signoff-873a739-compact,routed release 3.3 compact layout (whole sign-off with --record),178.9,0.0,8.7,,0,,release33.rst
 release-21cef98,routed release 3.3 layouts (three sign-offs with release bars),12.0,0.0,8.7,,0,,release33.rst
 ci-21cef98,CI (23 steps; 682 s wall),,,,,,,ci.rst
+ci-f62845f,CI (23 steps; 662 s wall),,,,,,,ci.rst
